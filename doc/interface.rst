@@ -166,8 +166,8 @@ reset                     what it does
 ========================  =========================================================
 ``core_rst_n`` alone      clears the shards, queues, release ports, time base,
                           counters and ``ERROR``. ``insert_ready`` and
-                          ``release_valid`` are low from the second edge after the
-                          fall until the third edge after the rise. The water marks
+                          ``release_valid`` are low from the fourth edge after the
+                          fall until the fifth edge after the rise. The water marks
                           are sent again when it ends.
 ``hresetn`` alone         ``WATER`` returns to its reset value, a transfer in
                           progress ends, and the marks are sent to the core when it

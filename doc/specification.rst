@@ -311,9 +311,13 @@ A core reset alone clears every shard, the insert queues, the release ports,
 the time base (``time_now`` shows it restarting at 0), the counters and the
 error bits. The fabric domain sees the core in reset, answers counter reads
 with an ERROR response, and sends the water marks again once the core's reset
-ends. ``insert_ready`` and every ``release_valid`` are low from the second
-``core_clk`` edge after ``core_rst_n`` falls until the third edge after it
-rises.
+ends. ``insert_ready`` and every ``release_valid`` are low from the fourth
+``core_clk`` edge after ``core_rst_n`` falls until the fifth edge after it
+rises. The two edges after the synchronizer come from two copy registers,
+one for the spine and one for each shard, which stand near their loads,
+because a single reset net into every core register misses the core period.
+The tile registers the first copy at its port, so the tile and its shard's
+top registers leave reset on the same edge.
 
 A fabric reset alone returns ``WATER`` to its reset values and ends any
 transfer in progress. When it ends, the marks are sent to the core. The
@@ -369,6 +373,14 @@ steps only between neighbouring phases through a lockup latch (``DLLx1``,
 open while the launching phase's clock is low), never between phases 3 and 0.
 Tile chains leave the top on scan ports of their own. Scan ports stand in the
 RTL with outputs tied low, and the chains are stitched after placement.
+
+The tile has 20 chains, five in each phase, and the top's own logic has 28,
+seven in each phase, so no chain has to cross phases and no lockup latch is
+needed. The first synthesis with these counts gave 1,430 to 1,460 tile flops
+a phase, so 286 to 292 flops a chain, and 2,109 to 2,171 top flops a phase,
+so 302 to 311 flops a chain. The shortest chain is then 92% of the longest.
+Tile chain ``i`` of shard ``k`` is top chain ``20k + i``, and the top's own
+chains are 160 to 187.
 
 Floorplan
 ---------

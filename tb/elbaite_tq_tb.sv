@@ -520,7 +520,7 @@ module elbaite_tq_tb;
     end
 
     // Classify the cycle
-    quiet = core_rst_n ? (cycle - core_rise <= 2) : (cycle - core_fall >= 2);
+    quiet = core_rst_n ? (cycle - core_rise <= 4) : (cycle - core_fall >= 4);
     if (quiet && !core_quiet) begin
       clear_model();
       started = 1'b1;
