@@ -3,6 +3,7 @@
 BUILD ?= build
 NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 TILE := $(BUILD)/tq_shard
 TILE_SYNTH := $(TILE)/synth
@@ -10,6 +11,7 @@ TILE_DESIGN_JSON ?= designs/tq_shard.json
 TILE_SOURCES = $(if $(wildcard $(TILE_DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN_JSON)))
 TILE_SDC := constraints/tq_shard.func.sdc constraints/tq_shard.shift.sdc constraints/tq_shard.common.tcl
 TILE_SETUP := flow/tile/setup.tcl flow/tile/settings.tcl
+TILE_VIEWS := $(TILE)/views/tq_shard.lef $(foreach corner,slow fast typical,$(TILE)/views/tq_shard_$(corner).lib) $(TILE)/views/tq_shard.v
 
 # The platform's own list is repeated here, because a value given on make's
 # command line replaces it. DFFHQx4 has no scan twin.
@@ -40,7 +42,7 @@ define tile_stage
 		echo "tile: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global tile-place tile-report tile-check tile-early FORCE
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global tile-stitch tile-place tile-cts tile-shift tile-groute tile-route tile-final tile-gds tile-views tile-report tile-check tile-early FORCE
 FORCE:
 
 tile-synth: $(TILE_SYNTH)/1_synth.v
@@ -48,8 +50,16 @@ tile-floorplan: $(TILE)/1_floorplan.odb
 tile-scan: $(TILE)/2_scan.odb
 tile-pdn: $(TILE)/3_pdn.odb
 tile-global: $(TILE)/4_global.odb
-tile-place: $(TILE)/5_place.odb
-tile-report: $(TILE)/reports/5_place_timing.rpt $(TILE)/tq_shard_placed.png
+tile-stitch: $(TILE)/5_stitch.odb
+tile-place: $(TILE)/6_place.odb
+tile-cts: $(TILE)/7_cts.odb
+tile-shift: $(TILE)/7_shift.odb
+tile-groute: $(TILE)/8_groute.odb
+tile-route: $(TILE)/9_route.odb
+tile-final: $(TILE)/final/6_final.odb
+tile-gds: $(TILE)/final/6_final.gds
+tile-views: $(TILE_VIEWS)
+tile-report: $(TILE)/reports/6_place_timing.rpt $(TILE)/tq_shard_placed.png
 
 # Synthesis
 $(TILE)/synth.sum: $(TILE_DESIGN_JSON) $(TILE_SOURCES) flow/tile/config.mk $(TILE_SDC) FORCE
@@ -91,28 +101,100 @@ $(TILE)/4_global.sum: $(TILE)/3_pdn.odb flow/tile/global.tcl $(TILE_SETUP) $(TIL
 $(TILE)/4_global.odb: $(TILE)/4_global.sum
 	$(call tile_stage,global)
 
-# Port buffers, repair and detailed placement
-$(TILE)/5_place.sum: $(TILE)/4_global.odb flow/tile/place.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+# Chains on the global placement
+$(TILE)/5_stitch.sum: $(TILE)/4_global.odb flow/tile/stitch.tcl flow/scan/stitch.tcl $(TILE_SETUP) FORCE
 	$(call tile_stamp)
 
-$(TILE)/5_place.odb: $(TILE)/5_place.sum
+$(TILE)/5_stitch.odb: $(TILE)/5_stitch.sum
+	$(call tile_stage,stitch)
+
+# Port buffers, repair and detailed placement
+$(TILE)/6_place.sum: $(TILE)/5_stitch.odb flow/tile/place.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(call tile_stamp)
+
+$(TILE)/6_place.odb: $(TILE)/6_place.sum
 	$(call tile_stage,place)
 
+# Clock tree, and repair at both corners
+$(TILE)/7_cts.sum: $(TILE)/6_place.odb flow/tile/cts.tcl flow/tile/clock_report.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(call tile_stamp)
+
+$(TILE)/7_cts.odb: $(TILE)/7_cts.sum
+	$(call tile_stage,cts)
+
+# Hold repair in shift mode
+$(TILE)/7_shift.sum: $(TILE)/7_cts.odb flow/tile/shift.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(call tile_stamp)
+
+$(TILE)/7_shift.odb: $(TILE)/7_shift.sum
+	$(call tile_stage,shift)
+
+# Global routing and repair
+$(TILE)/8_groute.sum: $(TILE)/7_shift.odb flow/tile/groute.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(call tile_stamp)
+
+$(TILE)/8_groute.odb: $(TILE)/8_groute.sum
+	$(call tile_stage,groute)
+
+# Detailed routing
+$(TILE)/9_route.sum: $(TILE)/8_groute.odb flow/tile/route.tcl $(TILE_SETUP) FORCE
+	$(call tile_stamp)
+
+$(TILE)/9_route.odb: $(TILE)/9_route.sum
+	$(call tile_stage,route)
+
+# Fill and the final database
+$(TILE)/final.sum: $(TILE)/9_route.odb flow/tile/final.tcl $(TILE_SETUP) FORCE
+	$(call tile_stamp)
+
+$(TILE)/final/6_final.odb: $(TILE)/final.sum
+	$(call tile_stage,final)
+
+# Stream out with the standard cells' layouts
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TILE_GDS := $(foreach flavour,L R SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(TILE)/final/6_final.gds: $(TILE)/final/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_PLATFORM)/KLayout/asap7.lyt \
+		--output $(TILE)/final/klayout.lyt --lef-files $(TILE_LEFS) --reference-dir $(TILE)/final
+	cd $(TILE)/final && klayout -zz -rd design_name=tq_shard -rd in_def=6_final.def -rd in_files="$(TILE_GDS)" \
+		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(abspath $(TILE))/logs/gds.log 2>&1 \
+		|| { tail -20 $(abspath $(TILE))/logs/gds.log; exit 1; }
+	@! grep -i "warning.*via\|error" $(TILE)/logs/gds.log || { echo "tile: the stream-out warned or failed"; exit 1; }
+	@test -s $@
+
+# Hand-off views: abstract, one Liberty view a corner, netlist and parasitics
+
+$(TILE)/views/tq_shard.lef: $(TILE)/final/6_final.odb flow/tile/abstract.py
+	TILE_ABSTRACT_DB=$(TILE)/final/6_final.odb TILE_ABSTRACT_LEF=$@ openroad -python -no_splash -threads 1 -exit flow/tile/abstract.py
+
+$(TILE)/views/tq_shard_%.lib: $(TILE)/final/6_final.odb flow/tile/views.tcl constraints/tq_shard.views.sdc $(TILE_SDC)
+	@mkdir -p $(TILE)/logs
+	TILE_VIEW_CORNER=$* TILE_BUILD=$(TILE) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/tile/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
+		|| { tail -20 $(TILE)/logs/views_$*.log; exit 1; }
+
+$(TILE)/views/tq_shard.v: $(TILE)/final/6_final.odb
+	@mkdir -p $(TILE)/views
+	cp $(TILE)/final/6_final.v $@
+
 # Placed timing and layout picture
-$(TILE)/reports/5_place_timing.rpt: $(TILE)/5_place.odb flow/tile/report.tcl $(TILE_SETUP) $(TILE_SDC)
+$(TILE)/reports/6_place_timing.rpt: $(TILE)/6_place.odb flow/tile/report.tcl $(TILE_SETUP) $(TILE_SDC)
 	$(call tile_stage,report)
 
-$(TILE)/tq_shard_placed.png: $(TILE)/5_place.odb flow/tile/image.tcl
+$(TILE)/tq_shard_placed.png: $(TILE)/6_place.odb flow/tile/image.tcl
 	@mkdir -p $(TILE)/logs
 	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE) openroad -no_init -threads 1 -exit flow/tile/image.tcl > $(TILE)/logs/image.log 2>&1 \
 		|| { tail -20 $(TILE)/logs/image.log; exit 1; }
 	@test -s $@
 
 # Floorplan and scan targets on the placed tile
-TILE_CHECK_DB ?= $(TILE)/5_place.odb
+TILE_CHECK_DB ?= $(TILE)/6_place.odb
 tile-check: $(TILE_CHECK_DB)
 	TILE_CHECK_DB=$(TILE_CHECK_DB) openroad -python -no_splash -threads 1 -exit flow/tile/check_floorplan.py
 
 # Sign-off's early checks on the placed tile
-tile-early: $(TILE)/5_place.odb
-	signoff run signoff/tq_shard.toml --early $(TILE)/5_place.odb
+tile-early: $(TILE)/6_place.odb
+	signoff run signoff/tq_shard.toml --early $(TILE)/6_place.odb

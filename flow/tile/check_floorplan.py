@@ -104,6 +104,21 @@ def flop_phase(flop):
     return None
 
 
+def reaches_scan_out(net, depth=0):
+    """Whether a net drives a scan output, directly or through buffers."""
+    if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
+        return True
+    if depth >= 8:
+        return False
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal() or not re.match(r"BUF", iterm.getInst().getMaster().getName()):
+            continue
+        for output in iterm.getInst().getITerms():
+            if output.isOutputSignal() and output.getNet() is not None and reaches_scan_out(output.getNet(), depth + 1):
+                return True
+    return False
+
+
 def main():
     path = os.environ.get("TILE_CHECK_DB", "")
     if not os.path.exists(path):
@@ -263,7 +278,14 @@ def main():
                 loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal() and iterm.getMTerm().getName() in ("SI", "D")
                          and re.match(r"(SDFH|DLL)", iterm.getInst().getMaster().getName())]
                 if not loads:
-                    break
+                    # Pass the buffers and inverters that repair put on the chain
+                    repeaters = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()
+                                 and re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName())]
+                    if len(repeaters) != 1:
+                        break
+                    outputs = [iterm for iterm in repeaters[0].getITerms() if iterm.isOutputSignal()]
+                    net = outputs[0].getNet() if outputs else None
+                    continue
                 cell = loads[0].getInst()
                 if cell.getName() in seen:
                     faults.append(f"{cell.getName()} is reached twice")
@@ -279,7 +301,7 @@ def main():
                 else:
                     net = cell.findITerm("Q").getNet()
                     last_phase = None
-            if net is None or not any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
+            if net is None or not reaches_scan_out(net):
                 faults.append(f"{port.getName()} does not end on a scan output")
             lengths.append(length)
         missed = len(flops) - sum(lengths)

@@ -1,4 +1,4 @@
 # Tile layout picture
 
-read_db $::env(TILE_BUILD)/5_place.odb
+read_db $::env(TILE_BUILD)/6_place.odb
 save_image -width 1000 $::env(TILE_BUILD)/tq_shard_placed.png

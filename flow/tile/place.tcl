@@ -1,7 +1,7 @@
 # Tile detailed placement
 
 source flow/tile/setup.tcl
-tile_open $tile_build/4_global.odb
+tile_open $tile_build/5_stitch.odb
 read_sdc constraints/tq_shard.func.sdc
 
 # Free the scan enable while repairing. Case analysis holds it at 0, and the
@@ -27,4 +27,4 @@ check_placement -verbose
 estimate_parasitics -placement
 puts "tile: repaired timing, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 
-tile_save 5_place
+tile_save 6_place

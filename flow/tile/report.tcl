@@ -1,10 +1,10 @@
 # Tile placed timing
 
 source flow/tile/setup.tcl
-tile_open $tile_build/5_place.odb
+tile_open $tile_build/6_place.odb
 read_sdc constraints/tq_shard.func.sdc
 estimate_parasitics -placement
-set report $tile_build/reports/5_place_timing.rpt
+set report $tile_build/reports/6_place_timing.rpt
 
 # Slack summary and the five worst paths at the slow corner
 report_worst_slack -max -digits 1 > $report

@@ -1,6 +1,7 @@
 # Tile scan flops
 
 source flow/tile/setup.tcl
+source flow/scan/stitch.tcl
 tile_open $tile_build/1_floorplan.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -55,51 +56,11 @@ foreach port {scan_mode scan_en} {
   [$buffer findITerm Y] connect $buffered
 }
 
-# Port behind a net, through buffers and inverters, or nothing
-proc tile_net_port {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inputs {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
-    }
-    if {[llength $inputs] != 1} { return "" }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
-# Shift phase of a flop: the scan clock port behind the mux that clocks it.
-# Buffers and inverters on either side of the mux are passed through.
-proc tile_flop_phase {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inputs {}
-    foreach iterm [[$driver getInst] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
-    }
-    if {[llength $inputs] == 1} {
-      set net [[lindex $inputs 0] getNet]
-      continue
-    }
-    foreach iterm $inputs {
-      if {[regexp {^scan_clk(\d)$} [tile_net_port [$iterm getNet]] -> phase]} { return $phase }
-    }
-    return ""
-  }
-  return ""
-}
-
 # Count the flops behind each shift-clock mux
 set counts {0 0 0 0}
 foreach inst [$block getInsts] {
   if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
-  set phase [tile_flop_phase $inst]
+  set phase [scan_flop_phase $inst]
   if {$phase eq ""} { error "[$inst getName] is clocked by no shift-clock mux" }
   lset counts $phase [expr {[lindex $counts $phase] + 1}]
 }

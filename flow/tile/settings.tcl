@@ -35,3 +35,21 @@ set tile_strap_pitch {M5 5.4 M6 10.8}
 
 # Scan
 set tile_phase_limit 0.30
+
+# Chains in each shift phase, and where the definitions go
+set tile_chains {5 5 5 5}
+set tile_chain_file views/tq_shard.chains.json
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is a third of the
+# platform's default estimate, and the tree is built from these buffers.
+set tile_clock_layer M5
+set tile_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set tile_clock_root BUFx12f_ASAP7_75t_L
+
+# Repair
+set tile_setup_margin 0.010
+set tile_hold_margin 0.015
+
+# Routing
+set tile_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -6,10 +6,22 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 set_thread_count $::env(NUM_CORES)
 
-# Slow-corner libraries in the three flavours
+# Libraries in the three flavours, at the slow corner alone until the clock
+# tree, and at the slow and fast corners from the tree on, where hold is repaired
 source $platform/liberty_suppressions.tcl
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_nldm_*]] {
-  read_liberty $lib
+if {![info exists tile_corners]} { set tile_corners {slow} }
+set tile_corner_tags {slow SS fast FF typical TT}
+proc tile_libraries {tag} {
+  global platform
+  lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_*]
+}
+if {[llength $tile_corners] == 1} {
+  foreach lib [tile_libraries [dict get $tile_corner_tags $tile_corners]] { read_liberty $lib }
+} else {
+  define_corners {*}$tile_corners
+  foreach corner $tile_corners {
+    foreach lib [tile_libraries [dict get $tile_corner_tags $corner]] { read_liberty -corner $corner $lib }
+  }
 }
 
 # Keep repair off the cells that synthesis avoids. Scan flops stay free for sizing.
