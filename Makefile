@@ -4,11 +4,13 @@ BUILD ?= build
 NUM_CORES ?= 8
 export BUILD NUM_CORES
 
-.PHONY: all bench model ci ci-function ci-flow ci-early signoff clean
+.PHONY: all bench model ci ci-function ci-flow ci-early signoff signoff-tile signoff-top clean
 all: ci
 
 include flow/tile.mk
--include flow/top.mk
+include flow/top.mk
+-include flow/signoff.mk
+-include sim/sim.mk
 
 # Bench, coverage and mutants on the RTL at both levels
 bench:
@@ -29,6 +31,22 @@ ci-early: tile-global top-synth
 	signoff run signoff/elbaite_tq.toml --early $(BUILD)/elbaite_tq/synth/1_synth.v
 
 ci: ci-function ci-flow ci-early
+
+# Both levels from the sources to GDS, then sign-off and the project's own
+# checks. Every step runs, and the target fails at the end if any failed.
+signoff-tile: tile-gds tile-views
+	signoff run signoff/tq_shard.toml -j $(NUM_CORES)
+
+signoff-top: signoff-tile top-gds top-views
+	signoff run signoff/elbaite_tq.toml -j $(NUM_CORES)
+
+signoff:
+	@failed=""; \
+	for target in signoff-tile signoff-top own-checks shift-sim xcheck-sim; do \
+		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and every own check passed"
 
 # Reference model and protocol models, outside CI
 model:

@@ -395,20 +395,22 @@ area at the end of the flow. The plan's figures were a bounding box of about
 80 x 112 um and a notch of 40 x 56 um, which holds the 33.25 x 46.8 um SRAM
 with 6.75 um beside its pin edge and 9.2 um above it.
 
-The first synthesis at depth 48 gave 38,136 cells and 4,788 um2, with 5,793
-flops. Counted at the size of their scan twins, the cells take 5,210 um2,
-and 15% more for the clock tree, hold buffers and repair makes 5,992 um2. At
-58% that needs an L of 10,331 um2. With widths on the 0.432 um site grid and
-heights on the 2.16 um row pair, the outline is:
+The synthesis at depth 48 gives 38,775 cells and 4,860 um2, with 5,794
+flops. Counted at the size of their scan twins, the cells take 5,283 um2. A
+first layout sized with 15% of growth for the clock tree, hold buffers and
+repair grew only 3.3% by global routing and ended near 51% of its L, so the
+outline is sized with 4% of growth: 5,494 um2 at the end, which needs an L of
+9,472 um2 at 58%. With widths on the 0.432 um site grid and heights on the
+2.16 um row pair, the outline is:
 
 =======================  ==========================================
 item                     size
 =======================  ==========================================
-bounding box             99.360 x 142.560 um
-notch                    49.680 x 71.280 um, lower left
-L area                   10,624 um2
-SRAM in the notch        33.25 x 46.8 um, 16.4 um beside its pin
-                         edge and 24.5 um above it
+bounding box             95.040 x 133.920 um
+notch                    47.520 x 66.960 um, lower left
+L area                   9,546 um2
+SRAM in the notch        33.25 x 46.8 um, 14.3 um beside its pin
+                         edge and 20.2 um above it
 =======================  ==========================================
 
 The notch is larger than planned, so the strip and band for the SRAM's

@@ -181,8 +181,12 @@ $(TILE)/views/tq_shard.v: $(TILE)/final/6_final.odb
 	cp $(TILE)/final/6_final.v $@
 
 # Placed timing and layout picture
-$(TILE)/reports/6_place_timing.rpt: $(TILE)/6_place.odb flow/tile/report.tcl $(TILE_SETUP) $(TILE_SDC)
-	$(call tile_stage,report)
+$(TILE)/reports/%_timing.rpt: $(TILE)/%.odb flow/tile/report.tcl $(TILE_SETUP) $(TILE_SDC)
+	@mkdir -p $(TILE)/logs $(TILE)/reports
+	TILE_REPORT_STAGE=$* TILE_BUILD=$(TILE) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/tile/report.tcl > $(TILE)/logs/report_$*.log 2>&1 \
+		|| { tail -20 $(TILE)/logs/report_$*.log; exit 1; }
+	@grep -h "^tile:" $(TILE)/logs/report_$*.log
 
 $(TILE)/tq_shard_placed.png: $(TILE)/6_place.odb flow/tile/image.tcl
 	@mkdir -p $(TILE)/logs

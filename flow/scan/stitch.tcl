@@ -68,25 +68,42 @@ proc scan_output_net {flop} {
   return $net
 }
 
-# Move a port onto a net, and remove the tie cells and nets left without use
+# Remove a net that drives nothing, with the cells that only drive it and,
+# behind them, every net and cell left without a load
+proc scan_remove_dead {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]]} return
+  foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set used 0
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} { set used 1 }
+    }
+    if {$used} continue
+    foreach other [$inst getITerms] {
+      if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend inputs [$other getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+  foreach input [lsort -unique $inputs] { scan_remove_dead $input }
+}
+
+# Move a port onto a net, and remove what drove its old net, which the RTL
+# tied low (a tie cell, and any buffer that synthesis put behind it)
 proc scan_drive_port {bterm net} {
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
   if {$old eq "NULL" || $old eq $net} return
-  if {[llength [$old getBTerms]]} return
-  set loads [lmap iterm [$old getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $loads]} return
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if {[regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} {
-      $iterm disconnect
-      set used 0
-      foreach other [$inst getITerms] { if {[$other getNet] ne "NULL" && [$other isOutputSignal]} { set used 1 } }
-      if {!$used} { odb::dbInst_destroy $inst }
-    }
-  }
-  if {![llength [$old getITerms]]} { odb::dbNet_destroy $old }
+  set name [$old getName]
+  scan_remove_dead $old
+
+  # A net that still has loads keeps its constant, under a name of its own,
+  # because a netlist writer would join it to the port of the same name
+  set left [[ord::get_db_block] findNet $name]
+  if {$left ne "NULL"} { $left rename "[string map {[ _ ] {}} $name]_tie" }
 }
 
 # Stitch the scan flops of the block into placement-ordered chains, each

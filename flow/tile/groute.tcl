@@ -19,7 +19,7 @@ puts "tile: routed globally, worst slack [sta::format_time [sta::worst_slack_cmd
 
 # Repair slew and capacitance on the routed estimates
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $tile_build/reports/8_groute_congestion_design.rpt

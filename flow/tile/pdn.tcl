@@ -9,12 +9,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# M1 rails under the rows, M5 and M6 straps, and M6 pins for the top's M7 straps
+# M1 and M2 rails under the rows, M5 and M6 straps, and M6 pins for the top's M7 straps
 define_pdn_grid -name tile -pins M6
-add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+foreach layer $tile_rail_layers {
+  add_pdn_stripe -grid tile -layer $layer -width 0.018 -followpins
+}
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch [dict get $tile_strap_pitch M5] -offset 2.0
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch [dict get $tile_strap_pitch M6] -offset 2.0
-add_pdn_connect -grid tile -layers {M1 M5}
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 

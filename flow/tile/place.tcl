@@ -10,7 +10,7 @@ unset_case_analysis [get_ports scan_en]
 
 # Buffer every port, then repair slew, capacitance and fan-out
 buffer_ports
-repair_design
+repair_design -slew_margin $tile_slew_margin -cap_margin $tile_cap_margin
 estimate_parasitics -placement
 puts "tile: repaired design, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 

@@ -5,7 +5,9 @@
 # edge and 9.2 um above it, so it is never smaller than 40 x 56 um. The cells
 # then set how far the outline grows beyond twice that.
 set tile_target_utilization 0.58
-set tile_area_growth 1.15
+# The first routed tile grew 3.3% from its scan netlist to global routing
+# (5,283 to 5,456 um2), so 4% of growth brings the end of the flow to 58%.
+set tile_area_growth 1.04
 set tile_min_notch {40.0 56.0}
 # Widths are multiples of 0.432 um and heights of 2.16 um, so that sites, row
 # pairs and the M4 and M5 tracks all fall on the edges.
@@ -28,10 +30,12 @@ set tile_signal_layers M2-M6
 set tile_top_layer M6
 
 # Power grid
-# The M1 rails between M5 straps carry most of the drop, so M5 is the dense
-# layer. An estimate at 10 mW with uniform activity put 99.5% of the cells
-# under 1.6 mV (0.23%) with these pitches, and 5% above 3 mV at 10.8 um on M5.
-set tile_strap_pitch {M5 5.4 M6 10.8}
+# The first routed tile drew 15.4 mW and dropped 0.93% on M1 rails alone with
+# M5 straps at 5.4 um and M6 at 10.8 um, against 0.4%. An estimate on the
+# placed tile with the same loads fell from 0.66% to 0.20% with M2 rails
+# beside the M1 rails, M5 at 2.7 um and M6 at 5.4 um.
+set tile_rail_layers {M1 M2}
+set tile_strap_pitch {M5 2.7 M6 5.4}
 
 # Scan
 set tile_phase_limit 0.30
@@ -48,8 +52,18 @@ set tile_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set tile_clock_root BUFx12f_ASAP7_75t_L
 
 # Repair
+# The first routed tile left 41 pins up to 69 ps over the Liberty's 320 ps
+# slew limit after extraction, on nets that the estimates had passed
+set tile_slew_margin 25
+set tile_cap_margin 20
 set tile_setup_margin 0.010
-set tile_hold_margin 0.015
+# The first routed tile missed hold by up to 5 ps after extraction, with
+# 15 ps of margin at global routing
+set tile_hold_margin 0.030
 
 # Routing
-set tile_fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each flavour's rows take fill of their own flavour
+set tile_fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend tile_fill_cells ${cell}_ASAP7_75t_$flavour }
+}

@@ -11,9 +11,11 @@ set_thread_count $::env(NUM_CORES)
 source $platform/liberty_suppressions.tcl
 if {![info exists tile_corners]} { set tile_corners {slow} }
 set tile_corner_tags {slow SS fast FF typical TT}
+# The platform holds a second, later SIMPLE library for RVT at FF. Its own
+# corner lists name the first, so the later one is left out.
 proc tile_libraries {tag} {
   global platform
-  lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_*]
+  lsearch -all -inline -not [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_${tag}_nldm_*]] *_250407.*
 }
 if {[llength $tile_corners] == 1} {
   foreach lib [tile_libraries [dict get $tile_corner_tags $tile_corners]] { read_liberty $lib }

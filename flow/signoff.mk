@@ -1,0 +1,58 @@
+# Own sign-off checks
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+OWN_TILE_DB ?= $(BUILD)/tq_shard/final/6_final.odb
+OWN_TOP_DB ?= $(BUILD)/elbaite_tq/final/6_final.odb
+OWN_TILE_CHAINS ?= $(BUILD)/tq_shard/views/tq_shard.chains.json
+OWN_TOP_CHAINS ?= $(BUILD)/elbaite_tq/views/elbaite_tq.chains.json
+OWN_REPORTS ?= $(BUILD)/own_checks
+OWN_THREADS ?= 2
+
+OWN_PYTHON = FLOW_HOME=$(FLOW_HOME) openroad -python -no_splash -threads 1 -exit
+
+OWN_CHECKS = own-hold-buffers own-slvt own-chains own-shift-phases own-utilization own-channels own-flat-timing
+.PHONY: own-checks $(OWN_CHECKS)
+
+# Run every check, and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed"
+
+own-hold-buffers:
+	$(OWN_PYTHON) flow/signoff/hold_buffers.py $(OWN_TILE_DB)
+
+own-slvt:
+	$(OWN_PYTHON) flow/signoff/slvt_share.py $(OWN_TILE_DB) $(OWN_TOP_DB)
+
+own-chains:
+	$(OWN_PYTHON) flow/signoff/chains.py $(OWN_TILE_DB) $(OWN_TILE_CHAINS) $(OWN_TOP_DB) $(OWN_TOP_CHAINS)
+
+own-shift-phases:
+	$(OWN_PYTHON) flow/signoff/shift_phases.py $(OWN_TILE_DB) $(OWN_TOP_DB)
+
+own-utilization:
+	$(OWN_PYTHON) flow/signoff/utilization.py $(OWN_TILE_DB)
+
+own-channels:
+	$(OWN_PYTHON) flow/signoff/channels.py $(OWN_TOP_DB)
+
+# Run every mode and corner in a session of its own, and fail at the end if any session failed
+own-flat-timing:
+	@mkdir -p $(OWN_REPORTS)/flat
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(OWN_REPORTS)/flat/$$mode.$$corner.log; \
+	    ( FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(OWN_REPORTS)/flat BUILD=$(BUILD) FLOW_HOME=$(FLOW_HOME) \
+	      sta -no_init -no_splash -threads $(OWN_THREADS) -exit flow/signoff/flat_timing.tcl 2>&1; echo "flat: exit $$?" ) \
+	      | tee $$log | grep --line-buffered "^flat:"; \
+	    grep -q "^flat: exit 0$$" $$log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed

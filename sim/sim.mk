@@ -1,0 +1,87 @@
+# Gate-level shift and reset simulations
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+SIM_BUILD ?= $(BUILD)/sim
+SIM_PYTHON ?= python3
+SIM_TIMEOUT ?= 3600
+SHIFT_SEED ?= 1
+
+SIM_CELLS := $(SIM_BUILD)/cells/asap7_cells.v
+SIM_CELL_SUMMARY := $(SIM_BUILD)/cells/asap7_cells.json
+SIM_SRAM_MODEL := tb/models/fakeram7_64x256.sv
+
+# Final netlists and chain definitions of both levels
+SIM_TILE_VIEWS ?= $(BUILD)/tq_shard/views
+SIM_TOP_VIEWS ?= $(BUILD)/elbaite_tq/views
+SHIFT_TILE_NETLIST ?= $(SIM_TILE_VIEWS)/tq_shard.v
+SHIFT_TILE_CHAINS ?= $(SIM_TILE_VIEWS)/tq_shard.chains.json
+SHIFT_TOP_NETLIST ?= $(SIM_TOP_VIEWS)/elbaite_tq.v
+SHIFT_TOP_CHAINS ?= $(SIM_TOP_VIEWS)/elbaite_tq.chains.json
+XCHECK_TILE_NETLIST ?= $(SIM_TILE_VIEWS)/tq_shard.v
+XCHECK_TOP_NETLIST ?= $(SIM_TOP_VIEWS)/elbaite_tq.v
+XCHECK_TOP_TILE_NETLIST ?= $(XCHECK_TILE_NETLIST)
+
+.PHONY: shift-sim shift-sim-tile shift-sim-top xcheck-sim xcheck-sim-tile xcheck-sim-top xcheck-sim-synth sim-cells
+
+shift-sim: shift-sim-tile shift-sim-top
+xcheck-sim: xcheck-sim-tile xcheck-sim-top
+
+# Run a compiled testbench under a time limit, and pass only on its verdict line
+define sim_run
+	timeout $(SIM_TIMEOUT) vvp -n $(1) $(2) | tee $(3)
+	@grep -q "^$(4) PASS" $(3) && ! grep -q "^$(4) FAIL" $(3) \
+		|| { echo "$(4) FAIL: no passing verdict in $(3)"; exit 1; }
+endef
+
+# Stop on a netlist that isn't there
+define sim_require
+	@for file in $(1); do test -f $$file || { echo "sim: missing file $$file"; exit 1; }; done
+endef
+
+# Cell models from the platform's Liberty files
+sim-cells: $(SIM_CELLS)
+
+$(SIM_CELLS): sim/cells/liberty_models.py
+	@mkdir -p $(dir $@)
+	$(SIM_PYTHON) sim/cells/liberty_models.py --platform $(FLOW_HOME)/platforms/asap7 \
+		--verilog $@ --summary $(SIM_CELL_SUMMARY)
+
+# Shift through every chain of the tile
+shift-sim-tile: $(SIM_CELLS)
+	PYTHONDONTWRITEBYTECODE=1 $(SIM_PYTHON) sim/shift/shift_setup.py --design tq_shard --netlist $(SHIFT_TILE_NETLIST) \
+		--chains $(SHIFT_TILE_CHAINS) --cells $(SIM_CELL_SUMMARY) --hold-low clk --out $(SIM_BUILD)/shift/tile
+	iverilog -g2012 -s shift_tb -I $(SIM_BUILD)/shift/tile -o $(SIM_BUILD)/shift/tile/shift.vvp \
+		$(SIM_CELLS) $(SHIFT_TILE_NETLIST) sim/shift/shift_tb.sv
+	$(call sim_run,$(SIM_BUILD)/shift/tile/shift.vvp,+seed=$(SHIFT_SEED),$(SIM_BUILD)/shift/tile/shift.log,SHIFT)
+
+# Shift through every chain of the top, the tiles' chains included
+shift-sim-top: $(SIM_CELLS)
+	PYTHONDONTWRITEBYTECODE=1 $(SIM_PYTHON) sim/shift/shift_setup.py --design elbaite_tq --netlist $(SHIFT_TOP_NETLIST) \
+		--netlist $(SHIFT_TILE_NETLIST) --chains $(SHIFT_TOP_CHAINS) --block tq_shard=$(SHIFT_TILE_CHAINS) \
+		--model fakeram7_64x256 --cells $(SIM_CELL_SUMMARY) --hold-low core_clk --hold-low hclk \
+		--out $(SIM_BUILD)/shift/top
+	iverilog -g2012 -s shift_tb -I $(SIM_BUILD)/shift/top -o $(SIM_BUILD)/shift/top/shift.vvp \
+		$(SIM_CELLS) $(SIM_SRAM_MODEL) $(SHIFT_TILE_NETLIST) $(SHIFT_TOP_NETLIST) sim/shift/shift_tb.sv
+	$(call sim_run,$(SIM_BUILD)/shift/top/shift.vvp,+seed=$(SHIFT_SEED),$(SIM_BUILD)/shift/top/shift.log,SHIFT)
+
+# Reset the tile from an unknown state
+xcheck-sim-tile: $(SIM_CELLS)
+	$(call sim_require,$(XCHECK_TILE_NETLIST))
+	@mkdir -p $(SIM_BUILD)/xcheck/tile
+	iverilog -g2012 -s tile_xcheck_tb -o $(SIM_BUILD)/xcheck/tile/xcheck.vvp \
+		$(SIM_CELLS) $(XCHECK_TILE_NETLIST) sim/xcheck/tile_xcheck_tb.sv
+	$(call sim_run,$(SIM_BUILD)/xcheck/tile/xcheck.vvp,,$(SIM_BUILD)/xcheck/tile/xcheck.log,XCHECK)
+
+# Reset the top and its tiles from an unknown state
+xcheck-sim-top: $(SIM_CELLS)
+	$(call sim_require,$(XCHECK_TOP_NETLIST) $(XCHECK_TOP_TILE_NETLIST))
+	@mkdir -p $(SIM_BUILD)/xcheck/top
+	iverilog -g2012 -s top_xcheck_tb -o $(SIM_BUILD)/xcheck/top/xcheck.vvp \
+		$(SIM_CELLS) $(SIM_SRAM_MODEL) $(XCHECK_TOP_TILE_NETLIST) $(XCHECK_TOP_NETLIST) sim/xcheck/top_xcheck_tb.sv
+	$(call sim_run,$(SIM_BUILD)/xcheck/top/xcheck.vvp,,$(SIM_BUILD)/xcheck/top/xcheck.log,XCHECK)
+
+# The same reset check on the synthesized netlists, before layout
+xcheck-sim-synth: $(SIM_CELLS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck-sim SIM_BUILD=$(SIM_BUILD)/synth SIM_CELLS=$(SIM_CELLS) SIM_CELL_SUMMARY=$(SIM_CELL_SUMMARY) \
+		XCHECK_TILE_NETLIST=$(BUILD)/tq_shard/synth/1_synth.v XCHECK_TOP_NETLIST=$(BUILD)/elbaite_tq/synth/1_synth.v
