@@ -1,0 +1,85 @@
+Shard tile from chains to GDS
+=============================
+
+These runs take the shard tile from its global placement through chain
+stitching, the clock tree, repair at both corners, global and detailed
+routing, fill and stream-out, and write its hand-off views. You repeat the
+whole tile with ``make tile-views tile-gds``. Slack below is at SS with 5%
+derates and 35 ps of setup uncertainty unless a corner is named.
+
+First layout, outline from 15% growth
+-------------------------------------
+
+The outline was sized for 15% of growth from the scan netlist, as the
+placement run had assumed: 100.224 x 142.560 um, an L of 10,716 um2. The
+chains, the tree and global routing ran clean, but the cells grew only 3.3%
+by global routing::
+
+    tile: scan netlist 5283 um2, at the end 6075 um2, L needed 10474 um2
+    cells 39102 area 5456.17 util 0.509
+
+At 51% of the L the tile would have ended 7 points under its 58% target, so
+the run was stopped before detailed routing (which had also stopped at once
+on ``[ERROR DRT-0509] -bottom_routing_layer is deprecated``, since fixed).
+The growth allowance became 4%, which gives the outline below.
+
+Second layout, 95.040 x 133.920 um
+----------------------------------
+
+================================  ==========================================
+stage                             result
+================================  ==========================================
+floorplan                         95.040 x 133.920 um, notch 47.520 x 66.960
+                                  um, L 9,546 um2
+chains                            20 chains of 286 to 292 flops, five in
+                                  each phase
+placement, ideal clocks           WNS +18.3 ps
+clock tree                        insertion 292 to 295 ps mean per phase at
+                                  SS, 166 to 168 ps at FF; spread of the
+                                  phase means 2.8 ps (SS) and 2.3 ps (FF);
+                                  skew inside a phase at most 28 ps
+repair after the tree             WNS +0.1 ps, hold -0.2 ps, 421 hold buffers
+shift-mode hold                   +0.2 ps, nothing inserted
+global routing                    no overflow, 38.5% of the resources;
+                                  WNS -69.7 ps before repair, +6.5 ps after,
+                                  hold -0.3 ps
+detailed routing                  0 violations after 1,600 s on 8 threads
+================================  ==========================================
+
+The whole sign-off run on this layout (``signoff run signoff/tq_shard.toml``)
+ended ``SIGNOFF FAIL`` with 21 checks passed and these failures::
+
+    FAIL  structure    fail drivers: 20 nets with drivers that can fight ... scan_out[0], scan_out[10], ...
+    FAIL  electrical   fail slew/func/SS: 41 pins over; worst _66239_/A 0.3887 ns (at most 0.32)
+    FAIL  slack        fail hold/func/SS: -0.004687 ns (at least 0), scan_in[3] to u_sorter.g_cell[22].u_cell.resident_entry[25]$_DFF_P_/SI
+                       fail hold/func/FF: -0.003524 ns (at least 0), mem_rdata[165] to u_refill.lane[165]$_DFFE_PP_/D; 34 of 11588 endpoints miss
+    FAIL  drc          fail rule/V1.S.3: 75 of 'Min. corner-to-corner spacing between two V1 instances' ...; stock blocks have none
+    FAIL  ir           fail drop/VDD: 0.931 % (at most 0.4), 6.52 mV at clkbuf_3_6__f_u_clock_mux3.clk_out
+    ERROR record       runs/signoff.csv has no row for tq_shard
+
+Its passing figures: setup +9.3 ps (func, SS), +912 ps (shift, SS); power
+15.35 mW at the peak workload; 57.1% of the L (5,449 um2 of cells); bench,
+gate-level simulation, equivalence, LVS, crossings, grid, coverage (lines
+100%, branches 99.2%) and mutants (90% and 85%) pass.
+
+Diagnosis and fixes, all in the third layout:
+
+- Two drivers on every ``scan_out``. The RTL ties the chain outputs low, and
+  synthesis put a buffer behind the tie cell on each. The stitcher moved the
+  port to the chain's last flop but left the buffer on the old net, which
+  kept the port's name, so the written netlist joined both. The stitcher now
+  removes every cell left without a load behind the old net, and renames an
+  old net that still has loads.
+- V1 corner spacing. Every marker stands on an M5 strap column (x at 5.4 um
+  steps), where the grid's M1 to M5 via stacks meet the router's V1 vias.
+  The grid now has M2 rails beside the M1 rails and connects M1 to M2 and M2
+  to M5, like the platform's own grid, whose blocks show no such marker.
+- IR drop. 15.35 mW, nearly twice the planned 10 mW, on M1 rails alone. An
+  estimate in OpenROAD on the placed tile with equal loads for every variant
+  gave 0.66% for this grid, 0.38% with M2 rails, and 0.20% with M2 rails, M5
+  straps at 2.7 um and M6 at 5.4 um. The last is the new grid.
+- Slew. A BUFx10 driving 76 pins reached 389 ps after extraction, where the
+  estimates had passed it. Repair now keeps 25% of slew margin and 20% of
+  capacitance margin.
+- Hold. Global routing left -0.3 ps with 15 ps of margin, and extraction
+  took up to 5 ps more. The margin is now 30 ps.
