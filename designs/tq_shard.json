@@ -57,7 +57,8 @@
       "+test=ahb +seed=8",
       "+test=review +seed=9",
       "+test=mixed +seed=10",
-      "+test=mixed +seed=11"
+      "+test=mixed +seed=11 +capture",
+      "+test=late +seed=12"
     ],
     "instance": "dut.g_shard[0].u_shard"
   },

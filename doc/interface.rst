@@ -111,7 +111,7 @@ full shard                                          the shard's queue fills, the
 insert while a refill pauses the shard              queued in the shard's 8-entry queue
 spill and refill want the one SRAM port             the spill's two write cycles go first
 insert outside the window                           clamped to the window's edge and counted
-release port stalled past the lateness limit        ``STATUS.late_error[k]`` is set and ``LATE_COUNT[k]``
+release port stalled past the lateness limit        ``ERROR[k]`` is set and ``LATE_COUNT[k]``
                                                     increments. Order is no longer guaranteed.
 AHB read of a core register during a core reset     ERROR response, no wait on the core
 AHB read when a core reset starts mid-transfer      ERROR response, unless the core had already taken

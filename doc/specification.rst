@@ -62,8 +62,11 @@ error bit. It is stored and released like any other entry.
 A tile raises its late event when its head entry, or the earliest deadline
 of its stored blocks, has a lateness of 2^18 - 2 ticks or more by the tile's
 time base, which trails ``time_now`` by two cycles. The event is a one-cycle
-pulse when the condition starts. The top counts the events per shard and
-sets that shard's sticky late error bit.
+pulse when the condition starts, and one stall gives one event: the
+condition counts as still present while the sorter's head is empty, so the
+gaps between refilled entries that merge during the stall raise no new
+event. It ends when a head that is not late is seen. The top counts the
+events per shard and sets that shard's sticky late error bit.
 
 Shard tile
 ----------

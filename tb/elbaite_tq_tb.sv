@@ -86,6 +86,13 @@ module elbaite_tq_tb;
   // Single slave, so the bus ready is the slave's own
   assign hready = hreadyout;
 
+  // Scan capture: with scan_mode high and scan_en low every register takes its shift-phase clock and
+  // captures its functional input, so driving the four shift clocks in phase with core_clk must not change
+  // what the ports show. The fabric registers then run on scan_clk2 too.
+  logic capture = 1'b0;
+  logic [3:0] scan_clk;
+  assign scan_clk = {4{capture && core_clk}};
+
   elbaite_tq dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -109,11 +116,11 @@ module elbaite_tq_tb;
     .hreadyout(hreadyout),
     .hresp(hresp),
     .hrdata(hrdata),
-    .scan_clk0(1'b0),
-    .scan_clk1(1'b0),
-    .scan_clk2(1'b0),
-    .scan_clk3(1'b0),
-    .scan_mode(1'b0),
+    .scan_clk0(scan_clk[0]),
+    .scan_clk1(scan_clk[1]),
+    .scan_clk2(scan_clk[2]),
+    .scan_clk3(scan_clk[3]),
+    .scan_mode(capture),
     .scan_en(1'b0),
     .scan_in('0),
     .scan_out()
@@ -124,6 +131,7 @@ module elbaite_tq_tb;
   string test_name;
   int seed;
   real core_period;
+  real hclk_period;
   real hclk_phase;
   int errors;
   int max_errors;
@@ -181,7 +189,13 @@ module elbaite_tq_tb;
   int accepted_total;
   int released_total;
   int ready_low_run;
-  logic ready_after_reset;
+
+  // Release cycles kept while a directed test watches a shard's spacing, and the outputs expected in the
+  // last cycle before a core reset reaches them
+  logic spacing_watch;
+  int offer_cycles [SHARDS][$];
+  logic edge_check;
+  logic [7:0] edge_valid;
 
   // Stimulus controls
   int tick_mode;
@@ -222,6 +236,9 @@ module elbaite_tq_tb;
   logic ahb_rsp_aborted;
   int ahb_waits;
   logic ahb_error_first;
+  int ahb_launch_cycle;
+  int ahb_launch_hcycle;
+  int ahb_done_cycle;
 
   // Fabric register mirror
   int water_high;
@@ -532,6 +549,13 @@ module elbaite_tq_tb;
     core_quiet = quiet;
     live = started && !quiet;
 
+    // Check that the outputs still stand after the third edge after the fall
+    if (edge_check && !core_rst_n && cycle == core_fall + 3) begin
+      if (!ready_now || valid_now != edge_valid)
+        fail($sformatf("insert_ready %b and release_valid %b after the third edge of a core reset, expected 1 and %b",
+                       ready_now, valid_now, edge_valid));
+    end
+
     // Check the outputs held in reset
     if (quiet) begin
       if (ready_now)
@@ -550,8 +574,11 @@ module elbaite_tq_tb;
       for (int k = 0; k < SHARDS; k++) begin
         word = data_now[33*k +: 33];
         if (valid_now[k]) begin
-          if (!offer_open[k])
+          if (!offer_open[k]) begin
             check_release(k, word);
+            if (spacing_watch)
+              offer_cycles[k].push_back(cycle);
+          end
           else if (word != offer_data[k])
             fail($sformatf("release_data of shard %0d changed from %09h to %09h while valid and not ready", k, offer_data[k], word));
           offer_data[k] = word;
@@ -611,10 +638,8 @@ module elbaite_tq_tb;
     end else begin
       insert_held = insert_valid;
     end
-    if (live && cycle == live_start + 1 && !ready_now && !ready_after_reset)
-      fail("insert_ready still low two cycles after the core reset ended");
-    if (live && cycle == live_start)
-      ready_after_reset = ready_now;
+    if (live && cycle == live_start && !ready_now)
+      fail("insert_ready low after the fifth edge after the core reset ended");
     if (live && !ready_now)
       ready_low_run++;
     else
@@ -704,6 +729,7 @@ module elbaite_tq_tb;
         ahb_rsp_error = resp_now;
         ahb_rsp_aborted = 1'b0;
         ahb_state = AHB_IDLE;
+        ahb_done_cycle = cycle;
         ahb_done = 1'b1;
       end else begin
         if (resp_now)
@@ -736,6 +762,8 @@ module elbaite_tq_tb;
       hwrite = ahb_req_write;
       hsize = ahb_req_size;
       ahb_req = 1'b0;
+      ahb_launch_cycle = cycle;
+      ahb_launch_hcycle = hcycle;
       ahb_launched = 1'b1;
       ahb_state = AHB_ADDRESS;
     end
@@ -1024,7 +1052,7 @@ module elbaite_tq_tb;
   function automatic int reset_core_min();
     int n;
     n = RESET_CORE_CYCLES;
-    while (n * core_period < RESET_HCLK_CYCLES * HCLK_PERIOD)
+    while (n * core_period < RESET_HCLK_CYCLES * hclk_period)
       n++;
     return n;
   endfunction
@@ -1032,7 +1060,7 @@ module elbaite_tq_tb;
   function automatic int reset_hclk_min();
     int n;
     n = RESET_HCLK_CYCLES;
-    while (n * HCLK_PERIOD < RESET_CORE_CYCLES * core_period)
+    while (n * hclk_period < RESET_CORE_CYCLES * core_period)
       n++;
     return n;
   endfunction
@@ -1102,6 +1130,7 @@ module elbaite_tq_tb;
   task automatic test_full();
     int taken;
     int n;
+    logic [31:0] spills_start [SHARDS];
 
     phase("full: fill shard 5 with time stopped");
     tick_mode = TICK_OFF;
@@ -1151,6 +1180,71 @@ module elbaite_tq_tb;
     tick_mode = TICK_ALWAYS;
     random_traffic(3000, 0, 600, 100);
     drain(12000, 1'b1);
+    check_registers(1'b1);
+
+    // Every slot of every shard holds a block, so each slot and each node of each tracker tree takes part
+    phase("full: every shard to capacity with time stopped");
+    tick_mode = TICK_OFF;
+    all_ready(READY_HIGH);
+    for (int s = 0; s < SHARDS; s++)
+      read_counter(REG_SPILLS, s, spills_start[s]);
+    for (int i = 0; i < capacity + INSERT_BUFFER; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_ahead(s, 20'(1000 + test_rand(2000)));
+    wait_inserts(40000);
+    wait_cycles(depth + 100);
+    for (int s = 0; s < SHARDS; s++) begin
+      reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(capacity + INSERT_BUFFER), 32'h3FF, $sformatf("OCCUPANCY[%0d] when full", s));
+      reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + SLOTS, 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] when full", s));
+    end
+
+    // Give the new inserts leads beyond the stored deadlines, because an insert that waits in the queue of a
+    // full shard is not in the shard yet and may fall due there
+    phase("full: every shard releases with random stalls, inserts resume");
+    ready_pct = 60;
+    all_ready(READY_RANDOM);
+    tick_mode = TICK_ALWAYS;
+    random_traffic(3000, 2000, 4000, 100);
+    drain(12000, 1'b1);
+    check_registers(1'b1);
+
+    for (int pass = 0; pass < 2; pass++)
+      earliest_block(pass == 0 ? 8 : SLOTS - 1);
+  endtask
+
+  // Fill every slot, the given one with the earliest block, and the sorter with two early entries and 29
+  // entries between that block and the others. With no slot free, the spill that the sorter's count asks for
+  // waits until the refill of the earliest block ends, and the block must leave before the later entries.
+  task automatic earliest_block(int slot);
+    logic [19:0] base;
+
+    phase($sformatf("full: every slot in use, the earliest block in slot %0d", slot));
+    set_marks(17, 1);
+    tick_mode = TICK_OFF;
+    all_ready(READY_HIGH);
+    base = tn_model;
+    for (int s = 0; s < SHARDS; s++) begin
+      insert_at(s, base + 20'd100);
+      insert_at(s, base + 20'd101);
+    end
+    for (int i = 0; i < BLOCK * slot; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd5000 + 20'(i));
+    for (int i = 0; i < BLOCK; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd1000 + 20'(i));
+    for (int i = 0; i < BLOCK * (SLOTS - 1 - slot); i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd6000 + 20'(i));
+    for (int i = 0; i < depth - BLOCK - 3; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd2000 + 20'(i));
+    wait_inserts(20000);
+    wait_cycles(depth + 60);
+    for (int s = 0; s < SHARDS; s++)
+      reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(depth - BLOCK - 1 + SLOTS * BLOCK), 32'h3FF, $sformatf("OCCUPANCY[%0d] with every slot in use", s));
+    drain(12000, 1'b0);
+    set_marks(HIGH_RESET, LOW_RESET);
     check_registers(1'b1);
   endtask
 
@@ -1301,6 +1395,14 @@ module elbaite_tq_tb;
     while (pending[2].size() + pending[3].size() > 0 && cycle < 300000)
       wait_cycles(1000);
     drain(4000, 1'b0);
+    check_registers(1'b1);
+
+    // The drain after such a stall is the late test's. A core reset clears these shards instead.
+    phase("window: every port stalled past the late event with blocks stored");
+    late_stall(60, 200, 2);
+    core_reset(reset_core_min());
+    wait_core_live();
+    wait_marks_sent();
     check_registers(1'b1);
   endtask
 
@@ -1458,6 +1560,22 @@ module elbaite_tq_tb;
     tick_mode = TICK_OFF;
     probe_high_mark(3, HIGH_RESET, base);
     drain(2000, 1'b0);
+
+    phase("resets: outputs at both edges of a core reset, every port holding an offer");
+    tick_mode = TICK_OFF;
+    all_ready(READY_LOW);
+    for (int s = 0; s < SHARDS; s++)
+      insert_at(s, tn_model - 20'd1);
+    wait_inserts(100);
+    wait_cycles(40);
+    edge_valid = 8'hFF;
+    edge_check = 1'b1;
+    core_reset(reset_core_min());
+    edge_check = 1'b0;
+    wait_core_live();
+    all_ready(READY_HIGH);
+    wait_cycles(20);
+    check_registers(1'b1);
   endtask
 
   task automatic test_minreset();
@@ -1583,6 +1701,7 @@ module elbaite_tq_tb;
     logic [19:0] base;
     logic [11:0] unmapped [6];
     logic [11:0] core_regs [9];
+    int rise_hcycle;
 
     phase("ahb: identity, unmapped addresses, read-only writes, low address bits, sizes");
     unmapped = '{12'h018, 12'h0FC, 12'h118, 12'h11C, 12'h200, 12'hFFC};
@@ -1663,6 +1782,37 @@ module elbaite_tq_tb;
     wait_core_live();
     wait_hclk(8);
     check_registers(1'b1);
+
+    // Read TIME a few hclk cycles after a core reset that cut a counter read short, one delay per pass, so that
+    // one read lands in the first cycle in which the fabric sees the core again. An OKAY answer gives the time
+    // base at some cycle of the read, never the counter of the aborted one.
+    phase("ahb: TIME read just after a core reset that cut a counter read short");
+    tick_mode = TICK_ALWAYS;
+    all_ready(READY_HIGH);
+    for (int i = 0; i < 28; i++) begin
+      fork
+        ahb_access(REG_RELEASES + 12'(32 * (i % SHARDS)), 1'b0, 32'h0, 3'b010, data, error, waits, aborted);
+        begin
+          wait (ahb_launched);
+          core_reset_left = reset_core_min() + i / 7;
+        end
+      join
+      if (aborted || !error)
+        fail($sformatf("counter read as a core reset starts: %s %08h, expected ERROR", aborted ? "no end" : "OKAY", data));
+      wait (core_rst_n);
+      rise_hcycle = hcycle;
+      wait_hclk(i % 7);
+      ahb_access(REG_TIME, 1'b0, 32'h0, 3'b010, data, error, waits, aborted);
+      if (aborted)
+        fail("TIME read after a core reset did not complete");
+      else if (!error && (data[19:0] < tn_at(ahb_launch_cycle - 1) || data[19:0] > tn_at(ahb_done_cycle - 1)))
+        fail($sformatf("TIME read after a core reset gives %05h, outside the time base %05h to %05h of its transfer",
+                       data[19:0], tn_at(ahb_launch_cycle - 1), tn_at(ahb_done_cycle - 1)));
+      wait_cycles(10);
+    end
+    tick_mode = TICK_OFF;
+    wait_cycles(20);
+    check_registers(1'b1);
   endtask
 
   // Write WATER while the core is in reset: stored at once, sent when the reset ends
@@ -1677,6 +1827,9 @@ module elbaite_tq_tb;
   endtask
 
   task automatic test_review();
+    int n;
+    int fill;
+    int run;
     logic [19:0] base;
     logic [31:0] spills_before;
     logic [31:0] refills_before;
@@ -1853,6 +2006,104 @@ module elbaite_tq_tb;
     set_marks(HIGH_RESET, LOW_RESET);
     drain(2000, 1'b0);
     check_registers(1'b1);
+
+    // Refill one block into each empty sorter. Its entries enter T[0] one a cycle and each leaves as it reaches
+    // the head, so the block leaves at one entry every two cycles with nothing to wait for in the tracker.
+    phase("review: a block refilled into an empty sorter leaves at one entry every two cycles");
+    set_marks(17, 1);
+    tick_mode = TICK_OFF;
+    all_ready(READY_LOW);
+    base = tn_model - 20'd100;
+    for (int i = 0; i < 22; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'(2 * i));
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+    for (int s = 0; s < SHARDS; s++)
+      offer_cycles[s].delete();
+    spacing_watch = 1'b1;
+    all_ready(READY_HIGH);
+    wait_cycles(200);
+    spacing_watch = 1'b0;
+    for (int s = 0; s < SHARDS; s++) begin
+      n = offer_cycles[s].size();
+      if (pending[s].size() != 0 || n < BLOCK) begin
+        fail($sformatf("shard %0d kept %0d of its 22 entries", s, pending[s].size()));
+      end else begin
+        for (int i = n - BLOCK + 1; i < n; i++)
+          if (offer_cycles[s][i] - offer_cycles[s][i-1] > 2)
+            fail($sformatf("shard %0d: %0d cycles between releases %0d and %0d of a refilled block", s,
+                           offer_cycles[s][i] - offer_cycles[s][i-1], i - (n - BLOCK), i - (n - BLOCK) + 1));
+      end
+    end
+
+    // Leave 17 residents behind a stalled port, add an insert later than all of them, which spills the last 16,
+    // and open the port near the copy. The insert reaches the head while the tree does not show the block yet,
+    // and must wait for the block's refill.
+    phase("review: an insert reaches the head before the tree shows the block spilled ahead of it");
+    for (int offset = 0; offset < 16; offset++) begin
+      tick_mode = TICK_OFF;
+      all_ready(READY_LOW);
+      base = tn_model - 20'd80;
+      for (int i = 0; i < 21; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'(i));
+      wait_inserts(400);
+      wait_cycles(depth + 20);
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd40);
+      for (int t = 0; t < SHARDS + 16; t++) begin
+        for (int s = 0; s < SHARDS; s++)
+          if (t == s + offset)
+            ready_mode[s] = READY_HIGH;
+        wait_cycles(1);
+      end
+      wait_cycles(120);
+      for (int s = 0; s < SHARDS; s++)
+        if (pending[s].size() != 0)
+          fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
+    end
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
+
+    // Store one block below a full sorter whose head is earlier than the block, then let the head leave while a
+    // run of inserts travels through the outer cells of the tail zone. The spill-first moves each of them 16
+    // cells back, and none may also pass on to the next cell. Each pass sets the sorter's fill, the length
+    // of the run and the delay to the release, which together place the run on different outer cells.
+    phase("review: a spill-first moves entries travelling in the outer cells");
+    set_marks(depth - 2, 1);
+    all_ready(READY_HIGH);
+    for (int pass = 0; pass < 40; pass++) begin
+      fill = (pass < 10) ? depth - 12 : (pass < 20) ? depth - 6 : (pass < 30) ? depth - 3 : depth - 2;
+      run = depth - 1 - fill;
+      tick_mode = TICK_OFF;
+      base = tn_model;
+      for (int i = 0; i < depth - 1; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd100 + 20'(i));
+      wait_inserts(1000);
+      wait_cycles(depth + 40);
+      tick_to(base + 20'd100 + 20'(depth - 1 - BLOCK - 2));
+      wait_cycles(40);
+      for (int i = 0; i < fill; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd200 + 20'(i));
+      wait_inserts(1000);
+      wait_cycles(depth + 40);
+      for (int s = 0; s < SHARDS; s++)
+        for (int i = 0; i < run; i++)
+          insert_at(s, base + 20'd300 + 20'(i));
+      wait_cycles(fill - 9 + pass % 10);
+      tick_by(1);
+      wait_cycles(100);
+      tick_to(base + 20'd360);
+      wait_cycles(100);
+      for (int s = 0; s < SHARDS; s++)
+        if (pending[s].size() != 0)
+          fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
+    end
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
   endtask
 
   task automatic test_mixed();
@@ -1903,6 +2154,68 @@ module elbaite_tq_tb;
     check_registers(1'b1);
   endtask
 
+
+  // Stall every port with its shard's entries just short of the lateness limit, some of them spilled into
+  // blocks, and let the time base carry them one tick at a time past the late event's threshold. The blocks'
+  // first deadlines stay within two ticks of the heads. Each shard counts exactly one late event, and none
+  // while the time base runs a further number of ticks past the lateness limit.
+  task automatic late_stall(int count, int approach, int past);
+    logic [19:0] oldest;
+
+    tick_mode = TICK_OFF;
+    all_ready(READY_LOW);
+    oldest = tn_model - LATE_LIMIT + 20'(approach);
+    for (int i = 0; i < count; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, oldest + 20'(test_rand(3)));
+    wait_inserts(20 * count);
+    wait_cycles(depth + 60);
+    check_registers(1'b0);
+
+    phase($sformatf("%s: ports stalled, %0d ticks to the late event", test_name, approach - 2));
+    tick_by(approach - 3);
+    wait_cycles(8);
+    check_registers(1'b0);
+    tick_by(1);
+    wait_cycles(8);
+    for (int s = 0; s < SHARDS; s++)
+      exp_late[s]++;
+    check_registers(1'b0);
+    tick_by(2 + past);
+    wait_cycles(200);
+    check_registers(1'b0);
+  endtask
+
+  // Let every stalled shard drain with time stopped, its refills merging and its head emptying and filling
+  // again. The stall is still one late event.
+  task automatic late_drain(int count, int past);
+    phase("late: ports open with time stopped, every shard drains through its refills");
+    for (int s = 0; s < SHARDS; s++)
+      order_free[s] = (past > 0);
+    all_ready(READY_HIGH);
+    wait_cycles(20 * count);
+    if (pending_total() != 0)
+      fail($sformatf("late: %0d entries still pending after the drain", pending_total()));
+    for (int s = 0; s < SHARDS; s++)
+      order_free[s] = 1'b0;
+    check_registers(1'b1);
+  endtask
+
+  task automatic test_late();
+    phase("late: default marks, entries up to the lateness limit");
+    late_stall(100, 200, 0);
+    late_drain(100, 0);
+    drain(2000, 1'b0);
+
+    phase("late: lowest marks, so that each sorter empties before its refills, entries past the limit");
+    set_marks(17, 1);
+    late_stall(100, 200, 4);
+    late_drain(100, 4);
+    drain(2000, 1'b0);
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
+  endtask
+
   // ---------------------------------------------------------------------
   // Clocks, start-up and the test sequence
 
@@ -1917,7 +2230,13 @@ module elbaite_tq_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.111;
+    capture = $test$plusargs("capture");
+    hclk_period = HCLK_PERIOD;
     hclk_phase = 0.137 + 0.173 * (seed % 9);
+    if (capture) begin
+      hclk_period = core_period;
+      hclk_phase = 0.0;
+    end
 
     // Set every bench variable, since gate-level runs start from random state
     errors = 0;
@@ -1965,7 +2284,9 @@ module elbaite_tq_tb;
     accepted_total = 0;
     released_total = 0;
     ready_low_run = 0;
-    ready_after_reset = 1'b0;
+    spacing_watch = 1'b0;
+    edge_check = 1'b0;
+    edge_valid = '0;
     tick_mode = TICK_OFF;
     tick_pct = 100;
     tick_budget = 0;
@@ -1995,6 +2316,9 @@ module elbaite_tq_tb;
     ahb_rsp_aborted = 1'b0;
     ahb_waits = 0;
     ahb_error_first = 1'b0;
+    ahb_launch_cycle = 0;
+    ahb_launch_hcycle = 0;
+    ahb_done_cycle = 0;
     water_high = HIGH_RESET;
     water_low = LOW_RESET;
 
@@ -2017,13 +2341,13 @@ module elbaite_tq_tb;
     hwdata = '0;
 
     bench_ready = 1'b1;
-    $display("test %s, seed %0d, core period %0.3f ns, hclk period %0.1f ns at phase %0.3f ns",
-             test_name, seed, core_period, HCLK_PERIOD, hclk_phase);
+    $display("test %s, seed %0d, core period %0.3f ns, hclk period %0.3f ns at phase %0.3f ns%s",
+             test_name, seed, core_period, hclk_period, hclk_phase, capture ? ", scan capture on the shift clocks" : "");
     fork
       forever #(core_period / 2.0) core_clk = ~core_clk;
       begin
         #(hclk_phase);
-        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+        forever #(hclk_period / 2.0) hclk = ~hclk;
       end
       watchdog();
     join_none
@@ -2048,6 +2372,7 @@ module elbaite_tq_tb;
       "ahb": test_ahb();
       "review": test_review();
       "mixed": test_mixed();
+      "late": test_late();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2064,7 +2389,7 @@ module elbaite_tq_tb;
   // Stop a run that hangs
   task automatic watchdog();
     int limit;
-    limit = (test_name == "window") ? 320000 : 60000;
+    limit = (test_name == "window") ? 320000 : (test_name == "review") ? 120000 : 60000;
     while (cycle < limit)
       #(core_period * 1000);
     $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
