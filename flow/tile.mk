@@ -42,7 +42,17 @@ define tile_stage
 		echo "tile: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global tile-stitch tile-place tile-cts tile-shift tile-groute tile-route tile-final tile-gds tile-views tile-report tile-check tile-early FORCE
+# Run the hold ECO of one mode
+define tile_eco
+	@mkdir -p $(TILE)/logs $(TILE)/reports
+	@echo "tile: $(1) ECO started"
+	@TILE_ECO_MODE=$(1) TILE_ECO_SOURCE=$(2) TILE_ECO_TARGET=$(3) TILE_BUILD=$(TILE) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/tile/eco.tcl > $(TILE)/logs/$(3).log 2>&1 \
+		|| { tail -20 $(TILE)/logs/$(3).log; echo "tile: $(1) ECO failed, see $(TILE)/logs/$(3).log"; exit 1; }; \
+		grep -h "^tile:" $(TILE)/logs/$(3).log
+endef
+
+.PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-global tile-stitch tile-place tile-cts tile-shift tile-groute tile-route tile-eco tile-final tile-gds tile-views tile-image tile-report tile-check tile-early FORCE
 FORCE:
 
 tile-synth: $(TILE_SYNTH)/1_synth.v
@@ -56,10 +66,12 @@ tile-cts: $(TILE)/7_cts.odb
 tile-shift: $(TILE)/7_shift.odb
 tile-groute: $(TILE)/8_groute.odb
 tile-route: $(TILE)/9_route.odb
+tile-eco: $(TILE)/9_eco_shift.odb
 tile-final: $(TILE)/final/6_final.odb
 tile-gds: $(TILE)/final/6_final.gds
 tile-views: $(TILE_VIEWS)
 tile-report: $(TILE)/reports/6_place_timing.rpt $(TILE)/tq_shard_placed.png
+tile-image: $(TILE)/tq_shard_routed.png
 
 # Synthesis
 $(TILE)/synth.sum: $(TILE_DESIGN_JSON) $(TILE_SOURCES) flow/tile/config.mk $(TILE_SDC) FORCE
@@ -143,8 +155,21 @@ $(TILE)/9_route.sum: $(TILE)/8_groute.odb flow/tile/route.tcl $(TILE_SETUP) FORC
 $(TILE)/9_route.odb: $(TILE)/9_route.sum
 	$(call tile_stage,route)
 
+# Hold ECO on the extracted wires, functional mode and then shift mode
+$(TILE)/9_eco_func.sum: $(TILE)/9_route.odb flow/tile/eco.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(call tile_stamp)
+
+$(TILE)/9_eco_func.odb: $(TILE)/9_eco_func.sum
+	$(call tile_eco,func,9_route,9_eco_func)
+
+$(TILE)/9_eco_shift.sum: $(TILE)/9_eco_func.odb flow/tile/eco.tcl $(TILE_SETUP) $(TILE_SDC) FORCE
+	$(call tile_stamp)
+
+$(TILE)/9_eco_shift.odb: $(TILE)/9_eco_shift.sum
+	$(call tile_eco,shift,9_eco_func,9_eco_shift)
+
 # Fill and the final database
-$(TILE)/final.sum: $(TILE)/9_route.odb flow/tile/final.tcl $(TILE_SETUP) FORCE
+$(TILE)/final.sum: $(TILE)/9_eco_shift.odb flow/tile/final.tcl $(TILE_SETUP) FORCE
 	$(call tile_stamp)
 
 $(TILE)/final/6_final.odb: $(TILE)/final.sum
@@ -188,10 +213,11 @@ $(TILE)/reports/%_timing.rpt: $(TILE)/%.odb flow/tile/report.tcl $(TILE_SETUP) $
 		|| { tail -20 $(TILE)/logs/report_$*.log; exit 1; }
 	@grep -h "^tile:" $(TILE)/logs/report_$*.log
 
-$(TILE)/tq_shard_placed.png: $(TILE)/6_place.odb flow/tile/image.tcl
+$(TILE)/tq_shard_%.png: flow/tile/image.tcl
 	@mkdir -p $(TILE)/logs
-	QT_QPA_PLATFORM=offscreen TILE_BUILD=$(TILE) openroad -no_init -threads 1 -exit flow/tile/image.tcl > $(TILE)/logs/image.log 2>&1 \
-		|| { tail -20 $(TILE)/logs/image.log; exit 1; }
+	TILE_IMAGE_DB=$(TILE)/$(if $(filter routed,$*),final/6_final,6_place).odb TILE_IMAGE=$@ TILE_IMAGE_WIDTH=$(if $(filter routed,$*),400,1000) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -threads 1 -exit flow/tile/image.tcl > $(TILE)/logs/image_$*.log 2>&1 \
+		|| { tail -20 $(TILE)/logs/image_$*.log; exit 1; }
 	@test -s $@
 
 # Floorplan and scan targets on the placed tile

@@ -9,7 +9,15 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD := $(abspath $(BUILD))/elbaite_tq
 TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_ORFS)/results/asap7/elbaite_tq/base
-TOP_TILE_LEF ?= $(abspath $(BUILD))/tq_shard/views/tq_shard.lef
+TOP_TILE_VIEWS ?= $(abspath $(BUILD))/tq_shard/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/tq_shard.lef
+TOP_TILE_GDS ?= $(abspath $(BUILD))/tq_shard/final/6_final.gds
+TOP_TILE_CHAINS ?= $(TOP_TILE_VIEWS)/tq_shard.chains.json
+
+# Tile timing views, CORNER standing for slow, fast and typical. Give it
+# empty to time the top with the tiles as black boxes.
+TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/tq_shard_CORNER.lib
+TOP_TILE_LIBS = $(if $(TOP_TILE_LIB),$(foreach corner,slow fast typical,$(subst CORNER,$(corner),$(TOP_TILE_LIB))))
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, so it joins the
 # platform's own list here, where the platform can't overwrite it.
@@ -22,52 +30,111 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TOP_TILE_PORTS=$(TOP_BUILD)/tq_shard_ports.v \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-TOP_OPENROAD = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE) \
-  openroad -no_init -threads $(NUM_CORES)
+TOP_ENV = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE)
+TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(NUM_CORES)
 
 TOP_RTL = $(wildcard $(TOP_ROOT)/rtl/*.sv)
+TOP_SETUP = $(TOP_ROOT)/flow/top/settings.tcl $(TOP_ROOT)/rtl/tq_pkg.sv
+TOP_FUNC_SDC = $(TOP_ROOT)/constraints/elbaite_tq.func.sdc
+TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/elbaite_tq.shift.sdc
+TOP_MACROS = $(TOP_ROOT)/flow/top/macros.tcl
 
-.PHONY: top-synth top-floorplan top-pdn top-pins top-bumps top-ir top-ir-placed top-image top-global top-place top-clean
+# Write a stamp of the inputs' content; its date moves only when they change
+define top_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOP_TILE_LEF) $(TOP_TILE_LIB)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "top: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one of the top's OpenROAD stages, printing its progress lines
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top: $(1) started"
+	@start=$$(date +%s); $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/$(1).log; echo "top: $(1) failed, see $(TOP_BUILD)/logs/$(1).log"; exit 1; }; \
+	  grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/$(1).log; \
+	  echo "top: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: top-synth top-floorplan top-scan top-pdn top-pins top-bumps top-ir top-ir-placed top-ir-routed top-image \
+  top-global top-stitch top-place top-cts top-repair top-shift top-groute top-route top-final top-gds top-chains \
+  top-views top-power-sources top-clean FORCE
+FORCE:
 
 top-synth: $(TOP_BUILD)/synth/1_synth.v
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-scan: $(TOP_BUILD)/2_scan.odb
+top-pdn: $(TOP_BUILD)/3_pdn.odb
+top-pins: $(TOP_BUILD)/4_pins.odb
+top-bumps: $(TOP_BUILD)/bumps.toml
+top-global: $(TOP_BUILD)/5_1_global.odb
+top-stitch: $(TOP_BUILD)/5_2_stitch.odb
+top-place: $(TOP_BUILD)/5_place.odb
+top-cts: $(TOP_BUILD)/6_cts.odb
+top-repair: $(TOP_BUILD)/7_repair.odb
+top-shift: $(TOP_BUILD)/7_shift.odb
+top-groute: $(TOP_BUILD)/8_groute.odb
+top-route: $(TOP_BUILD)/9_route.odb
+top-final: $(TOP_BUILD)/final/6_final.odb
+top-gds: $(TOP_BUILD)/final/6_final.gds
+top-chains: $(TOP_BUILD)/views/elbaite_tq.chains.json
+top-views: $(TOP_BUILD)/views/elbaite_tq.v $(TOP_BUILD)/views/elbaite_tq.chains.json
 
+# Synthesis
 $(TOP_BUILD)/tq_shard_ports.v: $(TOP_RTL)
 	mkdir -p $(TOP_BUILD)
 	cd $(TOP_ROOT) && yosys -q -l $(TOP_BUILD)/tq_shard_ports.log \
 	  -p "read_slang --top tq_shard rtl/tq_pkg.sv $(filter-out %/tq_pkg.sv,$(sort $(TOP_RTL))); blackbox tq_shard; write_verilog -blackboxes $@"
 
 # The flow stops at the netlist, because its own database step needs the tile's LEF.
-$(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/tq_shard_ports.v $(TOP_ROOT)/flow/top/config.mk $(TOP_ROOT)/constraints/elbaite_tq.func.sdc
+$(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/tq_shard_ports.v $(TOP_ROOT)/flow/top/config.mk $(TOP_FUNC_SDC)
 	$(TOP_ORFS_MAKE) $(TOP_RESULTS)/1_2_yosys.v
 	mkdir -p $(TOP_BUILD)/synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $@
 	$(PYTHON_EXE) $(TOP_ROOT)/flow/top/cell_count.py $(TOP_ORFS)/reports/asap7/elbaite_tq/base/synth_stat.txt > $(TOP_BUILD)/synth/cells.txt
 	cat $(TOP_BUILD)/synth/cells.txt
 
-top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+# Floorplan, tiles, SRAMs, rows, taps and regions
+$(TOP_BUILD)/stamps/2_floorplan.sum: $(TOP_BUILD)/synth/1_synth.v $(TOP_TILE_LEF) $(TOP_ROOT)/flow/top/floorplan.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) FORCE
+	$(call top_stamp)
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth/1_synth.v $(TOP_TILE_LEF) $(TOP_ROOT)/flow/top/floorplan.tcl $(TOP_ROOT)/flow/top/settings.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/2_floorplan.log -exit $(TOP_ROOT)/flow/top/floorplan.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/stamps/2_floorplan.sum
+	$(call top_stage,floorplan)
 
-top-pdn: $(TOP_BUILD)/3_pdn.odb
+# Scan flops
+$(TOP_BUILD)/stamps/2_scan.sum: $(TOP_BUILD)/2_floorplan.odb $(TOP_ROOT)/flow/top/scan.tcl $(TOP_ROOT)/flow/top/phases.tcl $(TOP_SETUP) $(TOP_SHIFT_SDC) FORCE
+	$(call top_stamp)
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_ROOT)/flow/top/pdn.tcl $(TOP_ROOT)/flow/top/macros.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/3_pdn.log -exit $(TOP_ROOT)/flow/top/pdn.tcl
+$(TOP_BUILD)/2_scan.odb: $(TOP_BUILD)/stamps/2_scan.sum
+	$(call top_stage,scan)
 
-top-pins: $(TOP_BUILD)/4_pins.odb
+# Power grid
+$(TOP_BUILD)/stamps/3_pdn.sum: $(TOP_BUILD)/2_scan.odb $(TOP_ROOT)/flow/top/pdn.tcl $(TOP_MACROS) $(TOP_SETUP) FORCE
+	$(call top_stamp)
 
-$(TOP_BUILD)/4_pins.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_ROOT)/flow/top/pins.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/4_pins.log -exit $(TOP_ROOT)/flow/top/pins.tcl
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/stamps/3_pdn.sum
+	$(call top_stage,pdn)
 
-top-bumps: $(TOP_BUILD)/bumps.toml
+# Pins
+$(TOP_BUILD)/stamps/4_pins.sum: $(TOP_BUILD)/3_pdn.odb $(TOP_ROOT)/flow/top/pins.tcl $(TOP_SETUP) FORCE
+	$(call top_stamp)
 
+$(TOP_BUILD)/4_pins.odb: $(TOP_BUILD)/stamps/4_pins.sum
+	$(call top_stage,pins)
+
+# Bump feed points
 $(TOP_BUILD)/bumps.toml: $(TOP_BUILD)/3_pdn.odb $(TOP_ROOT)/flow/top/bumps.py
 	TOP_BUILD=$(TOP_BUILD) openroad -no_init -threads $(NUM_CORES) -log $(TOP_BUILD)/bumps.log -exit -python $(TOP_ROOT)/flow/top/bumps.py
 
-top-ir: $(TOP_BUILD)/ir/3_pdn/report.txt
+# Power sources of the signoff configuration, from the bump feed points
+top-power-sources: $(TOP_BUILD)/bumps.toml
+	$(PYTHON_EXE) $(TOP_ROOT)/flow/top/power_sources.py $(TOP_BUILD)/bumps.toml $(TOP_ROOT)/signoff/elbaite_tq.toml
 
+# Early static IR drop with estimated loads
+top-ir: $(TOP_BUILD)/ir/3_pdn/report.txt
 top-ir-placed: $(TOP_BUILD)/ir/5_place/report.txt
+top-ir-routed: $(TOP_BUILD)/ir/8_groute/report.txt
 
 $(TOP_BUILD)/ir/%/report.txt: $(TOP_BUILD)/%.odb $(TOP_BUILD)/bumps.toml $(TOP_ROOT)/flow/top/ir.tcl
 	TOP_IR_STAGE=$* $(TOP_OPENROAD) -log $(TOP_BUILD)/ir_$*.log -exit $(TOP_ROOT)/flow/top/ir.tcl
@@ -77,15 +144,105 @@ top-image: $(TOP_BUILD)/floorplan.png
 $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/4_pins.odb $(TOP_BUILD)/bumps.toml $(TOP_ROOT)/flow/top/image.tcl
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -gui -log $(TOP_BUILD)/image.log $(TOP_ROOT)/flow/top/image.tcl
 
-top-global: $(TOP_BUILD)/5_1_global.odb
+# Global placement
+$(TOP_BUILD)/stamps/5_1_global.sum: $(TOP_BUILD)/4_pins.odb $(TOP_ROOT)/flow/top/global.tcl $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) FORCE
+	$(call top_stamp)
 
-$(TOP_BUILD)/5_1_global.odb: $(TOP_BUILD)/4_pins.odb $(TOP_ROOT)/flow/top/global.tcl $(TOP_ROOT)/flow/top/macros.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/5_1_global.log -exit $(TOP_ROOT)/flow/top/global.tcl
+$(TOP_BUILD)/5_1_global.odb: $(TOP_BUILD)/stamps/5_1_global.sum
+	$(call top_stage,global)
 
-top-place: $(TOP_BUILD)/5_place.odb
+# Scan chains of the top's own logic
+$(TOP_BUILD)/stamps/5_2_stitch.sum: $(TOP_BUILD)/5_1_global.odb $(TOP_ROOT)/flow/top/stitch.tcl $(TOP_ROOT)/flow/top/phases.tcl \
+  $(TOP_ROOT)/flow/scan/stitch.tcl $(TOP_SETUP) $(TOP_SHIFT_SDC) FORCE
+	$(call top_stamp)
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_1_global.odb $(TOP_ROOT)/flow/top/place.tcl
-	$(TOP_OPENROAD) -log $(TOP_BUILD)/5_place.log -exit $(TOP_ROOT)/flow/top/place.tcl
+$(TOP_BUILD)/5_2_stitch.odb: $(TOP_BUILD)/stamps/5_2_stitch.sum
+	$(call top_stage,stitch)
+
+# Port buffers, repair and legal placement
+$(TOP_BUILD)/stamps/5_place.sum: $(TOP_BUILD)/5_2_stitch.odb $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/top/place_check.py \
+  $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/stamps/5_place.sum
+	$(call top_stage,place)
+
+# Clock tree
+$(TOP_BUILD)/stamps/6_cts.sum: $(TOP_BUILD)/5_place.odb $(TOP_ROOT)/flow/top/cts.tcl $(TOP_ROOT)/flow/top/clocks.tcl \
+  $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/stamps/6_cts.sum
+	$(call top_stage,cts)
+
+# Setup and hold repair in functional mode
+$(TOP_BUILD)/stamps/7_repair.sum: $(TOP_BUILD)/6_cts.odb $(TOP_ROOT)/flow/top/repair.tcl $(TOP_MACROS) $(TOP_SETUP) \
+  $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/7_repair.odb: $(TOP_BUILD)/stamps/7_repair.sum
+	$(call top_stage,repair)
+
+# Hold repair in shift mode
+$(TOP_BUILD)/stamps/7_shift.sum: $(TOP_BUILD)/7_repair.odb $(TOP_ROOT)/flow/top/shift.tcl $(TOP_MACROS) $(TOP_SETUP) \
+  $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/7_shift.odb: $(TOP_BUILD)/stamps/7_shift.sum
+	$(call top_stage,shift)
+
+# Global routing and repair
+$(TOP_BUILD)/stamps/8_groute.sum: $(TOP_BUILD)/7_shift.odb $(TOP_ROOT)/flow/top/groute.tcl $(TOP_MACROS) $(TOP_SETUP) \
+  $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/stamps/8_groute.sum
+	$(call top_stage,groute)
+
+# Detailed routing
+$(TOP_BUILD)/stamps/9_route.sum: $(TOP_BUILD)/8_groute.odb $(TOP_ROOT)/flow/top/route.tcl $(TOP_SETUP) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/9_route.sum
+	$(call top_stage,route)
+
+# Fill, final database and netlist
+$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_route.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \
+  $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/stamps/final.sum
+	$(call top_stage,final)
+
+$(TOP_BUILD)/final/6_final.def $(TOP_BUILD)/views/elbaite_tq.v: $(TOP_BUILD)/final/6_final.odb
+
+# GDS, merged with the cells' and the tile's layouts. The SRAM has no layout
+# in the platform, so its cell alone may stay empty.
+TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_TILE_GDS)
+
+$(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.def $(TOP_GDS_FILES) $(TOP_TILE_LEF)
+	@test -s $(TOP_TILE_GDS) || { echo "top: no tile layout $(TOP_TILE_GDS)"; exit 1; }
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/final/klayout.lyt --reference-dir $(TOP_BUILD)/final \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_TILE_LEF)
+	GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=elbaite_tq -rd in_def=$(TOP_BUILD)/final/6_final.def \
+	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@.new \
+	  -rd tech_file=$(TOP_BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/gds.log; echo "top: GDS merge failed, see $(TOP_BUILD)/logs/gds.log"; exit 1; }
+	mv $@.new $@
+	@echo "top: wrote $@"
+
+# Chain definitions, the top's own chains traced on the final database and the tile chains as block entries
+$(TOP_BUILD)/views/elbaite_tq.chains.json: $(TOP_BUILD)/final/6_final.odb $(TOP_BUILD)/reports/5_2_own_chains.json \
+  $(TOP_TILE_CHAINS) $(TOP_ROOT)/flow/top/chains.py
+	$(TOP_ENV) TOP_TILE_CHAINS=$(TOP_TILE_CHAINS) openroad -no_init -threads 1 -exit -python $(TOP_ROOT)/flow/top/chains.py \
+	  > $(TOP_BUILD)/logs/chains.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/chains.log; exit 1; }
+	@grep -h "^top:" $(TOP_BUILD)/logs/chains.log
+
+$(TOP_BUILD)/reports/5_2_own_chains.json: $(TOP_BUILD)/5_2_stitch.odb
 
 top-clean:
 	rm -rf $(TOP_BUILD)

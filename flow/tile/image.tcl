@@ -1,4 +1,4 @@
 # Tile layout picture
 
-read_db $::env(TILE_BUILD)/6_place.odb
-save_image -width 1000 $::env(TILE_BUILD)/tq_shard_placed.png
+read_db $::env(TILE_IMAGE_DB)
+save_image -width $::env(TILE_IMAGE_WIDTH) $::env(TILE_IMAGE)

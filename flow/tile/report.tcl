@@ -14,8 +14,13 @@ if {$clocked} {
 
 # Estimate parasitics from the stage's wires
 if {[string match {9_*} $stage] || [string match final* $stage]} {
+  # Give the extraction to each corner, because one in a session with
+  # several corners annotates only one
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $tile_build/reports/[file tail $stage].spef
+  write_spef $spef
+  foreach corner $tile_corners { read_spef -corner $corner $spef }
 } elseif {[string match {8_*} $stage]} {
   estimate_parasitics -global_routing
 } else {

@@ -57,6 +57,9 @@ set tile_clock_root BUFx12f_ASAP7_75t_L
 set tile_slew_margin 25
 set tile_cap_margin 20
 set tile_setup_margin 0.010
+# At global routing the second layout read 0.0 ps and its extraction -53 ps,
+# so repair there keeps a wider setup margin
+set tile_route_setup_margin 0.060
 # The first routed tile missed hold by up to 5 ps after extraction, with
 # 15 ps of margin at global routing
 set tile_hold_margin 0.030

@@ -7,6 +7,7 @@ read_views SS
 read_db $build/4_pins.odb
 read_sdc $root/constraints/elbaite_tq.func.sdc
 source $platform/setRC.tcl
+set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
@@ -19,6 +20,9 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 foreach record $saved { put_back $record }
 
 # Buffering and sizing
+# Case analysis holds the scan enable at 0, and the resizer leaves a
+# constant net unbuffered, although it switches on the tester.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 write_db $build/5_1_global.odb

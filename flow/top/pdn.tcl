@@ -4,7 +4,7 @@ source $::env(TOP_ROOT)/flow/top/settings.tcl
 source $::env(TOP_ROOT)/flow/top/macros.tcl
 
 read_views ""
-read_db $build/2_floorplan.odb
+read_db $build/2_scan.odb
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -4,11 +4,22 @@ source $::env(TOP_ROOT)/flow/top/settings.tcl
 source $::env(TOP_ROOT)/flow/top/macros.tcl
 
 read_views SS
-read_db $build/5_1_global.odb
+read_db $build/5_2_stitch.odb
 read_sdc $root/constraints/elbaite_tq.func.sdc
 source $platform/setRC.tcl
+set_dont_use $dont_use
 
 set block [ord::get_db_block]
+
+# Port buffers and repair
+# Case analysis holds the scan enable and the scan inputs in functional mode,
+# and the resizer leaves constant nets unbuffered, although they switch on
+# the tester.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+buffer_ports
+repair_design
+estimate_parasitics -placement
+puts "top: repaired design, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 
 # Regions
 # Every row lies in a region, so the repair buffers join the region under
@@ -54,6 +65,9 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $build/reports/5_place_timing.rpt
+report_checks -path_delay min -group_path_count 3 >> $build/reports/5_place_timing.rpt
 
 status [format "placement: %d instances, legal but for the notch cells inside their tiles' outlines, WNS %.0f ps" \
     [llength [$block getInsts]] [expr {1e12 * [sta::worst_slack_cmd max]}]]

@@ -49,19 +49,75 @@ set mesh_width 2.0
 set mesh_spacing 1.0
 set pad_size 16.0
 
-proc read_views {corner} {
-    global tech_lef cell_lefs sram_lef sram_lib tile_lef platform
+# Chain counts from the RTL package
+proc package_value {name} {
+    global root
+    set stream [open $root/rtl/tq_pkg.sv]
+    set text [read $stream]
+    close $stream
+    if {![regexp "localparam int $name = (\\d+);" $text -> value]} { error "tq_pkg.sv gives no number for $name" }
+    return $value
+}
+set shards [package_value SHARDS]
+set tile_chains [package_value TILE_CHAINS]
+set top_chains [package_value TOP_CHAINS]
+set top_first_chain [expr {$shards * $tile_chains}]
+
+# Tile timing views, one a corner, or none while the tile is a black box
+set tile_lib [expr {[info exists ::env(TOP_TILE_LIB)] ? $::env(TOP_TILE_LIB) : ""}]
+set corner_names {SS slow FF fast TT typical}
+
+# Read the LEFs, then the Liberty of one corner, or of several as named corners
+proc read_views {corners} {
+    global tech_lef cell_lefs sram_lef sram_lib tile_lef tile_lib platform corner_names
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }
     read_lef $sram_lef
     read_lef $tile_lef
-    if {$corner eq ""} return
-    foreach vt {R L} {
-        foreach group {AO INVBUF OA SIMPLE SEQ} {
-            foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] { read_liberty $lib }
+    if {![llength $corners]} return
+    source $platform/liberty_suppressions.tcl
+    if {[llength $corners] > 1} { define_corners {*}[lmap corner $corners { dict get $corner_names $corner }] }
+    foreach corner $corners {
+        set name [dict get $corner_names $corner]
+        set option [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+        foreach vt {R L} {
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
+                    # The FF corner ships a second SIMPLE view that repeats every cell
+                    if {[string match *_250407.* $lib]} continue
+                    read_liberty {*}$option $lib
+                }
+            }
+        }
+        read_liberty {*}$option $sram_lib
+        if {$tile_lib ne ""} {
+            set view [string map [list CORNER $name] $tile_lib]
+            if {![file exists $view]} { error "no tile view $view" }
+            read_liberty {*}$option $view
         }
     }
-    read_liberty $sram_lib
+    if {$tile_lib eq ""} { puts "top: no tile view, the tiles are timed as black boxes" }
+}
+
+# Give M8 and M9 the extraction rules' resistance, which the platform leaves
+# out, so that reports on the mesh run
+proc set_upper_rc {} {
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+}
+
+# Legalize new cells with the macros out. The legalizer takes a tile's whole
+# outline as taken, notch and all, and no row stands under a tile or an
+# SRAM, so no cell can land on them.
+proc legalize {} {
+    global tile_master sram_master
+    puts "top: [join_regions] new cells joined a region"
+    set saved [lmap inst [concat [macros_of $tile_master] [macros_of $sram_master]] { take_out $inst }]
+    detailed_placement
+    foreach record $saved { put_back $record }
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
 }
 
 proc status {text} {
@@ -71,3 +127,33 @@ proc status {text} {
     close $file
     puts "STATUS: $text"
 }
+
+# Scan
+set phase_limit 0.30
+set chain_limit 320
+set chains_per_phase [expr {$top_chains / 4}]
+set sync_first_stages {*u_sync.stage1* *u_core_reset.stage1* *u_fabric_reset.stage1*}
+
+# Cells that repair must not use, as in synthesis. Scan flops stay free for sizing.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Clock tree
+# Clock wires are estimated on M5, and the tree is built from LVT buffers,
+# because three muxes stand in series between the port and a register.
+set clock_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+
+# The tiles' registers and the top's meet within this gap, at steps of one buffer
+set tile_clock_tolerance 12e-12
+set delay_buffer BUFx2_ASAP7_75t_R
+
+# Repair
+set setup_margin 0.010
+set hold_margin 0.015
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

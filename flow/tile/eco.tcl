@@ -1,0 +1,71 @@
+# Tile hold ECO on the routed database
+
+set tile_corners {slow fast}
+source flow/tile/setup.tcl
+set mode $::env(TILE_ECO_MODE)
+set source $::env(TILE_ECO_SOURCE)
+set target $::env(TILE_ECO_TARGET)
+tile_open $tile_build/$source.odb
+set ::clock_tree_built 1
+read_sdc constraints/tq_shard.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires, and give the result to each corner, because an
+# extraction in a session with several corners annotates only one
+proc tile_extract {name} {
+  file mkdir $::tile_build/reports
+  global platform tile_build tile_corners
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $tile_build/reports/$name.spef
+  foreach corner $tile_corners { read_spef -corner $corner $tile_build/reports/$name.spef }
+}
+define_process_corner -ext_model_index 0 X
+tile_extract $source
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts "tile: $mode mode on $source, worst slack [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"
+
+# Leave a database that needs nothing as it is
+if {$hold >= 0} {
+  tile_save $target
+  exit
+}
+
+# Hold every placed cell, so that only the new buffers move
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend before $inst
+  }
+}
+
+# Insert hold buffers against the extracted wires, and place them. The
+# margin is small, because these slacks come from the final wires. Setup
+# repair crashed here (signal 11 in a cell swap) on annotated parasitics, so
+# setup is left to global routing.
+set tile_eco_hold_margin 0.005
+if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
+repair_timing -hold -hold_margin $tile_eco_hold_margin -setup_margin $tile_setup_margin
+detailed_placement
+foreach inst $before { $inst setPlacementStatus PLACED }
+
+# Route every signal net again. Routing only the split nets beside the old
+# wires left the detailed router with hundreds of thousands of markers.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M6 0.20
+global_route -congestion_iterations 100 -congestion_report_file $tile_build/reports/${target}_congestion.rpt
+detailed_route -output_drc $tile_build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Check the result against the new wires
+tile_extract $target
+puts "tile: $mode mode ECO, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
+tile_save $target

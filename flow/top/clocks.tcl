@@ -1,0 +1,263 @@
+# Elbaite-TQ clock tree procedures
+
+# Net that roots the subtree of a clock pin: the output of the first cell
+# upstream that is neither a buffer nor an inverter (a clock mux), or the port
+proc clock_root_net {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} { return $net }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $net }
+        set inputs [lmap pin [[$driver getInst] getITerms] { expr {[$pin isInputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]} }]
+        if {[llength $inputs] != 1} { return $net }
+        set net [[lindex $inputs 0] getNet]
+    }
+    error "no clock root above [[$iterm getInst] getName]"
+}
+
+# Nets of a subtree below its root that drive register clock pins
+proc clock_leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "CLK"} { set leaf 1; continue }
+            if {[regexp {^(BUF|INV)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend pending [$out getNet] }
+                }
+            }
+        }
+        if {$leaf} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+# Distance in um between the driver of a net and a pin
+proc driver_distance {net iterm} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 1e9 }
+    lassign [$driver getAvgXY] found dx dy
+    lassign [$iterm getAvgXY] found px py
+    ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]
+}
+
+# Take the SRAMs' clock pins off the tree's nets and give back where they were
+proc unhang_srams {} {
+    global sram_master
+    set records {}
+    foreach inst [macros_of $sram_master] {
+        set iterm [$inst findITerm clk]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+        lappend records [list [$inst getName] [$net getName]]
+        $iterm disconnect
+    }
+    return $records
+}
+
+# Hang each SRAM on its own subtree: a copy of the leaf buffer that stands
+# nearest its clock pin, driven from that buffer's input and placed at the
+# pin, so that the SRAM sees about the latency of the registers on that leaf
+proc hang_srams {records} {
+    set block [ord::get_db_block]
+    foreach record $records {
+        lassign $record name net_name
+        set iterm [[$block findInst $name] findITerm clk]
+        set best ""
+        set best_distance 1e9
+        foreach net [clock_leaf_nets [$block findNet $net_name]] {
+            set distance [driver_distance $net $iterm]
+            if {$distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        if {$best eq ""} { error "no leaf of $net_name for $name" }
+        set leaf [[$best getFirstOutput] getInst]
+        set input [lindex [lmap pin [$leaf getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+        set suffix [regsub -all {\W} $name _]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$suffix]
+        set output_net [odb::dbNet_create $block clknet_sram_$suffix]
+        $output_net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $output_net
+        $iterm connect $output_net
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "top: %s clocked by a copy of %s, which stood %.1f um from its pin" $name [$leaf getName] $best_distance]
+    }
+}
+
+# Mean of the early and late rise latency of the tile's clock port, read
+# from its Liberty view, in seconds
+proc tile_internal_latency {view} {
+    set stream [open $view]
+    set text [read $stream]
+    close $stream
+    if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} { error "$view gives no time unit" }
+    set scale [expr {$unit eq "ps" ? 1e-12 : 1e-9}]
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} { set start [string first {pin(clk)} $text] }
+    if {$start < 0} { error "$view has no pin clk" }
+    set next [string first "pin(" $text [expr {$start + 5}]]
+    set body [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $type;.*?cell_rise\\(scalar\\)\[^v\]*values\\(\"(\[0-9.eE+-\]+)\"\\)" $body -> value]} {
+            error "$view gives no $type on clk"
+        }
+        lappend values $value
+    }
+    expr {$scale * ([lindex $values 0] + [lindex $values 1]) / 2}
+}
+
+# Mean rise arrival of the clock at a pin, {corner seconds}
+proc pin_arrival {pin_name clock} {
+    set pin [get_pins $pin_name]
+    if {![llength $pin]} { error "no pin $pin_name" }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock]} { error "$clock does not reach $pin_name" }
+    dict get $arrivals $clock
+}
+
+# Insertion delay and skew of each subtree at every corner, with the
+# SRAMs' and tiles' clock pins. The arrivals are the mean of early and late,
+# as the port budgets take them.
+proc clock_report {report} {
+    global tile_master sram_master tile_lib
+    set block [ord::get_db_block]
+    set stream [open $report w]
+    set means {}
+    dict for {clock pins} [::clock_arrival::latencies [list $tile_master $sram_master]] {
+        set arrivals {}
+        dict for {pin corners} $pins {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set root [[clock_root_net [$inst findITerm CLK]] getName]
+            dict for {corner seconds} $corners { dict lappend arrivals [list $corner $root] $seconds }
+        }
+        foreach key [lsort [dict keys $arrivals]] {
+            lassign $key corner root
+            set times [lsort -real [dict get $arrivals $key]]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            dict set means $clock $corner $root $mean
+            puts $stream [format "%-8s %-8s %-34s %5d sinks  insertion min %6.1f mean %6.1f max %6.1f ps  skew %5.1f ps" \
+                $clock $corner [string map {\\ {}} $root] [llength $times] [expr {1e12 * [lindex $times 0]}] [expr {1e12 * $mean}] \
+                [expr {1e12 * [lindex $times end]}] [expr {1e12 * ([lindex $times end] - [lindex $times 0])}]]
+        }
+    }
+    dict for {clock corners} $means {
+        dict for {corner roots} $corners {
+            set values [dict values $roots]
+            puts $stream [format "%-8s %-8s spread of the subtree means %5.1f ps" $clock $corner \
+                [expr {1e12 * ([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]]
+        }
+    }
+
+    # Macro clock pins against their own subtree's registers
+    foreach inst [macros_of $sram_master] {
+        set iterm [$inst findITerm clk]
+        set root [[clock_root_net $iterm] getName]
+        dict for {corner seconds} [pin_arrival [$inst getName]/clk core_clk] {
+            set own [dict get $means core_clk $corner $root]
+            puts $stream [format "%-8s %-8s %-34s SRAM clock pin %6.1f ps, its subtree's registers %6.1f ps" core_clk $corner \
+                [string map {\\ {}} [$inst getName]] [expr {1e12 * $seconds}] [expr {1e12 * $own}]]
+        }
+    }
+    # A black-box tile pin has no timing node, so the tiles are reported only with a view
+    if {$tile_lib eq ""} {
+        puts $stream "tile clock pins not reported: the tiles have no timing view"
+    }
+    foreach inst [expr {$tile_lib eq "" ? {} : [macros_of $tile_master]}] {
+        dict for {corner seconds} [pin_arrival [$inst getName]/clk core_clk] {
+            set registers [expr {[tcl::mathop::+ {*}[dict values [dict get $means core_clk $corner]]] / [dict size [dict get $means core_clk $corner]]}]
+            set view [string map [list CORNER $corner] $tile_lib]
+            if {![file exists $view]} { set view [string map {CORNER slow} $tile_lib] }
+            set inside [tile_internal_latency $view]
+            puts $stream [format "%-8s %-8s %-34s tile clock pin %6.1f ps + internal %6.1f ps = %6.1f ps, top registers %6.1f ps" \
+                core_clk $corner [string map {\\ {}} [$inst getName]] [expr {1e12 * $seconds}] [expr {1e12 * $inside}] \
+                [expr {1e12 * ($seconds + $inside)}] [expr {1e12 * $registers}]]
+        }
+    }
+    close $stream
+    puts "top: wrote $report"
+}
+
+# Input pins of the clock muxes that the core clock reaches through the
+# tree's buffers, the points ahead of every core subtree of the top
+proc core_mux_inputs {} {
+    global tile_master
+    set block [ord::get_db_block]
+    set found {}
+    set pending [list [[$block findBTerm core_clk] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] eq $tile_master} continue
+            if {[regexp {^(BUF|INV)} [$master getName]]} {
+                foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend pending [$out getNet] } }
+            } else {
+                lappend found $iterm
+            }
+        }
+    }
+    return $found
+}
+
+# Put one buffer in front of a pin, beside it
+proc delay_pin {iterm name} {
+    lassign [$iterm getAvgXY] found x y
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin] -buffer_name $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Balance every tile's registers against the top's core registers at the
+# slow corner. The tile's registers stand behind its clock pin by the
+# internal latency that its view gives. The side that is early at the start
+# is delayed by one buffer at a time, tile by tile or ahead of every core
+# mux, until it is within the tolerance, and the other side is left alone.
+proc balance_tiles {internal tolerance} {
+    global tile_master
+    set corner slow
+    set side ""
+    for {set step 0} {$step < 24} {incr step} {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure core_clk] name pins means
+        set registers [dict get $means $corner]
+        set gaps {}
+        foreach inst [macros_of $tile_master] {
+            set pin "[$inst getName]/clk"
+            set gap [expr {$registers - [dict get [pin_arrival $pin core_clk] $corner] - $internal}]
+            puts [format "top: %s registers %+.1f ps from the top's (%.1f ps)" [string map {\\ {}} [$inst getName]] \
+                [expr {-1e12 * $gap}] [expr {1e12 * $registers}]]
+            lappend gaps [list $inst $gap]
+        }
+        set values [lmap entry $gaps { lindex $entry 1 }]
+        if {$side eq ""} {
+            if {[tcl::mathfunc::max {*}$values] > $tolerance} {
+                set side tiles
+            } elseif {[tcl::mathfunc::min {*}$values] < -$tolerance} {
+                set side top
+            } else {
+                return 0
+            }
+        }
+        if {$side eq "tiles"} {
+            set early [lmap entry $gaps { expr {[lindex $entry 1] > $tolerance ? [lindex $entry 0] : [continue]} }]
+            if {![llength $early]} { return $step }
+            foreach inst $early { delay_pin [$inst findITerm clk] "tile_clock_delay_${step}_[regsub -all {\W} [$inst getName] _]" }
+        } else {
+            if {[tcl::mathfunc::min {*}$values] >= -$tolerance} { return $step }
+            set index 0
+            foreach iterm [core_mux_inputs] { delay_pin $iterm "core_clock_delay_${step}_[incr index]" }
+        }
+    }
+    error "the tiles' and the top's clocks are still apart after 24 buffers"
+}

@@ -1,0 +1,55 @@
+# Elbaite-TQ top clock tree
+
+source $::env(TOP_ROOT)/flow/top/settings.tcl
+source $::env(TOP_ROOT)/flow/top/macros.tcl
+source $::env(TOP_ROOT)/flow/top/clocks.tcl
+
+read_views {SS FF}
+read_db $build/5_place.odb
+read_sdc $root/constraints/elbaite_tq.func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on the tree's own layer
+set_wire_rc -clock -layer $clock_layer
+
+# SRAMs off the tree
+# The tree builder would put the SRAMs on the tiles' macro tree, which runs
+# well ahead of the registers' subtrees, so their clock pins leave until the
+# tree stands and then join a leaf of their own register subtree.
+set srams [unhang_srams]
+
+# Build the tree. The four group muxes and the fabric mux each root a
+# subtree, and the builder balances the subtrees against each other, since
+# every path between groups is functional.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+hang_srams $srams
+
+# Balance the tiles against the top's registers
+if {$tile_lib ne ""} {
+    set internal [tile_internal_latency [string map {CORNER slow} $tile_lib]]
+    puts [format "top: tile internal clock latency %.1f ps at the slow corner" [expr {1e12 * $internal}]]
+    set steps [balance_tiles $internal $tile_clock_tolerance]
+    puts "top: tile clocks balanced after $steps buffer steps"
+}
+
+# Legalize the tree's buffers with the macros out
+legalize
+
+# Time the port budgets against the tree. The database takes its stage's
+# name only once the report is written.
+set ::clock_tree_built 1
+read_sdc $root/constraints/elbaite_tq.func.sdc
+estimate_parasitics -placement
+file delete $build/6_cts.odb
+write_db $build/6_cts.unchecked.odb
+clock_report $build/reports/6_cts_clock.rpt
+report_clock_skew >> $build/reports/6_cts_clock.rpt
+puts "top: clock tree built, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
+file rename -force $build/6_cts.unchecked.odb $build/6_cts.odb
+status [format "clock tree: WNS %.0f ps, hold %.0f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]

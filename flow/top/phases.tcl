@@ -1,0 +1,15 @@
+# Elbaite-TQ shift phases
+
+# Give the shift phase of every register by instance name, from the timer
+# with the shift constraints read
+proc shift_phases {} {
+    set phases [dict create]
+    foreach phase {0 1 2 3} {
+        foreach inst [all_registers -clock [get_clocks scan_clk$phase] -edge_triggered] {
+            set name [[sta::sta_to_db_inst $inst] getName]
+            if {[dict exists $phases $name]} { error "$name is clocked by two shift clocks" }
+            dict set phases $name $phase
+        }
+    }
+    return $phases
+}
