@@ -8,7 +8,7 @@ shard tile (`tq_shard`), hardened once and placed eight times, and a top level
 (`elbaite_tq`) that holds the SRAMs, the insert steering, the release ports,
 the time base and an AHB-Lite slave on a 500 MHz fabric clock.
 
-![placed shard tile, notch at the lower left](doc/images/tq_shard_placed.png)
+![routed shard tile, notch at the lower left](doc/images/tq_shard_routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 ports and registers in [the interface guide](doc/interface.rst), and the
@@ -17,37 +17,40 @@ The run records are in [runs/](runs/README.rst).
 
 ## Status
 
-**Not signed off.** The design is at its trial netlist: full-size RTL for
-both levels, the testbench, the reference and Murphi models, constraints for
-both modes at both levels, the tile placed, and the top synthesized and
-floorplanned. Scan stitching, clock trees, routing, GDS and a whole sign-off
-run are open, and so is RTL freeze.
+**Not signed off.** The RTL of both levels is complete and not yet frozen.
+The shard tile runs from synthesis to GDS and hand-off views with the
+project's own scripts; the top runs from synthesis to global routing.
 
-What `signoff` has judged (runs at commit edb044e for the RTL, the CI run for
-the checks it holds):
+What is closed and what is open, with the run behind each figure:
 
-| level | checks run | verdict |
+| item | state | run |
 |---|---|---|
-| `tq_shard` | lock, design, bench, mutants | pass |
-| `tq_shard` | early (sdc, constrained, exceptions, taps) on the global placement | pass (SIGNOFF PARTIAL, the best an early run gives) |
-| `elbaite_tq` | lock, design, bench, mutants | pass |
-| `elbaite_tq` | early (sdc, constrained, exceptions) on the synthesized netlist | pass (SIGNOFF PARTIAL) |
+| tile layout to GDS | routed with 0 router violations, GDS and views written | tile third layout, flow at 3fe9261 (runs/tile_layout.rst) |
+| tile sign-off (whole run) | second layout: `SIGNOFF FAIL` on structure, electrical, slack, drc, ir, record; 21 checks pass (bench, gate-level simulation, equivalence, LVS, crossings, coverage, mutants among them) | runs/tile_layout.rst |
+| tile sign-off, layout checks | third layout: placement, grid, structure, electrical, routing, IR (0.19%), DRC (0 markers) and hold pass; setup misses by 53 ps at SS on 135 endpoints | runs/tile_layout.rst |
+| tile setup closure | open: a wider setup margin at global routing and a hold ECO stage are in the flow and not yet judged by sign-off | |
+| top layout | open: placed, clock tree built and repaired (-64 ps, hold -3.6 ps); global routing leaves 5,159 overflow, so no detailed routing, GDS or top sign-off yet | runs/top_layout.rst |
+| RTL | bench passes all 12 runs; the tile's late-event fix (526b64f) came after the tile layouts above, so those layouts hold the RTL before it | |
+| RTL freeze | not declared | |
+| own checks | hold buffers, SLVT, chains, phases, utilization, channels, flat timing (flow/signoff), shift and four-state simulations (sim/): written and each seen to fail on a bad input; tile figures below; top pending its final layout | flow/signoff/README.rst, sim/README.rst |
 
-Every other check (gate-level simulation, coverage, equivalence, crossings,
-timing with parasitics, layout, IR, DRC, LVS) has not been run. The open
-items are listed in `signoff/pending`.
+The open items are listed in `signoff/pending`.
 
 ## Known weaknesses
 
-- The mutant draw passes at both levels, but these mutants survive the bench
-  and are not yet answered by a better test: at the tile, an inverted shift
-  clock in one clock mux (the bench runs functional mode only), two on the
-  late event from a stored block's minimum, the refilling mark of slot 0,
-  one relocation feed gate of the sorter's last cells, and the held
-  new-block compare (two directed phases of `test=review` aim at the last
-  two and still miss them); at the top, a tree compare, two tracker slot
-  gates, a bit of the block lateness compare and the snapshot abort.
-- `LATE_COUNT` can count one stall more than once (see `signoff/pending`).
+- The top's insert steering reaches the eight shard queues along the spine
+  in the cycle after the window check, which costs -619 ps placed and -56 ps
+  after repair. A register on the pushed entry would end it.
+- The top's global routing overflows where the lower row's write-data pins
+  meet the notch edge, and cells over the tiles get no M7 capacity from the
+  router. Neither cause is found yet.
+- Mutants still surviving (listed with their reasons in runs and the
+  bench): the stored-block late event (tile, only a few cycles from the
+  head's own event), slot 8's refilling state read as free, one outer
+  sorter feed gate, and one `slot_store` condition at the top.
+- The tile's scan chains inherit phase from the clock mux by tracing; the
+  top takes them from the timer in shift mode, because an AND gate stands in
+  front of two of its muxes.
 - The peak workload's margin is small (991 against 990), and a deadline
   spread past about 1,250 ticks misses the target.
 
@@ -55,17 +58,19 @@ items are listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile placed WNS +9.3 ps, TNS 0; top placed WNS -1,150 ps on the core reset; ideal clocks | tile and top placement, edb044e |
+| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup -53 ps, hold +1.7 ps (FF) after extraction, third layout; top: -64 ps after repair, before routing | tile third layout, top repair |
+| shift clock | 10 ns, 200 ps | tile: setup +910 ps, hold +1.7 ps | tile third layout |
 | insert throughput, peak workload | at least 990 per 1,000 cycles | 991 (bench), 995.4 (model) | runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 (7 or 8 when a release delays the merge) | tile's own directed test, edb044e |
-| tile cells | planned 24,000, ceiling 48,000 | 38,136 at depth 48 | tile synthesis, edb044e |
-| top's own cells | planned 15,000, ceiling 30,000 | 31,842 synthesized (limit for a synthesized netlist 45,000) | top synthesis, edb044e |
-| tile utilization | 58% of the L at the end | 48.8% at placement, before the tree | tile placement, edb044e |
-| SLVT share | at most 35% per level | tile 18.1% at placement | tile placement, edb044e |
-| shift edge share | at most 30% of the flops | tile 25.2% largest group | tile placement, edb044e |
-| static IR drop | tile 0.4%, top 2.0% | top 1.11% VDD, 1.03% VSS placed (estimated loads, planned tile size) | top floorplan, edb044e |
-| hold buffers | under 8% of tile cell area | not measured yet | |
-| chains | at most 320 flops, within 10% | not stitched yet | |
+| tile cells | planned 24,000, ceiling 48,000 | 38,775 synthesized | tile synthesis, 418b7d1 |
+| top's own cells | planned 15,000, ceiling 30,000 | 31,949 synthesized (limit for a synthesized netlist 45,000) | top synthesis, 418b7d1 |
+| tile utilization | 58% of the L at the end | 57.1% (5,449 um2 of 9,546 um2) | tile second layout |
+| SLVT share | at most 35% per level | tile 17.6%; top 0% at placement | tile second layout, top placement |
+| shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile second layout, top placement |
+| static IR drop | tile 0.4%, top 2.0% | tile 0.19% (15.4 mW peak workload); top 1.11% estimated at placement on the planned tile size | tile third layout, top floorplan |
+| hold buffers | under 8% of tile cell area | 0.62% | tile second layout |
+| chains | at most 320 flops, within 10% | tile 286 to 292, top 304 to 311 (shortest 92% of the longest) | tile and top stitching |
+| tile clock tree | four subtrees balanced | phase means within 2.8 ps (SS), skew in a phase at most 28 ps | tile second layout |
 
 ## Tools
 
@@ -82,7 +87,12 @@ The test command that CI runs:
 It runs `signoff` on the RTL at both levels (lock, design, bench, mutants),
 the tile through global placement with its floorplan check, and `signoff`'s
 early checks at both levels. It takes about 8 minutes on 15 cores.
-`make tile-place tile-report` takes the tile through detailed placement, and
-`make top-floorplan top-pdn top-ir` builds the top's floorplan, grid and early
-IR estimate. `make model` runs the Murphi models and the reference model's
-self test.
+
+`make tile-views tile-gds tile-image` takes the tile from its RTL to its GDS,
+its LEF abstract with the L outline, one Liberty view a corner, its netlist,
+parasitics and chain definitions, about an hour on 8 threads. `make
+top-groute` takes the top as far as it goes now. `make signoff` rebuilds both
+levels and runs `signoff` on each, then the project's own checks
+(`own-checks`) and simulations (`shift-sim`, `xcheck-sim`); it fails while
+the top does not route. `make model` runs the Murphi models and the
+reference model's self test.
