@@ -108,3 +108,69 @@ commit is the one whose sources the run read.
      - 31,836 instances
      - edb044e
      - top_floorplan.rst
+   * - tile first layout, 15% growth
+     - tq_shard
+     - global routing (stopped)
+     - +0.9
+     - 0
+     - +0.3
+     - 0
+     - -
+     - 5,456 um2, 51% of a 10,716 um2 L
+     - 3309190
+     - tile_layout.rst
+   * - tile second layout, 95.04 x 133.92 um
+     - tq_shard
+     - GDS, whole sign-off (FAIL)
+     - +9.3
+     - 0
+     - -4.7 (SS)
+     - 0
+     - 75 (V1.S.3)
+     - 5,449 um2, 57.1% of the L
+     - 3309190
+     - tile_layout.rst
+   * - tile third layout, grid M2 rails, M5 2.7 um, M6 5.4 um
+     - tq_shard
+     - detailed routing, sign-off layout and timing checks
+     - -53.0
+     - -744
+     - +1.7 (FF)
+     - 0
+     - 0
+     - IR 0.19%
+     - 3fe9261
+     - tile_layout.rst
+   * - top placement, routed tile's views
+     - elbaite_tq
+     - detailed placement, ideal clocks
+     - -619
+     - -
+     - -
+     - -
+     - -
+     - 33,424 instances, die 386.6 x 300.8 um
+     - 0d2adc9
+     - top_layout.rst
+   * - top clock tree and repair
+     - elbaite_tq
+     - repair after the tree
+     - -64
+     - -4,879
+     - -3.6 (func), +0.1 (shift)
+     - -
+     - -
+     - 2,985 and 128 hold buffers
+     - 0d2adc9
+     - top_layout.rst
+   * - top global routing, pins at the spine ends
+     - elbaite_tq
+     - global routing, stopped in repair
+     - -96 (before repair)
+     - -
+     - -38
+     - 5,159
+     - -
+     - -
+     - 0d2adc9
+     - top_layout.rst

@@ -83,3 +83,41 @@ Diagnosis and fixes, all in the third layout:
   capacitance margin.
 - Hold. Global routing left -0.3 ps with 15 ps of margin, and extraction
   took up to 5 ps more. The margin is now 30 ps.
+
+Third layout
+------------
+
+The third layout ran the same outline with the new grid, margins and
+stitcher (flow at 3fe9261). Global routing used 41.3% of the resources with
+no overflow and read 0.0 ps setup and -0.1 ps hold after repair; detailed
+routing ended with 0 violations. Sign-off's layout and timing checks on the
+routed database with fill (``--only
+structure,electrical,slack,ir,drc,routing,grid,placement``) gave::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/SS: -0.052978 ns (at least 0), u_tracker.g_slot[16].slot_state[0]$_DFF_P_/QN to u_spill_buffer.mem_wdata[29]$_DFFE_PP_/D; 135 of 11588 endpoints miss, by 3.187 ns in all
+    PASS  routing      5 of 5 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+
+==============================  =============  ============
+figure                          second layout  third layout
+==============================  =============  ============
+IR drop, worst rail             0.96%          0.19%
+DRC markers (judged rules)      75             0
+slew misses                     41 pins        0
+setup, func, SS                 +9.3 ps        -53.0 ps
+hold, worst corner              -4.7 ps        +1.7 ps
+==============================  =============  ============
+
+The denser grid took routing resources (global usage 38.5% to 41.3%), and
+the estimate at global routing read 53 ps better than the extraction. Setup
+repair on the extracted wires crashed twice (signal 11 in a cell swap inside
+``repair_timing -setup``, once with Vt swaps left out), so the flow now
+repairs at global routing with 60 ps of setup margin instead, and keeps a
+hold-only ECO on the extracted wires. That run had not been judged when this
+record was written.
