@@ -174,3 +174,14 @@ commit is the one whose sources the run read.
      - -
      - 0d2adc9
      - top_layout.rst
+   * - tile fourth layout, 60 ps setup margin at global routing
+     - tq_shard
+     - detailed routing, sign-off layout and timing checks
+     - -11.1
+     - -11.9
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 5,461 um2, IR 0.19%
+     - 0d2adc9
+     - tile_layout.rst

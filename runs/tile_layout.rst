@@ -119,5 +119,37 @@ the estimate at global routing read 53 ps better than the extraction. Setup
 repair on the extracted wires crashed twice (signal 11 in a cell swap inside
 ``repair_timing -setup``, once with Vt swaps left out), so the flow now
 repairs at global routing with 60 ps of setup margin instead, and keeps a
-hold-only ECO on the extracted wires. That run had not been judged when this
-record was written.
+hold-only ECO on the extracted wires.
+
+Fourth layout
+-------------
+
+The fourth layout reran global and detailed routing from the third layout's
+clock tree with 60 ps of setup margin at global routing (flow at 0d2adc9).
+Repair reached +18.9 ps at global routing, not the full margin, and
+detailed routing ended with 0 violations after 2,685 s on 8 threads under a
+shared machine. The ECO stage read -11.1 ps setup and -2.0 ps hold on its
+own extraction and was stopped before its full reroute, to leave time for
+sign-off. The routed database with fill, without the ECO, gave::
+
+    PASS  placement, grid, structure, electrical, routing, drc, ir
+    FAIL  slack        29 of 30 items passed
+            fail setup/func/SS: -0.01111 ns (at least 0), u_sorter.g_cell[23].u_cell.resident_valid$_SDFF_PN0_/QN to u_sorter.g_cell[36].u_cell.travel_entry[28]$_DFF_P_/D; 2 of 11588 endpoints miss, by 0.01193 ns in all
+
+==============================  =============  ============
+figure                          third layout   fourth layout
+==============================  =============  ============
+setup, func, SS                 -53.0 ps       -11.1 ps
+endpoints missing setup         135            2
+hold, worst (FF)                +1.7 ps        +1.7 ps
+setup, shift, SS                +910 ps        +910 ps
+IR drop, worst rail             0.19%          0.19%
+DRC markers (judged rules)      0              0
+cell area                       -              5,461 um2
+==============================  =============  ============
+
+Sign-off's hold passes at every corner, while the flow's own extraction in
+a two-corner session reads -2.0 ps, so the ECO stage would reroute the tile
+for a miss that sign-off does not see. The remaining 11 ps on two sorter
+paths is the next work, by an ECO that the crash in setup repair does not
+block (sizing by hand on the two paths).

@@ -25,12 +25,12 @@ What is closed and what is open, with the run behind each figure:
 
 | item | state | run |
 |---|---|---|
-| tile layout to GDS | routed with 0 router violations, GDS and views written | tile third layout, flow at 3fe9261 (runs/tile_layout.rst) |
+| tile layout to GDS | routed with 0 router violations, GDS and views written | tile second layout (views), fourth layout routed at 0d2adc9 (runs/tile_layout.rst) |
 | tile sign-off (whole run) | second layout: `SIGNOFF FAIL` on structure, electrical, slack, drc, ir, record; 21 checks pass (bench, gate-level simulation, equivalence, LVS, crossings, coverage, mutants among them) | runs/tile_layout.rst |
 | tile sign-off, layout checks | third layout: placement, grid, structure, electrical, routing, IR (0.19%), DRC (0 markers) and hold pass; setup misses by 53 ps at SS on 135 endpoints | runs/tile_layout.rst |
-| tile setup closure | open: a wider setup margin at global routing and a hold ECO stage are in the flow and not yet judged by sign-off | |
+| tile sign-off, layout checks, fourth layout | all pass but setup: -11.1 ps at SS on 2 sorter endpoints (was -53 ps on 135) | runs/tile_layout.rst |
 | top layout | open: placed, clock tree built and repaired (-64 ps, hold -3.6 ps); global routing leaves 5,159 overflow, so no detailed routing, GDS or top sign-off yet | runs/top_layout.rst |
-| RTL | bench passes all 12 runs; the tile's late-event fix (526b64f) came after the tile layouts above, so those layouts hold the RTL before it | |
+| RTL | bench passes all 12 runs; coverage 100% of lines and branches at both levels; mutants caught: tile 28 of 30 and 19 of 20 in control logic, top 30 of 30 and 19 of 20 (signoff --only lock,design,bench,coverage,mutants at 526b64f); the tile's late-event fix (526b64f) came after the tile layouts above, so those layouts hold the RTL before it | |
 | RTL freeze | not declared | |
 | own checks | hold buffers, SLVT, chains, phases, utilization, channels, flat timing (flow/signoff), shift and four-state simulations (sim/): written and each seen to fail on a bad input; tile figures below; top pending its final layout | flow/signoff/README.rst, sim/README.rst |
 
@@ -58,8 +58,8 @@ The open items are listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup -53 ps, hold +1.7 ps (FF) after extraction, third layout; top: -64 ps after repair, before routing | tile third layout, top repair |
-| shift clock | 10 ns, 200 ps | tile: setup +910 ps, hold +1.7 ps | tile third layout |
+| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup -11.1 ps (2 endpoints), hold +1.7 ps (FF) after extraction; top: -64 ps after repair, before routing | tile fourth layout, top repair |
+| shift clock | 10 ns, 200 ps | tile: setup +910 ps, hold +1.7 ps | tile fourth layout |
 | insert throughput, peak workload | at least 990 per 1,000 cycles | 991 (bench), 995.4 (model) | runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 (7 or 8 when a release delays the merge) | tile's own directed test, edb044e |
 | tile cells | planned 24,000, ceiling 48,000 | 38,775 synthesized | tile synthesis, 418b7d1 |
@@ -67,7 +67,7 @@ The open items are listed in `signoff/pending`.
 | tile utilization | 58% of the L at the end | 57.1% (5,449 um2 of 9,546 um2) | tile second layout |
 | SLVT share | at most 35% per level | tile 17.6%; top 0% at placement | tile second layout, top placement |
 | shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile second layout, top placement |
-| static IR drop | tile 0.4%, top 2.0% | tile 0.19% (15.4 mW peak workload); top 1.11% estimated at placement on the planned tile size | tile third layout, top floorplan |
+| static IR drop | tile 0.4%, top 2.0% | tile 0.19% at the peak workload; top 1.11% estimated at placement on the planned tile size | tile third and fourth layouts, top floorplan |
 | hold buffers | under 8% of tile cell area | 0.62% | tile second layout |
 | chains | at most 320 flops, within 10% | tile 286 to 292, top 304 to 311 (shortest 92% of the longest) | tile and top stitching |
 | tile clock tree | four subtrees balanced | phase means within 2.8 ps (SS), skew in a phase at most 28 ps | tile second layout |
