@@ -64,11 +64,11 @@ The open items are listed in `signoff/pending`.
 | refill latency | at most 8 cycles | 6 (7 or 8 when a release delays the merge) | tile's own directed test, edb044e |
 | tile cells | planned 24,000, ceiling 48,000 | 38,775 synthesized | tile synthesis, 418b7d1 |
 | top's own cells | planned 15,000, ceiling 30,000 | 31,949 synthesized (limit for a synthesized netlist 45,000) | top synthesis, 418b7d1 |
-| tile utilization | 58% of the L at the end | 57.1% (5,449 um2 of 9,546 um2) | tile second layout |
-| SLVT share | at most 35% per level | tile 17.6%; top 0% at placement | tile second layout, top placement |
+| tile utilization | 58% of the L at the end | 57.2% (5,461 um2 of 9,546 um2) | tile fourth layout, own check |
+| SLVT share | at most 35% per level | tile 17.5%; top 0% after repair | tile fourth layout, top repair, own check |
 | shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile second layout, top placement |
 | static IR drop | tile 0.4%, top 2.0% | tile 0.19% at the peak workload; top 1.11% estimated at placement on the planned tile size | tile third and fourth layouts, top floorplan |
-| hold buffers | under 8% of tile cell area | 0.62% | tile second layout |
+| hold buffers | under 8% of tile cell area | 0.84% (631 buffers, both modes) | tile fourth layout, own check |
 | chains | at most 320 flops, within 10% | tile 286 to 292, top 304 to 311 (shortest 92% of the longest) | tile and top stitching |
 | tile clock tree | four subtrees balanced | phase means within 2.8 ps (SS), skew in a phase at most 28 ps | tile second layout |
 
