@@ -252,3 +252,202 @@ proc balance_tiles {internal tolerance} {
     }
     error "the tiles' and the top's clocks are still apart after 24 buffers"
 }
+
+# Registers that start or end a path at a data port: those whose data input
+# a port reaches through logic, and those whose output reaches a port. The
+# search follows the netlist and stops at registers, tiles and SRAMs; clock
+# ports are left out. (find_timing_paths here left the next
+# estimate_parasitics with EST-0104.)
+proc port_registers {} {
+    set block [ord::get_db_block]
+    set sources {}
+    foreach clock [all_clocks] { foreach pin [get_property $clock sources] { lappend sources [get_full_name $pin] } }
+    set found {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] in $sources || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set seen [dict create [$net getName] 1]
+        set pending [list $net]
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            set iterms [expr {$forward ? [lmap pin [$net getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] \
+                                       : [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]}]
+            foreach iterm $iterms {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock]} continue
+                if {[$master isSequential]} {
+                    if {!$forward || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+                    set next [$other getNet]
+                    if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+                    if {[$next getSigType] in {POWER GROUND CLOCK}} continue
+                    dict set seen [$next getName] 1
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Bring the registers on port paths within a tolerance of their clock's mean
+# arrival at both corners, since the port budgets count from that mean. A
+# register off the mean moves to the leaf of its own subtree, within reach,
+# whose registers arrive nearest the mean; one that stays early gets a delay
+# buffer in front of its clock pin. The leaf estimate is the mean arrival of
+# the leaf's registers, so a moved register's own wire is not counted.
+proc balance_port_registers {tolerance reach} {
+    set block [ord::get_db_block]
+    set registers [port_registers]
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set moved 0
+        set delayed 0
+        set left {}
+        set moves {}
+        set early {}
+        foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+            lassign [::clock_arrival::measure $clock] name pins means
+            if {![dict size $means]} continue
+            set names $registers
+            # Arrivals of each leaf net's registers and each register's offsets
+            set leaves {}
+            set offsets {}
+            dict for {pin corners} $pins {
+                set inst [sta::sta_to_db_inst [$pin instance]]
+                set net [[$inst findITerm CLK] getNet]
+                dict for {corner seconds} $corners { dict lappend leaves [$net getName] $corner $seconds }
+                dict set offsets [$inst getName] [dict map {corner seconds} $corners { expr {$seconds - [dict get $means $corner]} }]
+            }
+            set leaf_offsets [dict map {net list} $leaves {
+                set sums {}
+                set counts {}
+                foreach {corner seconds} $list { dict incr counts $corner; dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $seconds : $seconds}] }
+                dict map {corner sum} $sums { expr {$sum / [dict get $counts $corner] - [dict get $means $corner]} }
+            }]
+            set subtrees {}
+            foreach name $names {
+                if {![dict exists $offsets $name]} continue
+                set worst [tcl::mathfunc::max {*}[lmap value [dict values [dict get $offsets $name]] { expr {abs($value)} }]]
+                if {$worst <= $tolerance} continue
+                set inst [$block findInst $name]
+                set iterm [$inst findITerm CLK]
+                set root [[clock_root_net $iterm] getName]
+                if {![dict exists $subtrees $root]} { dict set subtrees $root [clock_leaf_nets [$block findNet $root]] }
+                set best ""
+                set best_worst $worst
+                foreach net [dict get $subtrees $root] {
+                    if {![dict exists $leaf_offsets [$net getName]] || [driver_distance $net $iterm] > $reach} continue
+                    set leaf_worst [tcl::mathfunc::max {*}[lmap value [dict values [dict get $leaf_offsets [$net getName]]] { expr {abs($value)} }]]
+                    if {$leaf_worst < $best_worst} { set best $net; set best_worst $leaf_worst }
+                }
+                if {$best ne "" && $best_worst <= $tolerance} {
+                    lappend moves $iterm $best
+                    incr moved
+                } elseif {[tcl::mathfunc::max {*}[dict values [dict get $offsets $name]]] < -$tolerance} {
+                    dict lappend early [[$iterm getNet] getName] $iterm
+                } else {
+                    lappend left [format "%s %s" [string map {\\ {}} $name] [dict map {corner value} [dict get $offsets $name] { format %.1f [expr {1e12 * $value}] }]]
+                }
+            }
+        }
+        # Move the registers through the timer's own netlist edits, which
+        # keep the estimated parasitics in step, then delay the early ones:
+        # one buffer for the early registers of each leaf
+        foreach {iterm net} $moves {
+            set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+            disconnect_pin [get_nets -of_objects $pin] $pin
+            set driver [$net getFirstOutput]
+            connect_pin [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]] $pin
+        }
+        # insert_buffer stops with EST-0104 after the moves until the
+        # parasitics are estimated again
+        if {[llength $moves]} { estimate_parasitics -placement }
+        dict for {net iterms} $early {
+            set pins_list [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/CLK" }]
+            lassign [[lindex $iterms 0] getAvgXY] found x y
+            insert_buffer -buffer_cell $::delay_buffer -load_pins $pins_list -buffer_name "port_clock_delay_${round}_[incr delayed]" \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+        puts "top: port registers, round $round: $moved moved to another leaf, $delayed delay buffers, [llength $left] late with no leaf in reach"
+        if {!$moved && !$delayed} break
+    }
+    foreach line $left { puts "top: port register still off the mean: $line" }
+    return [llength $left]
+}
+
+# Narrow the spread of a clock's register arrivals at the slow corner. The
+# tree builder balances each subtree by itself, but long branches that
+# -repair_clock_nets buffers later, and the shared AND gate ahead of three
+# groups, leave whole branches up to 150 ps apart, and the port budgets count
+# from the mean of all of them. Each round delays, by one buffer in front of
+# its input, every tree buffer whose registers all arrive early and stay no
+# later than the latest register after one step; a branch whose registers
+# straddle that bound is searched below. The rounds end when every register
+# arrives within the window below the latest.
+proc compress_tree {clock window step} {
+    set block [ord::get_db_block]
+    set corner slow
+    set inserted 0
+    for {set round 0} {$round < 16} {incr round} {
+        estimate_parasitics -placement
+        lassign [::clock_arrival::measure $clock] name pins means
+        # Earliest and latest register below each net of the tree
+        set spans {}
+        dict for {pin corners} $pins {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set seconds [dict get $corners $corner]
+            set net [[$inst findITerm CLK] getNet]
+            for {set depth 0} {$depth < 64} {incr depth} {
+                set name [$net getName]
+                if {[dict exists $spans $name]} {
+                    lassign [dict get $spans $name] low high
+                    dict set spans $name [list [expr {min($low, $seconds)}] [expr {max($high, $seconds)}]]
+                } else {
+                    dict set spans $name [list $seconds $seconds]
+                }
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
+        set latest [tcl::mathfunc::max {*}[lmap span [dict values $spans] { lindex $span 1 }]]
+        set earliest [tcl::mathfunc::min {*}[lmap span [dict values $spans] { lindex $span 0 }]]
+        set floor [expr {$latest - $window}]
+        puts [format "top: %s round %d, registers from %.1f to %.1f ps at the slow corner" $clock $round [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
+        if {$earliest >= $floor} break
+        # Search from the nets that no tree buffer drives
+        set pending [lmap name [dict keys $spans] {
+            set driver [[$block findNet $name] getFirstOutput]
+            expr {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] ? $name : [continue]}
+        }]
+        set delayed 0
+        while {[llength $pending]} {
+            set pending [lassign $pending name]
+            foreach iterm [[$block findNet $name] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                set out [[$inst findITerm Y] getNet]
+                if {$out eq "NULL" || ![dict exists $spans [$out getName]]} continue
+                lassign [dict get $spans [$out getName]] low high
+                if {$low >= $floor} continue
+                if {$high + $step <= $latest} {
+                    delay_pin $iterm "tree_delay_${round}_[incr delayed]_[regsub -all {\W} $clock _]"
+                } else {
+                    lappend pending [$out getName]
+                }
+            }
+        }
+        incr inserted $delayed
+        puts "top: $clock round $round, $delayed branches delayed by one buffer"
+        if {!$delayed} break
+    }
+    return $inserted
+}

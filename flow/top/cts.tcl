@@ -27,6 +27,11 @@ set srams [unhang_srams]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Bring the core registers within 40 ps of the latest at the slow corner,
+# before the SRAMs take their copies of the leaf buffers
+set ::clock_tree_built 1
+puts "top: [compress_tree core_clk 40e-12 25e-12] tree branches delayed"
 hang_srams $srams
 
 # Balance the tiles against the top's registers
@@ -43,8 +48,10 @@ legalize
 # Time the port budgets against the tree. The database takes its stage's
 # name only once the report is written.
 set ::clock_tree_built 1
-read_sdc $root/constraints/elbaite_tq.func.sdc
 estimate_parasitics -placement
+# The SDC comes after the wire estimate, because its port budgets pick their
+# reference register by the clock arrivals that the timer has when it is read
+read_sdc $root/constraints/elbaite_tq.func.sdc
 file delete $build/6_cts.odb
 write_db $build/6_cts.unchecked.odb
 clock_report $build/reports/6_cts_clock.rpt

@@ -357,6 +357,49 @@ dict for {shard boxes} $notches {
     notch_region band_$shard [lindex $boxes 1] [list "$ram.wdata_q*" "$ram.ce_q*" "$ram.we_q*"]
 }
 
+# The inverters that synthesis puts after the QN of a notch register, or
+# between an SRAM output and a register, join that register's region. Left in
+# the spine, the one after each write-data register took its net from the
+# band up into the spine and back down to the SRAM's pin (70 fF, 1.1 ns of
+# slew on the global routes). A cell joins when it has one input and every
+# other pin on its nets belongs to one notch group, that group's SRAM or a
+# tile, and at least one belongs to the group.
+proc notch_companions {} {
+    global sram_master tile_master
+    set block [ord::get_db_block]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        if {[[$inst getMaster] isSequential]} continue
+        set inputs 0
+        set home ""
+        set fits 1
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            if {[$iterm isInputSignal]} { incr inputs }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            if {[llength [$net getBTerms]]} { set fits 0; break }
+            foreach other [$net getITerms] {
+                if {$other eq $iterm} continue
+                set peer [$other getInst]
+                set master [[$peer getMaster] getName]
+                if {$master eq $tile_master || $master eq $sram_master} continue
+                set group [$peer getGroup]
+                if {$group eq "NULL" || ![string match {strip_*} [$group getName]] && ![string match {band_*} [$group getName]]} { set fits 0; break }
+                if {$home eq ""} { set home $group } elseif {$home ne $group} { set fits 0; break }
+            }
+            if {!$fits} break
+        }
+        if {$fits && $inputs == 1 && $home ne ""} {
+            $home addInst $inst
+            incr joined
+        }
+    }
+    return $joined
+}
+puts "notch: [notch_companions] inverters and buffers joined their register's region"
+
 # Spine region
 # The rest of the top's logic stands in the spine. Left free, the placer
 # pulls the AHB and scan registers over the tiles toward their pins on the die

@@ -6,11 +6,9 @@ source $::env(TOP_ROOT)/flow/top/macros.tcl
 read_views {SS FF}
 read_db $build/7_shift.odb
 set ::clock_tree_built 1
-read_sdc $root/constraints/elbaite_tq.func.sdc
 source $platform/setRC.tcl
 set_upper_rc
 set_dont_use $dont_use
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -71,6 +69,10 @@ foreach net [$block getNets] {
 if {$upper} { error "$upper global route guides stand on M8" }
 
 estimate_parasitics -global_routing
+# The SDC comes after the wire estimate, because its port budgets pick their
+# reference register by the clock arrivals that the timer has when it is read
+read_sdc $root/constraints/elbaite_tq.func.sdc
+set_propagated_clock [all_clocks]
 puts "top: routed globally, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # Report the worst paths on the routes as they came from the router

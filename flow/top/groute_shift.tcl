@@ -6,16 +6,18 @@ source $::env(TOP_ROOT)/flow/top/macros.tcl
 read_views {SS FF}
 read_db $build/8_groute.odb
 set ::clock_tree_built 1
-read_sdc $root/constraints/elbaite_tq.shift.sdc
 source $platform/setRC.tcl
 set_upper_rc
 set_dont_use $dont_use
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
 # Time shift mode on the routed estimates
 estimate_parasitics -global_routing
+# The SDC comes after the wire estimate, because its port budgets pick their
+# reference register by the clock arrivals that the timer has when it is read
+read_sdc $root/constraints/elbaite_tq.shift.sdc
+set_propagated_clock [all_clocks]
 puts "top: shift mode on global routes, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
 # Repair hold on the chains, which the functional repair moved

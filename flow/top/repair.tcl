@@ -6,12 +6,14 @@ source $::env(TOP_ROOT)/flow/top/macros.tcl
 read_views {SS FF}
 read_db $build/6_cts.odb
 set ::clock_tree_built 1
-read_sdc $root/constraints/elbaite_tq.func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_dont_use $dont_use
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# The SDC comes after the wire estimate, because its port budgets pick their
+# reference register by the clock arrivals that the timer has when it is read
+read_sdc $root/constraints/elbaite_tq.func.sdc
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 puts "top: after the tree, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"

@@ -153,9 +153,9 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set tile_clock_tolerance 12e-12
 set delay_buffer BUFx2_ASAP7_75t_R
 
-# Repair
-set setup_margin 0.010
-set hold_margin 0.015
+# Repair margins in ps, the libraries' time unit, which repair_timing reads
+set setup_margin 10
+set hold_margin 15
 
 # Delay cells that hold repair may use. The platform bars every *xp* cell,
 # these among them, and with plain buffers alone hold repair needs about
