@@ -58,7 +58,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-pins top-bumps top-ir top-ir-placed top-ir-routed top-image top-floorplan-image \
-  top-global top-stitch top-place top-cts top-repair top-shift top-groute top-groute-shift top-route top-final top-gds top-chains \
+  top-global top-stitch top-place top-cts top-repair top-shift top-groute top-groute-shift top-route top-eco top-final top-gds top-chains \
   top-views top-power-sources top-clean FORCE
 FORCE:
 
@@ -77,6 +77,7 @@ top-shift: $(TOP_BUILD)/7_shift.odb
 top-groute: $(TOP_BUILD)/8_groute.odb
 top-groute-shift: $(TOP_BUILD)/8_groute_shift.odb
 top-route: $(TOP_BUILD)/9_route.odb
+top-eco: $(TOP_BUILD)/9_eco_shift.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-gds: $(TOP_BUILD)/final/6_final.gds
 top-chains: $(TOP_BUILD)/views/elbaite_tq.chains.json
@@ -219,8 +220,34 @@ $(TOP_BUILD)/stamps/9_route.sum: $(TOP_BUILD)/8_groute_shift.odb $(TOP_ROOT)/flo
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/9_route.sum
 	$(call top_stage,route)
 
+# Hold ECO on the extracted routes: functional mode, then shift mode, whose
+# stage routes every net again when either added buffers
+define top_eco
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top: eco $(1) started"
+	@start=$$(date +%s); TOP_ECO_MODE=$(1) TOP_ECO_SOURCE=$(2) TOP_ECO_TARGET=$(3) TOP_ECO_REROUTE=$(4) \
+	  $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/$(3).log; echo "top: $(3) failed, see $(TOP_BUILD)/logs/$(3).log"; exit 1; }; \
+	  grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/$(3).log; \
+	  echo "top: $(3) took $$(( $$(date +%s) - start )) s"
+endef
+
+$(TOP_BUILD)/stamps/9_eco_func.sum: $(TOP_BUILD)/9_route.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_MACROS) $(TOP_SETUP) \
+  $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/9_eco_func.odb: $(TOP_BUILD)/stamps/9_eco_func.sum
+	$(call top_eco,func,9_route,9_eco_func,0)
+
+$(TOP_BUILD)/stamps/9_eco_shift.sum: $(TOP_BUILD)/9_eco_func.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_MACROS) $(TOP_SETUP) \
+  $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/stamps/9_eco_shift.sum
+	$(call top_eco,shift,9_eco_func,9_eco_shift,1)
+
 # Fill, final database and netlist
-$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_route.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \
+$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_eco_shift.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \
   $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 

@@ -28,6 +28,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Legalize the tree's buffers first, so that the arrivals below count from
+# where they stand, and buffer again the clock wires that legalizing
+# stretched
+legalize
+repair_clock_nets -max_wire_length 60
+
 # Bring the core registers within 40 ps of the latest at the slow corner,
 # before the SRAMs take their copies of the leaf buffers
 set ::clock_tree_built 1

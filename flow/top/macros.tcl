@@ -39,18 +39,29 @@ proc join_regions {} {
         set box [$inst getBBox]
         set x_centre [expr {([$box xMin] + [$box xMax]) / 2}]
         set y_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        # The region under the cell's centre, or else the nearest one, with
+        # the cell set a little inside its edge: a clock buffer that the
+        # tree builder left over an SRAM or a tile then stays near its
+        # sinks. Put into the spine, a notch band's buffers moved up to
+        # 60 um, and set on a region's very edge, one stopped the legalizer
+        # (DPL-0017).
         set home $spine
+        set nearest 1e18
+        set inside 0
         foreach region [$block getRegions] {
             set bound [lindex [$region getBoundaries] 0]
-            if {$x_centre >= [$bound xMin] && $x_centre <= [$bound xMax] &&
-                $y_centre >= [$bound yMin] && $y_centre <= [$bound yMax]} { set home $region; break }
+            set dx [expr {max(0, [$bound xMin] - $x_centre, $x_centre - [$bound xMax])}]
+            set dy [expr {max(0, [$bound yMin] - $y_centre, $y_centre - [$bound yMax])}]
+            if {$dx + $dy == 0} { set home $region; set inside 1; break }
+            if {$dx + $dy < $nearest} { set home $region; set nearest [expr {$dx + $dy}] }
         }
         set bound [lindex [$home getBoundaries] 0]
+        set inset [expr {$inside ? 0 : [ord::microns_to_dbu 1.08]}]
         lassign [$inst getLocation] x y
         set width [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
-        $inst setLocation [expr {min(max($x, [$bound xMin]), [$bound xMax] - $width)}] \
-            [expr {min(max($y, [$bound yMin]), [$bound yMax] - $height)}]
+        $inst setLocation [expr {min(max($x, [$bound xMin] + $inset), [$bound xMax] - $width - $inset)}] \
+            [expr {min(max($y, [$bound yMin] + $inset), [$bound yMax] - $height - $inset)}]
         [lindex [$home getGroups] 0] addInst $inst
         incr joined
     }
