@@ -378,3 +378,86 @@ the floorplan asks, so that the buses do not detour.
 That rerun was stopped too: its repair_design on the global routes still
 showed its first line (42,194 nets to check, nothing repaired) after more
 than 15 minutes, so no ``8_groute.odb`` exists from it either.
+
+Global routing without overflow (session of 25 December)
+========================================================
+
+These runs took the top from its floorplan through global routing on the
+signed-off sixth tile layout's views (``build/tq_shard/views``), with the
+flow at f5430f3 and then d7eb351 and the frozen RTL. The decisive run, in
+a build folder of its own (``/var/cache/elbaite/b2``, the same flow with
+``NUM_CORES`` 6 to 12), started from the placement of the run at 09:46.
+
+Causes found
+------------
+
+``flow/top/floorplan.tcl`` put only the notch registers into the strip and
+band groups. The inverter that synthesis puts after each write-data
+register's QN stayed in the spine, so every write-data net ran from the
+band up into the spine and back down to the SRAM's pin. A probe of the old
+``7_shift.odb`` read, for ``g_shard[6]``: register at y = 69 um, inverter
+at y = 134.8 um, SRAM pin at y = 105.5 um. The floorplan now puts a cell
+with one input whose other pins all belong to one notch group, that
+group's SRAM or a tile into that group: 4,160 cells, 520 a shard.
+
+Three clock-tree faults showed once the tiles' views were the signed-off
+ones:
+
+- Whole branches of the core clock stood up to 150 ps apart at the slow
+  corner, and the port budgets count from the mean of all registers. A new
+  step (``compress_tree`` in ``flow/top/clocks.tcl``) delays, by one buffer
+  in front of its input, every tree buffer whose registers all arrive
+  early, until every register is within 40 ps of the latest.
+- ``join_regions`` sent every cell that stood in no region to the spine. A
+  leaf buffer that the tree builder left beside a notch band went up to
+  60 um from its registers. It now joins the nearest region, 1.08 um
+  inside its edge (on the very edge, the legalizer stopped with DPL-0017).
+- The tree's buffers were legalized only after the balancing, so the
+  arrivals that it balanced were not those of the legal placement. They are
+  now legalized first, and ``repair_clock_nets -max_wire_length 60`` buffers
+  again the wires that legalizing stretched. With the default length
+  (178 um) the fast corner still spread 91 ps, because wire delay does not
+  scale with the corner while the delay buffers do.
+
+Every stage read the SDC before any wire estimate, so ``at_mean_arrival``
+chose its reference register by arrivals without wires: at 09:32 it chose a
+register that was 100 ps late once the wires counted. Each stage now
+estimates the wires first and reads the SDC after.
+
+The repair margins of the top's settings are now in picoseconds (setup
+10, hold 15).
+
+Results on the estimates
+------------------------
+
+=============================  ===============  ===============
+figure                         09:46 run        b2 run
+=============================  ===============  ===============
+core registers, slow           740 to 799 ps    810 to 908 ps
+core registers, fast           414 to 505 ps    466 to 545 ps
+port registers against mean    --               slow -16.5 to
+                                                +16.2, fast
+                                                -19.7 to +14.0 ps
+repair, setup WNS              +2.8 ps          +4.9 ps
+repair, hold WNS               -23.6 ps         -9.2 ps (one
+                                                endpoint)
+hold buffers in repair         30               19
+global route overflow          0                0
+setup on the routes, before    -39.2 ps         -46.6 ps
+repair
+after repair on the routes     +4.6 / -32.2 ps  -0.6 / -10.3 ps
+(setup / hold)
+shift mode on the routes       --               +301.3 / -5.4 ps
+=============================  ===============  ===============
+
+The port-register figures come from a probe of ``7_repair.odb``
+(placement estimates) that traced every register on a path from or to a
+data port. In the b2 run the worst hold path left is ``release_ready[3]``
+into ``g_shard[3].u_release_port.release_data[30]``, where the repair would
+break setup. The global router's last table (b2 run, 10 extra iterations,
+about 12 minutes)::
+
+    Total          5915396        901912           15.25%             0 /  0 /  0
+
+Usage fell from 23.0% to 15.3% of the resources with the inverters in
+their regions, and the notches no longer overflow.

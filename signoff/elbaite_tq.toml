@@ -1,6 +1,10 @@
 include = "signoff/elbaite_tq.limits.toml"
 design = "designs/elbaite_tq.json"
 
+# The top holds eight tiles and eight SRAMs, about 207,000 placed instances
+# flat, so every tool gets three times its default time
+patience = 3
+
 [vars]
 tile = "build/tq_shard"
 top = "build/elbaite_tq"

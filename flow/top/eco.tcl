@@ -86,7 +86,8 @@ set_routing_layers -signal $router_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M8 1.0
 global_route -congestion_iterations 30 -congestion_report_file $build/reports/${target}_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
     -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Save the wires before extraction drops the router's patches, then check

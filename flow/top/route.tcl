@@ -12,7 +12,8 @@ read_views ""
 read_db $build/8_groute_shift.odb
 
 # Route on the global guides, M1 pins and M2 to M7 wires
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_signal_layer \
+set_routing_layers -signal $signal_layers -clock $clock_layers
+detailed_route \
     -output_drc $build/reports/9_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build/reports/9_route_antennas.rpt
 
