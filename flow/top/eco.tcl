@@ -40,7 +40,80 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] eq "NULL"} { incr unrouted }
 }
-set reroute [expr {$reroute_stage && ($hold < 0 || $unrouted > 0)}]
+# Move the port pins that stand too near a supply strap on their layer. The
+# pin stage keeps 0.05 um beside each strap that runs out to the die's edge,
+# which left hwdata[13] 0.038 um below a VSS strap on M6: the one marker of
+# the first detailed route (wide-metal spacing). A pin moves by whole
+# tracks, away from the strap, to the first place that keeps the layer's
+# wide-metal spacing (0.072 um on M4 and M6) from every strap and the
+# plain spacing from every other pin.
+proc clear_pins_of_straps {clearance} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $clearance]
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} continue
+                dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set pins {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend pins [[$box getTechLayer] getName] [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    # Gap along the layer's cross direction from a box to the nearest shape
+    # of a list that overlaps it along the layer
+    proc nearest {horizontal box shapes} {
+        lassign $box x0 y0 x1 y1
+        set best 1e18
+        set side 0
+        foreach shape $shapes {
+            lassign $shape s0 t0 s1 t1
+            if {$horizontal ? ($s1 <= $x0 || $s0 >= $x1) : ($t1 <= $y0 || $t0 >= $y1)} continue
+            set gap [expr {$horizontal ? max($t0 - $y1, $y0 - $t1) : max($s0 - $x1, $x0 - $s1)}]
+            if {$gap < $best} {
+                set best $gap
+                set side [expr {$horizontal ? ($t0 >= $y1 ? 1 : -1) : ($s0 >= $x1 ? 1 : -1)}]
+            }
+        }
+        return [list $best $side]
+    }
+    set moved 0
+    dict for {layer list} $pins {
+        if {![dict exists $straps $layer]} continue
+        set tech_layer [[ord::get_db_tech] findLayer $layer]
+        set horizontal [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
+        set pitch [$tech_layer getPitch]
+        foreach pin $list {
+            lassign $pin name x0 y0 x1 y1
+            lassign [nearest $horizontal [list $x0 $y0 $x1 $y1] [dict get $straps $layer]] gap side
+            if {$gap >= $limit} continue
+            set others [lmap other $list { expr {[lindex $other 0] eq $name ? [continue] : [lrange $other 1 4]} }]
+            for {set step 1} {$step <= 16} {incr step} {
+                set shift [expr {-$side * $step * $pitch}]
+                set box [expr {$horizontal ? [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]] : [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]}]
+                if {[lindex [nearest $horizontal $box [dict get $straps $layer]] 0] >= $limit &&
+                    [lindex [nearest $horizontal $box $others] 0] >= [$tech_layer getSpacing]} break
+            }
+            if {$step > 16} { error "no place for pin $name clear of the straps on $layer" }
+            lassign $box bx0 by0 bx1 by1
+            place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+                -location [list [ord::dbu_to_microns [expr {($bx0 + $bx1) / 2}]] [ord::dbu_to_microns [expr {($by0 + $by1) / 2}]]] \
+                -pin_size [list [ord::dbu_to_microns [expr {$bx1 - $bx0}]] [ord::dbu_to_microns [expr {$by1 - $by0}]]]
+            puts [format "top: pin %s moved %.3f um on %s, %.3f um from a strap" $name [ord::dbu_to_microns $shift] $layer [ord::dbu_to_microns $gap]]
+            incr moved
+        }
+    }
+    return $moved
+}
+set moved_pins [expr {$reroute_stage ? [clear_pins_of_straps 0.072] : 0}]
+set reroute [expr {$reroute_stage && ($hold < 0 || $unrouted > 0 || $moved_pins > 0)}]
 puts "top: $unrouted nets without wires, reroute [expr {$reroute ? "yes" : "no"}]"
 
 # Copy a database that needs nothing. A database written after extraction
