@@ -77,7 +77,7 @@ top-shift: $(TOP_BUILD)/7_shift.odb
 top-groute: $(TOP_BUILD)/8_groute.odb
 top-groute-shift: $(TOP_BUILD)/8_groute_shift.odb
 top-route: $(TOP_BUILD)/9_route.odb
-top-eco: $(TOP_BUILD)/9_eco_shift.odb
+top-eco: $(TOP_BUILD)/9_eco_setup.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-gds: $(TOP_BUILD)/final/6_final.gds
 top-chains: $(TOP_BUILD)/views/elbaite_tq.chains.json
@@ -246,8 +246,23 @@ $(TOP_BUILD)/stamps/9_eco_shift.sum: $(TOP_BUILD)/9_eco_func.odb $(TOP_ROOT)/flo
 $(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/stamps/9_eco_shift.sum
 	$(call top_eco,shift,9_eco_func,9_eco_shift,1)
 
+# Setup ECO by threshold swaps, chosen on the extracted routes and applied
+# in a session without extraction
+$(TOP_BUILD)/stamps/9_eco_setup.sum: $(TOP_BUILD)/9_eco_shift.odb $(TOP_ROOT)/flow/top/eco_setup.tcl $(TOP_ROOT)/flow/top/eco_apply.tcl \
+  $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/9_eco_setup.odb: $(TOP_BUILD)/stamps/9_eco_setup.sum
+	@mkdir -p $(TOP_BUILD)/logs
+	@TOP_ECO_SOURCE=9_eco_shift TOP_ECO_TARGET=9_eco_setup $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco_setup.tcl \
+	  > $(TOP_BUILD)/logs/9_eco_setup.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_eco_setup.log; exit 1; }
+	@grep -h "^top: setup ECO" $(TOP_BUILD)/logs/9_eco_setup.log
+	@TOP_ECO_SOURCE=9_eco_shift TOP_ECO_TARGET=9_eco_setup $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco_apply.tcl \
+	  > $(TOP_BUILD)/logs/9_eco_apply.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_eco_apply.log; exit 1; }
+	@grep -h "^top:" $(TOP_BUILD)/logs/9_eco_apply.log
+
 # Fill, final database and netlist
-$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_eco_shift.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \
+$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \
   $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 

@@ -61,6 +61,7 @@ proc clear_pins_of_straps {clearance} {
     }
     set pins {}
     foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 dict lappend pins [[$box getTechLayer] getName] [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -137,6 +138,28 @@ if {$hold < 0} {
     if {$mode eq "func"} { unset_case_analysis [get_ports {scan_en scan_in[*]}] }
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    # repair_timing stops with RSZ-0064 and leaves some endpoints: on the
+    # first routed top it inserted one buffer and left seven endpoints at
+    # -1.3 to -11.5 ps, each with at least 45 ps of setup slack. Each one
+    # left below 2 ps gets a delay cell in front of its pin, up to three
+    # rounds; the cells' own wires come only with the reroute.
+    for {set round 1} {$round <= 3 && [sta::worst_slack_cmd min] < 2e-12} {incr round} {
+        set pins {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 2] {
+            lappend pins [get_full_name [get_property $path_end endpoint]]
+        }
+        set index 0
+        foreach name $pins {
+            set pin [get_pins $name]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+            lassign [$iterm getAvgXY] found x y
+            insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name "eco_hold_${mode}_${round}_[incr index]" \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+        puts "top: $mode hold round $round, $index delay cells, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+            setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+    }
     # With the macros out, as at every stage; the wires that end on their
     # pins are routed again by the last stage
     legalize

@@ -3,7 +3,7 @@
 source $::env(TOP_ROOT)/flow/top/settings.tcl
 
 read_views SS
-read_db $build/9_eco_shift.odb
+read_db $build/9_eco_setup.odb
 
 set block [ord::get_db_block]
 

@@ -1,0 +1,71 @@
+# Elbaite-TQ top setup ECO by threshold swaps on the routed database
+
+source $::env(TOP_ROOT)/flow/top/settings.tcl
+source $::env(TOP_ROOT)/flow/top/macros.tcl
+
+set source $::env(TOP_ECO_SOURCE)
+set target $::env(TOP_ECO_TARGET)
+
+# The slow corner alone, where setup is judged
+read_views {SS}
+read_db $build/$source.odb
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+set_upper_rc
+set block [ord::get_db_block]
+
+# Extract the routed wires, then read the SDC, so that its port budgets
+# count from the extracted arrivals
+file mkdir $build/reports
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/reports/$target.spef
+read_spef $build/reports/$target.spef
+read_sdc $root/constraints/elbaite_tq.func.sdc
+set_propagated_clock [all_clocks]
+puts "top: setup ECO on $source, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+  total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+
+# Swap the RVT data cells of each failing path to LVT. The flavours share
+# one footprint and pin layout, so the wires stay as they are; the top reads
+# no SLVT views. The swaps go to a script that a session without extraction
+# applies, because a database written after extraction loses the router's
+# patches. repair_timing -setup crashed on annotated wires in the tile's ECO.
+set margin 3
+set swaps [open $build/reports/$target.swaps.tcl w]
+set swapped 0
+for {set pass 1} {$pass <= 8} {incr pass} {
+    if {[sta::worst_slack_cmd max] >= $margin * 1e-12} break
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        # The pins between the start and the end, without the clock path
+        set names {}
+        foreach pin [[$path_end path] pins] { lappend names [get_full_name $pin] }
+        set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+        if {$start > 0} {
+            set names [lrange $names 0 [expr {$start - 1}]]
+        } elseif {$start == 0} {
+            set names [lrange $names 1 end]
+        }
+        foreach name $names {
+            set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+            if {$inst_name eq ""} continue
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
+            if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
+            dict set candidates $inst_name ${stem}L
+        }
+    }
+    if {[dict size $candidates] == 0} break
+    dict for {inst_name cell} $candidates {
+        puts "top: swap $inst_name [[[$block findInst $inst_name] getMaster] getName] to $cell"
+        replace_cell $inst_name $cell
+        puts $swaps [list replace_cell $inst_name $cell]
+        incr swapped
+    }
+    puts "top: setup ECO pass $pass swapped [dict size $candidates] cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+}
+puts "top: setup ECO swapped $swapped cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+  total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+close $swaps
