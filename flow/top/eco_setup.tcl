@@ -39,22 +39,37 @@ for {set pass 1} {$pass <= 8} {incr pass} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
         # The pins between the start and the end, without the clock path
-        set names {}
-        foreach pin [[$path_end path] pins] { lappend names [get_full_name $pin] }
+        # The database's instances, whose names keep the escapes that
+        # replace_cell needs
+        set pins [[$path_end path] pins]
+        set names [lmap pin $pins { get_full_name $pin }]
         set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
         if {$start > 0} {
-            set names [lrange $names 0 [expr {$start - 1}]]
+            set pins [lrange $pins 0 [expr {$start - 1}]]
         } elseif {$start == 0} {
-            set names [lrange $names 1 end]
+            set pins [lrange $pins 1 end]
         }
-        foreach name $names {
-            set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-            if {$inst_name eq ""} continue
-            set inst [$block findInst $inst_name]
+        foreach pin $pins {
+            set cell [$pin instance]
+            if {$cell eq "NULL" || $cell eq ""} continue
+            set inst [sta::sta_to_db_inst $cell]
             if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
             if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
             if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
-            dict set candidates $inst_name ${stem}L
+            dict set candidates [$inst getName] ${stem}L
+        }
+    }
+    # With no RVT logic left on the failing paths, their capturing flops go
+    # to LVT, for the smaller setup time
+    if {[dict size $candidates] == 0} {
+        foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+            set cell [[get_property $path_end endpoint] instance]
+            if {$cell eq "NULL" || $cell eq ""} continue
+            set inst [sta::sta_to_db_inst $cell]
+            if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
+            if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
+            if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
+            dict set candidates [$inst getName] ${stem}L
         }
     }
     if {[dict size $candidates] == 0} break
