@@ -284,10 +284,11 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.def $(TOP_GDS_FILES) 
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_TILE_LEF)
 	GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=elbaite_tq -rd in_def=$(TOP_BUILD)/final/6_final.def \
-	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$@.new \
+	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$(TOP_BUILD)/final/6_final.partial.gds \
 	  -rd tech_file=$(TOP_BUILD)/final/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/gds.log; echo "top: GDS merge failed, see $(TOP_BUILD)/logs/gds.log"; exit 1; }
-	mv $@.new $@
+	@! grep -i "warning.*via\|error" $(TOP_BUILD)/logs/gds.log || { echo "top: the stream-out warned or failed"; exit 1; }
+	mv $(TOP_BUILD)/final/6_final.partial.gds $@
 	@echo "top: wrote $@"
 
 # Chain definitions, the top's own chains traced on the final database and the tile chains as block entries

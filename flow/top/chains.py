@@ -19,7 +19,7 @@ def fail(text):
 
 
 def upstream(net):
-    """Walk from a net back through buffers and inverters to the pin or port that drives it."""
+    """Walk from a net back through buffers, delay cells and inverters to the pin or port that drives it."""
     for _ in range(64):
         if net is None:
             return None
@@ -30,7 +30,7 @@ def upstream(net):
         if driver is None:
             return None
         inst = driver.getInst()
-        if not re.match(r"(BUF|INV)", inst.getMaster().getName()):
+        if not re.match(r"(BUF|INV|HB)", inst.getMaster().getName()):
             return driver
         inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
         if len(inputs) != 1:

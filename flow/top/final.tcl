@@ -7,8 +7,11 @@ read_db $build/9_eco_setup.odb
 
 set block [ord::get_db_block]
 
-# Fill the empty sites, decoupling capacitors first
-filler_placement $fill_cells
+# Fill the empty sites, decoupling capacitors first. The filler placer
+# wants fill of each threshold flavour that stands in a row (DPL-0050 with
+# RVT fill alone, once the ECOs had put LVT cells there).
+set flavoured_fill [concat $fill_cells [lmap cell $fill_cells { string map {_ASAP7_75t_R _ASAP7_75t_L} $cell }]]
+filler_placement $flavoured_fill
 
 # Join every new cell to the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
