@@ -14,6 +14,58 @@ synth = "$top/synth/1_synth.v"
 odb = "$top/final/6_final.odb"
 gds = "$top/final/6_final.gds"
 
+# AHB-Lite inputs that the slave does not read. Every register is a word,
+# so the byte offset and the transfer size are not decoded; a transfer is
+# taken on htrans[1] (NONSEQ or SEQ), so htrans[0] only tells those apart;
+# the watermark register holds hwdata[13:8] and hwdata[5:0] (interface
+# guide, section AHB-Lite registers).
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize[0]", "hsize[1]", "hsize[2]", "hwdata[6]", "hwdata[7]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB byte offset, transfer size, htrans[0] and the data bits outside the watermark fields are not read"
+
+# Crossings between the AHB fabric clock and the core clock (specification,
+# section Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.mark_req", "u_ahb.snap_req", "u_ahb_core.mark_ack", "u_ahb_core.snap_ack"]
+reason = "four-phase request and acknowledge of the snapshot and watermark handshakes, two-stage synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_fabric_reset.stage1"]
+reason = "asynchronous fabric reset into its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+reason = "asynchronous core reset into its reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["spine_rst_n", "u_fabric_reset.rst_n"]
+reason = "each domain's synchronised reset reaches the other domain only through that domain's own synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.snap_index"]
+to = ["u_ahb_core.snapshot"]
+reason = "the snapshot index is held while the request is up, and the core samples it on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.mark_data"]
+to = ["u_ahb_core.high_water", "u_ahb_core.low_water"]
+reason = "the watermark data is held while the request is up, and the core loads it on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_core.snapshot"]
+to = ["u_ahb.hrdata"]
+reason = "the snapshot is held after the acknowledge, and the fabric reads it on its synchronised acknowledge"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/elbaite_tq.func.sdc"]
