@@ -207,3 +207,25 @@ commit is the one whose sources the run read.
      - 5,454 um2, 57.1% of the L, 15.50 mW, IR 0.19%
      - c82c6c2
      - tile_layout.rst
+   * - top on the signed-off tile views, notch inverters in their regions, tree compressed (b2)
+     - elbaite_tq
+     - global route
+     - -0.6
+     - -1
+     - -10.3
+     - 0
+     - -
+     - 593,192 um of wire
+     - d7eb351
+     - top_layout.rst
+   * - top routed, ECO stages, first whole sign-off (FAIL)
+     - elbaite_tq
+     - GDS, chains, whole sign-off
+     - slack check passed
+     - -
+     - slack check passed
+     - 0
+     - see top_layout.rst
+     - 93,711 instances
+     - 40177fb
+     - top_layout.rst

@@ -461,3 +461,62 @@ about 12 minutes)::
 
 Usage fell from 23.0% to 15.3% of the resources with the inverters in
 their regions, and the notches no longer overflow.
+
+Detailed routing, ECO and the first top sign-off run
+====================================================
+
+The b2 build went on from its global routes (flow at 7eb0216 to 40177fb,
+12 threads for routing):
+
+============================  ==============================================
+stage                         result
+============================  ==============================================
+detailed route                40 minutes, 1 marker: ``hwdata[13]`` on M6,
+                              0.038 um below a VSS strap (wide-metal
+                              spacing wants 0.072 um)
+functional ECO, extracted     setup -13.5 ps, hold -11.5 ps before;
+                              repair_timing -hold stopped (RSZ-0064) after
+                              one buffer; six HB1 cells in front of the
+                              endpoints left gave +2.4 ps
+shift ECO, extracted          shift hold -23.4 ps before, repaired; two
+                              pins moved one track off their straps; every
+                              net routed again, 0 markers; shift mode then
+                              +343.0 ps setup, +8.4 ps hold
+setup ECO                     -16.9 ps before; 33 RVT-to-LVT swaps gave
+                              -2.1 ps, one capturing flop to LVT +7.0 ps
+final database                93,711 instances, fill of both flavours
+GDS                           merged with the cells' and the tile's layouts
+chains                        28 own chains and 160 tile chains traced
+============================  ==============================================
+
+The routed picture is ``doc/images/elbaite_tq_routed.png``.
+
+The first whole run of ``signoff run signoff/elbaite_tq.toml`` on this
+layout (13 cores, ``patience = 3``) gave, check by check:
+
+- passed: lock, design, bench, coverage, mutants, gatesim, size, equiv,
+  rtl, grid, routing, power, ir, corners, parasitics, slack (36 of 36
+  items: setup and hold in both modes at every corner), sdc, exceptions;
+  not applicable: antenna, frozen, rebuilt.
+- placement: 13,744 cells on wells with no tap. The floorplan's tap step
+  skips every row under a tile's outline, and the notch rows lie under it.
+- macros: 13,630 overlaps between the tiles' rectangular outlines and the
+  notch SRAMs and cells (the tile is an L; its abstract obstructs the L
+  only and gives no OVERLAP shapes).
+- lvs: 3,801 n-wells reach no tap, the same cause as the taps.
+- electrical: 164 pins over the 320 ps slew limit at SS, 17 at TT, 5 at
+  FF: the clock mux inputs, port buffers and long nets.
+- clocks: port skew passed; 1,058 of 8,660 register clock pins over 60 ps
+  of slew at TT, worst 93.8 ps on notch strip registers.
+- structure: 26 unread AHB inputs not listed.
+- crossings: the fabric-core handshakes, resets and held data not listed.
+- constrained: in shift mode the tiles' clk pins carry no clock, because
+  the tile's timing views come from its functional constraints, so their
+  320 scan pins are unconstrained; core_clk has no input delay in shift
+  mode.
+
+Structure and crossings are now listed in the configuration, and the ECO
+at 60777c2 puts 5,075 taps in the bare rows (21 target points had no free
+site within 10 um) and repairs slew and capacitance on the extracted wires
+before the reroute. The clock-pin slew needs a new tree build, and the
+shift-mode views of the tile a view written from its shift constraints.

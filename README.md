@@ -17,12 +17,17 @@ The run records are in [runs/](runs/README.rst).
 
 ## Status
 
-**Not signed off.** The shard tile gives `SIGNOFF PASS`; the top does not
-route yet. RTL freeze is declared at commit cdc147e (the steering's push
-register): from then on an RTL change needs a reason from a report, a
-review or a failing test, and CI runs coverage. The top's die outline that
-the tile at 58% of its L and channels of about 2 um (at most 12 um) give is
-386.640 x 300.780 um, 116,294 um2 (top floorplan on the tile's abstract).
+**Not signed off.** The shard tile gives `SIGNOFF PASS`. The top is routed
+to GDS on the signed-off tile's views, and its first whole sign-off run
+passed timing (setup and hold in both modes at every corner), power, IR,
+routing and the function checks, but failed placement, macros, LVS wells,
+electrical, clock-pin slew, constrained, structure and crossings (listed
+below and in `signoff/pending`). RTL freeze is declared at commit cdc147e
+(the steering's push register): from then on an RTL change needs a reason
+from a report, a review or a failing test, and CI runs coverage. The top's
+die is 386.640 x 300.780 um, 116,294 um2.
+
+![routed top, tiles and notch SRAMs](doc/images/elbaite_tq_routed.png)
 
 What is closed and what is open, with the run behind each figure:
 
@@ -30,29 +35,41 @@ What is closed and what is open, with the run behind each figure:
 |---|---|---|
 | tile sign-off | `SIGNOFF PASS tq_shard: 26 passed` on the sixth layout, recorded in runs/signoff.csv | sixth layout, flow at c82c6c2, RTL at 6b4c49c (runs/tile_layout.rst) |
 | tile layout to GDS | routed with 0 router violations, ECO stages for hold and SLVT swaps, fill, GDS, LEF abstract, Liberty a corner, netlist, chain file | sixth layout |
-| top layout | open: synthesized from the frozen RTL (32,654 own cells), placed, tree built and repaired (+0.1 ps setup, -0.4 ps hold, shift +517 ps, placement estimates); global routing, now up to M8 with no M8 capacity and with the notch gcells aligned, leaves 11 overflow (was 5,159) but reads -697 ps on the routes before repair, from slew on the notch write-data nets; no detailed routing, GDS, views or top sign-off | top run of 06:47, flow at 97cd89f (runs/top_layout.rst) |
+| top layout to GDS | global route without overflow, detailed route, hold, shift and setup ECO stages, fill, GDS merged with the tile's, 188 chain definitions; 93,711 instances | b2 runs, flow at 40177fb (runs/top_layout.rst) |
+| top sign-off | open: the first whole run passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, grid, routing, power, ir, corners, parasitics, slack, sdc and exceptions, and failed placement (taps), macros (the tile's rectangular outline against the notch), lvs (wells without taps), electrical (slew), clocks (clock-pin slew at TT), constrained (shift mode into the tiles), structure and crossings; DRC: see runs/top_layout.rst | first top sign-off run on the flow at 40177fb |
+| top ECO for taps and slew | routed, not yet judged | flow at 60777c2 |
 | RTL | bench passes all 12 runs at both levels; coverage 100% of lines and branches at both levels; mutants caught: tile 29 of 30 and 19 of 20 in control logic, top 30 of 30 and 20 of 20 | signoff --only lock,design,bench,coverage,mutants on 6b4c49c |
 | RTL freeze | declared at cdc147e | |
-| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; the top's versions wait for its final layout | flow/signoff/README.rst, sim/README.rst |
+| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; not run on the routed top | flow/signoff/README.rst, sim/README.rst |
 
 The open items are listed in `signoff/pending`.
 
 ## Known weaknesses
 
-- The flow's repair margins before routing (`tile_setup_margin`,
-  `tile_route_setup_margin` and `tile_hold_margin` in the tile's settings,
-  `setup_margin` and `hold_margin` in the top's) are written as
+- The tile's repair margins before routing (`tile_setup_margin`,
+  `tile_route_setup_margin` and `tile_hold_margin`) are written as
   nanoseconds, but repair_timing reads them in the libraries' unit, the
   picosecond, so those repairs ran without margin. The tile's ECO stages
-  use picoseconds and close it. Correcting the settings rebuilds both
-  levels, and was not run yet.
+  use picoseconds and close it. Correcting them rebuilds and signs off the
+  tile again, which was not run. The top's margins are in picoseconds.
+- The tile is an L, and `signoff`'s macro check takes its rectangular
+  outline, so the notch SRAMs and cells overlap it. The abstract gives no
+  OVERLAP shapes; whether they would serve was not tried.
+- The top's tile timing views come from the tile's functional constraints,
+  so shift-mode timing into the tiles' scan pins is not judged at the top.
+- The top's clock tree reaches the notch registers with up to 93.8 ps of
+  clock-pin slew at TT (limit 60 ps). Its branches are brought within
+  40 ps at SS by delay buffers (`compress_tree`), and its clock wires are
+  buffered every 60 um; at the tree stage the core registers then arrive at
+  810 to 908 ps at SS (b2 run), against 740 to 799 ps with the default
+  wire length (run of 09:46).
 - The top's global router copies the tiles' M6 obstruction onto its top
   layer, so it runs up to M8 with no capacity there, and it still halves M7
   over the tiles. The AHB and scan pins therefore stand at the spine's
-  ends, not along the die edges as the floorplan asks. Setup on the global
-  routes (-697 ps against +0.1 ps at placement) is slew on the SRAM
-  write-data nets in the crowded notches before repair, and the top ran on
-  the second tile layout's views (runs/top_layout.rst).
+  ends, not along the die edges as the floorplan asks.
+- The top's pin stage keeps 0.05 um beside each supply strap, counted from
+  a pin's centre, which left two pins within the wide-metal spacing; the
+  last ECO stage moves them one track (runs/top_layout.rst).
 - Two tile mutants survive. A stuck sign bit of the stored blocks' lateness
   only moves the late event by about eight cycles, which the counters read
   through their snapshot can't show. The outer sorter feed gate of cell 47
