@@ -515,8 +515,25 @@ layout (13 cores, ``patience = 3``) gave, check by check:
   320 scan pins are unconstrained; core_clk has no input delay in shift
   mode.
 
-Structure and crossings are now listed in the configuration, and the ECO
-at 60777c2 puts 5,075 taps in the bare rows (21 target points had no free
-site within 10 um) and repairs slew and capacitance on the extracted wires
-before the reroute. The clock-pin slew needs a new tree build, and the
+Figures of that run (``report.json``): setup +6.97 ps (func, SS, a
+shard's release counter from the tile's ``ev_release``), hold +0.56 ps
+(func, FF, ``release_ready[3]`` into its release port), shift mode +337.9
+ps setup and +8.4 ps hold; port skew at most 28.0 ps (SS) over 412 port
+registers; power 42.89 mW at TT on the workload, of which the SRAMs 24.0 mW
+and the clock 8.6 mW; IR drop VSS 1.249%, VDD 1.075%; 0 router
+violations, 0 opens and shorts; DRC passed on 242 of 1,209 windows, with
+249,248 markers in 18 rules that stock blocks break too; check_placement
+stopped with a vector range error and gave no verdict.
+
+A second run of structure, crossings and levels alone, after the
+configuration listed the unread inputs and the crossings, passed structure
+(7 of 7) and crossings (9 of 9); levels still failed, since the tile's
+passing run had been made on a copy of its build folder.
+
+Structure and crossings are now listed in the configuration. The ECO at
+60777c2 repairs slew and capacitance on the extracted wires (its functional
+stage then read -30.5 ps of setup, left to the setup ECO, and +2.4 ps of
+hold) and puts 5,075 taps in the bare rows (21 target points had no free
+site within 10 um) before the reroute. That reroute was stopped in its
+first pass to free the cores, so no layout with these fixes exists. The clock-pin slew needs a new tree build, and the
 shift-mode views of the tile a view written from its shift constraints.

@@ -37,7 +37,7 @@ What is closed and what is open, with the run behind each figure:
 | tile layout to GDS | routed with 0 router violations, ECO stages for hold and SLVT swaps, fill, GDS, LEF abstract, Liberty a corner, netlist, chain file | sixth layout |
 | top layout to GDS | global route without overflow, detailed route, hold, shift and setup ECO stages, fill, GDS merged with the tile's, 188 chain definitions; 93,711 instances | b2 runs, flow at 40177fb (runs/top_layout.rst) |
 | top sign-off | open: the first whole run passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, grid, routing, power, ir, corners, parasitics, slack, sdc and exceptions, and failed placement (taps), macros (the tile's rectangular outline against the notch), lvs (wells without taps), electrical (slew), clocks (clock-pin slew at TT), constrained (shift mode into the tiles), structure and crossings; DRC: see runs/top_layout.rst | first top sign-off run on the flow at 40177fb |
-| top ECO for taps and slew | routed, not yet judged | flow at 60777c2 |
+| top ECO for taps and slew | its functional stage ran (repair_design on the extracted wires; setup -30.5 ps before the setup ECO, hold +2.4 ps) and its shift stage put 5,075 taps in the notch rows, but the reroute was stopped to free the cores, so no layout with these fixes exists | flow at 60777c2 |
 | RTL | bench passes all 12 runs at both levels; coverage 100% of lines and branches at both levels; mutants caught: tile 29 of 30 and 19 of 20 in control logic, top 30 of 30 and 20 of 20 | signoff --only lock,design,bench,coverage,mutants on 6b4c49c |
 | RTL freeze | declared at cdc147e | |
 | own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; not run on the routed top | flow/signoff/README.rst, sim/README.rst |
@@ -87,8 +87,8 @@ The open items are listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +6.5 ps, hold +8.2 ps (worst corner) after extraction; top: about 0 ps after repair, before routing | tile sixth layout, top repair |
-| shift clock | 10 ns, 200 ps | tile: setup +913 ps, hold +10.7 ps | tile sixth layout |
+| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +6.5 ps, hold +8.2 ps (worst corner) after extraction; top: setup +7.0 ps (SS), hold +0.6 ps (FF) | tile sixth layout; first top sign-off run |
+| shift clock | 10 ns, 200 ps | tile: setup +913 ps, hold +10.7 ps; top: setup +338 ps, hold +8.4 ps (the tiles' scan pins not judged at the top) | tile sixth layout; first top sign-off run |
 | insert throughput, peak workload | at least 990 per 1,000 cycles | 994 (bench, with the push register), 995.4 (model) | bench on 6b4c49c, runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 (7 or 8 when a release delays the merge) | tile's own directed test, edb044e |
 | tile cells | planned 24,000, ceiling 48,000 | 38,325 synthesized | tile sign-off, sixth layout |
@@ -96,10 +96,11 @@ The open items are listed in `signoff/pending`.
 | tile utilization | 58% of the L at the end | 57.1% (5,454 um2 of 9,546 um2) | tile sixth layout, own check |
 | SLVT share | at most 35% per level | tile 16.8% | tile sixth layout, own check |
 | shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile sixth layout, top placement |
-| static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.50 mW); top 1.11% estimated at placement on the planned tile size | tile sixth layout, top floorplan |
+| static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.50 mW); top VSS 1.25%, VDD 1.08% at 42.89 mW | tile sixth layout; first top sign-off run |
 | static IR drop, shift | tile 0.4%, top 2.0% | tile 0.046% VDD, 0.043% VSS at 3.55 mW (own check) | tile sixth layout |
 | hold buffers | under 8% of tile cell area | 2.17% (1,621 buffers, both modes) | tile sixth layout, own check |
-| chains | at most 320 flops, within 10% | tile 20 chains, longest 293; top 28 own chains of 304 to 314 | tile sixth layout shift simulation, top stitching |
+| chains | at most 320 flops, within 10% | tile 20 chains, longest 293; top 28 own chains of 304 to 314, traced on the final database with the 160 tile chains | tile sixth layout shift simulation, top stitching and final chain file |
+| top clock tree | port registers near the mean | port skew at most 28.0 ps at SS (limit 55.5), 412 port registers; clock-pin slew up to 93.8 ps at TT (limit 60), failed | first top sign-off run |
 | tile clock tree | four subtrees balanced | phase means within 10.1 ps (SS) and 6.2 ps (FF), insertion 290 to 300 ps (SS), skew in a phase at most 32.5 ps, at the tree stage | tile sixth layout (reports/7_cts_clock.rpt) |
 
 ## Tools
@@ -122,9 +123,11 @@ early checks at both levels. It takes about 13 minutes on 15 cores.
 `make tile-views tile-gds tile-image` takes the tile from its RTL to its GDS,
 its LEF abstract with the L outline, one Liberty view a corner, its netlist,
 parasitics and chain definitions, about two and a half hours on 8 threads
-(detailed routing twice, once after the hold ECO). `make
-top-groute` takes the top as far as it goes now. `make signoff` rebuilds both
+(detailed routing twice, once after the hold ECO). `make top-gds top-views
+top-image` then takes the top from its RTL to its merged GDS, netlist, chain
+definitions and routed picture, about three hours on 8 to 12 threads
+(detailed routing twice, 40 minutes each). `make signoff` rebuilds both
 levels and runs `signoff` on each, then the project's own checks
 (`own-checks`) and simulations (`shift-sim`, `xcheck-sim`); it fails while
-the top does not route. `make model` runs the Murphi models and the
+the top's open items stand. `make model` runs the Murphi models and the
 reference model's self test.
