@@ -537,3 +537,26 @@ hold) and puts 5,075 taps in the bare rows (21 target points had no free
 site within 10 um) before the reroute. That reroute was stopped in its
 first pass to free the cores, so no layout with these fixes exists. The clock-pin slew needs a new tree build, and the
 shift-mode views of the tile a view written from its shift constraints.
+
+Flat timing of the first routed top
+-----------------------------------
+
+``make own-flat-timing`` read the top's and the tile's final netlists and
+extracted parasitics from their sign-off runs (the top's first run and the
+tile's sixth-layout run), linked 356,782 instances with all eight tile
+copies annotated, and propagated the clocks. In functional mode at SS::
+
+    flat: FAIL setup func SS: WNS -168.1 ps, TNS -50305.2 ps, 774 endpoints failing
+    flat: FAIL hold func SS: WNS -75.3 ps, TNS -96253.9 ps, 3338 endpoints failing
+    flat: FAIL boundary setup func SS: worst -168.1 ps, g_shard[0].u_shard/ev_late$_SDFF_PN0_/QN to g_shard[0].u_counters.late_count[31]$_SDFFE_PN0P_/D
+
+The sign-off run, which times the tiles by their Liberty views, read +7.0 ps
+and +0.6 ps. The top's clock tree balanced each tile's registers at its
+clock pin plus the internal latency that the view gives (195.1 ps at SS,
+``tile_internal_latency`` in ``flow/top/clocks.tcl``), while the tile's own
+sign-off run reads a mean clock latency of 293 ps. Tile registers that are
+clocked about 100 ps later than the top assumed explain both signs: the
+tiles' outputs launch late into the top's counters, and the top's
+registers reach the tiles' inputs early. This was not yet confirmed path by
+path, and the other modes and corners of the flat run had not ended when
+this was written.

@@ -19,10 +19,15 @@ The run records are in [runs/](runs/README.rst).
 
 **Not signed off.** The shard tile gives `SIGNOFF PASS`. The top is routed
 to GDS on the signed-off tile's views, and its first whole sign-off run
-passed timing (setup and hold in both modes at every corner), power, IR,
-routing and the function checks, but failed placement, macros, LVS wells,
-electrical, clock-pin slew, constrained, structure and crossings (listed
-below and in `signoff/pending`). RTL freeze is declared at commit cdc147e
+passed timing through the tile's Liberty view (setup and hold in both
+modes at every corner), power, IR, routing, DRC (on 242 of 1,209 windows)
+and the function checks;
+flat timing of both netlists, the project's own check, fails by 168 ps of
+setup and 75 ps of hold at the tile boundary (see Known weaknesses). It
+failed placement, macros, LVS wells, electrical, clock-pin slew,
+constrained, levels and record, and structure and crossings, which pass
+since the configuration lists the unread AHB inputs and the crossings
+(listed below and in `signoff/pending`). RTL freeze is declared at commit cdc147e
 (the steering's push register): from then on an RTL change needs a reason
 from a report, a review or a failing test, and CI runs coverage. The top's
 die is 386.640 x 300.780 um, 116,294 um2.
@@ -40,7 +45,7 @@ What is closed and what is open, with the run behind each figure:
 | top ECO for taps and slew | its functional stage ran (repair_design on the extracted wires; setup -30.5 ps before the setup ECO, hold +2.4 ps) and its shift stage put 5,075 taps in the notch rows, but the reroute was stopped to free the cores, so no layout with these fixes exists | flow at 60777c2 |
 | RTL | bench passes all 12 runs at both levels; coverage 100% of lines and branches at both levels; mutants caught: tile 29 of 30 and 19 of 20 in control logic, top 30 of 30 and 20 of 20 | signoff --only lock,design,bench,coverage,mutants on 6b4c49c |
 | RTL freeze | declared at cdc147e | |
-| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; not run on the routed top | flow/signoff/README.rst, sim/README.rst |
+| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; top: SLVT (0 of 40,390 cells), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um) and chains (28 own and 160 tile chains, longest 314, shortest 91.1% of it) pass on the routed top; the top's shift and reset simulations and shift-mode IR were not run | flow/signoff/README.rst, sim/README.rst; top checks on the final database of the first top sign-off run |
 
 The open items are listed in `signoff/pending`.
 
@@ -52,6 +57,14 @@ The open items are listed in `signoff/pending`.
   picosecond, so those repairs ran without margin. The tile's ECO stages
   use picoseconds and close it. Correcting them rebuilds and signs off the
   tile again, which was not run. The top's margins are in picoseconds.
+- Flat timing of both netlists (`own-flat-timing`, func mode at SS) on the
+  first routed top fails setup by 168.1 ps on the tiles' outputs into the
+  shard counters and hold by 75.3 ps on 3,338 endpoints, while the
+  sign-off through the tile's Liberty view passes. The top's tree balanced
+  the tiles against the view's internal clock latency (195 ps at SS),
+  while the tile's own sign-off reads 293 ps. Until the tiles are balanced
+  to the measured latency, the top's slack figures hold only for the
+  view.
 - The tile is an L, and `signoff`'s macro check takes its rectangular
   outline, so the notch SRAMs and cells overlap it. The abstract gives no
   OVERLAP shapes; whether they would serve was not tried.
