@@ -528,7 +528,9 @@ stopped with a vector range error and gave no verdict.
 A second run of structure, crossings and levels alone, after the
 configuration listed the unread inputs and the crossings, passed structure
 (7 of 7) and crossings (9 of 9); levels still failed, since the tile's
-passing run had been made on a copy of its build folder.
+passing run had been made on a copy of its build folder. A whole tile run
+on ``build/tq_shard`` then gave ``SIGNOFF PASS tq_shard: 27 passed``, and
+the top's levels check passed on it.
 
 Structure and crossings are now listed in the configuration. The ECO at
 60777c2 repairs slew and capacitance on the extracted wires (its functional

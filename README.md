@@ -25,7 +25,8 @@ and the function checks;
 flat timing of both netlists, the project's own check, fails by 168 ps of
 setup and 75 ps of hold at the tile boundary (see Known weaknesses). It
 failed placement, macros, LVS wells, electrical, clock-pin slew,
-constrained, levels and record, and structure and crossings, which pass
+constrained and record, levels, which passed once the tile's whole run
+was repeated on its own build folder, and structure and crossings, which pass
 since the configuration lists the unread AHB inputs and the crossings
 (listed below and in `signoff/pending`). RTL freeze is declared at commit cdc147e
 (the steering's push register): from then on an RTL change needs a reason
@@ -38,7 +39,7 @@ What is closed and what is open, with the run behind each figure:
 
 | item | state | run |
 |---|---|---|
-| tile sign-off | `SIGNOFF PASS tq_shard: 26 passed` on the sixth layout, recorded in runs/signoff.csv | sixth layout, flow at c82c6c2, RTL at 6b4c49c (runs/tile_layout.rst) |
+| tile sign-off | `SIGNOFF PASS tq_shard: 27 passed` on the sixth layout in its own build folder (first passed with 26 checks on a copy of it), recorded in runs/signoff.csv | sixth layout, flow at c82c6c2, RTL at 6b4c49c (runs/tile_layout.rst) |
 | tile layout to GDS | routed with 0 router violations, ECO stages for hold and SLVT swaps, fill, GDS, LEF abstract, Liberty a corner, netlist, chain file | sixth layout |
 | top layout to GDS | global route without overflow, detailed route, hold, shift and setup ECO stages, fill, GDS merged with the tile's, 188 chain definitions; 93,711 instances | b2 runs, flow at 40177fb (runs/top_layout.rst) |
 | top sign-off | open: the first whole run passed lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, grid, routing, power, ir, corners, parasitics, slack, sdc and exceptions, and failed placement (taps), macros (the tile's rectangular outline against the notch), lvs (wells without taps), electrical (slew), clocks (clock-pin slew at TT), constrained (shift mode into the tiles), structure and crossings; DRC: see runs/top_layout.rst | first top sign-off run on the flow at 40177fb |
