@@ -551,6 +551,7 @@ copies annotated, and propagated the clocks. In functional mode at SS::
     flat: FAIL setup func SS: WNS -168.1 ps, TNS -50305.2 ps, 774 endpoints failing
     flat: FAIL hold func SS: WNS -75.3 ps, TNS -96253.9 ps, 3338 endpoints failing
     flat: FAIL boundary setup func SS: worst -168.1 ps, g_shard[0].u_shard/ev_late$_SDFF_PN0_/QN to g_shard[0].u_counters.late_count[31]$_SDFFE_PN0P_/D
+    flat: FAIL boundary hold func SS: worst -75.3 ps, g_shard[0].u_spill_ram.mem_rdata[91]$_DFF_P_/QN to g_shard[0].u_shard/u_refill.lane[91]$_DFFE_PP_/D
 
 The sign-off run, which times the tiles by their Liberty views, read +7.0 ps
 and +0.6 ps. The top's clock tree balanced each tile's registers at its
