@@ -560,6 +560,10 @@ clock pin plus the internal latency that the view gives (195.1 ps at SS,
 sign-off run reads a mean clock latency of 293 ps. Tile registers that are
 clocked about 100 ps later than the top assumed explain both signs: the
 tiles' outputs launch late into the top's counters, and the top's
-registers reach the tiles' inputs early. This was not yet confirmed path by
-path, and the other modes and corners of the flat run had not ended when
-this was written.
+registers reach the tiles' inputs early. At FF the same run read::
+
+    flat: FAIL hold func FF: WNS -53.1 ps, TNS -91018.7 ps, 4130 endpoints failing
+    flat: FAIL boundary hold func FF: worst -53.1 ps, g_shard[0].u_spill_ram.mem_rdata[1]$_DFF_P_/QN to g_shard[0].u_shard/u_refill.lane[1]$_DFFE_PP_/D
+
+This was not yet confirmed path by path, and the shift-mode sessions of
+the flat run had not ended when this was written.
