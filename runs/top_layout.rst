@@ -565,5 +565,11 @@ registers reach the tiles' inputs early. At FF the same run read::
     flat: FAIL hold func FF: WNS -53.1 ps, TNS -91018.7 ps, 4130 endpoints failing
     flat: FAIL boundary hold func FF: worst -53.1 ps, g_shard[0].u_spill_ram.mem_rdata[1]$_DFF_P_/QN to g_shard[0].u_shard/u_refill.lane[1]$_DFFE_PP_/D
 
-This was not yet confirmed path by path, and the shift-mode sessions of
-the flat run had not ended when this was written.
+In shift mode at SS::
+
+    flat: PASS setup shift SS: WNS 419.6 ps, TNS 0.0 ps, 0 endpoints failing
+    flat: FAIL hold shift SS: WNS -224.4 ps, TNS -32638.2 ps, 657 endpoints failing
+    flat: FAIL boundary hold shift SS: worst -224.4 ps, g_shard[0].u_shard/mem_we$_SDFF_PN0_/QN to g_shard[0].u_spill_ram.we_q$_SDFF_PN0_/D
+
+The cause was not confirmed path by path, and the shift-mode session at FF
+had not ended when this was written.
