@@ -60,8 +60,9 @@ The open items are listed in `signoff/pending`.
   tile again, which was not run. The top's margins are in picoseconds.
 - Flat timing of both netlists (`own-flat-timing`, func mode at SS) on the
   first routed top fails setup by 168.1 ps on the tiles' outputs into the
-  shard counters and hold by 75.3 ps on 3,338 endpoints, while the
-  sign-off through the tile's Liberty view passes. The top's tree balanced
+  shard counters and hold by 75.3 ps on 3,338 endpoints (53.1 ps at FF;
+  224.4 ps in shift mode at SS), while the sign-off through the tile's
+  Liberty view passes. The top's tree balanced
   the tiles against the view's internal clock latency (195 ps at SS),
   while the tile's own sign-off reads 293 ps. Until the tiles are balanced
   to the measured latency, the top's slack figures hold only for the
