@@ -47,6 +47,99 @@ proc driver_distance {net iterm} {
     ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]
 }
 
+# Put the leaf buffers of the notch registers into their notch region, at
+# the middle of their registers. The tree builder keeps its buffers off every
+# macro's bounding box, and a tile's box covers its notch, so it set the
+# strips' leaf buffers on the spine's edge, up to 47 um from their registers
+# (100.5 ps of clock slew at TT on the c1 top). A leaf whose registers all
+# stand in one region moves there whole, with the builder's dummy loads on
+# it. A leaf that mixes registers of one region with others gives that
+# region's registers a copy of its buffer, driven from the same net, when
+# they are at least two. Returns the number of buffers moved or added.
+proc notch_leaf_place {buffer group xs ys} {
+    set bound [lindex [[$group getRegion] getBoundaries] 0]
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set inset [ord::microns_to_dbu 1.08]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {[lindex $xs [expr {[llength $xs] / 2}]] - $width / 2}]
+    set y [expr {[lindex $ys [expr {[llength $ys] / 2}]] - $height / 2}]
+    $buffer setLocation [expr {min(max($x, [$bound xMin] + $inset), [$bound xMax] - $width - $inset)}] \
+        [expr {min(max($y, [$bound yMin] + $inset), [$bound yMax] - $height - $inset)}]
+    $buffer setPlacementStatus PLACED
+    set old [$buffer getGroup]
+    if {$old ne "NULL" && $old ne $group} { $old removeInst $buffer }
+    if {[$buffer getGroup] eq "NULL"} { $group addInst $buffer }
+}
+
+proc home_notch_leaves {} {
+    set block [ord::get_db_block]
+    set moved 0
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![regexp {^BUF} [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
+        # Registers by group, and the dummy loads
+        set by_group {}
+        set loads {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            set outputs [lmap pin [$sink getITerms] { expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]} }]
+            if {![llength $outputs] && ![[$sink getMaster] isBlock]} { lappend loads $sink; continue }
+            if {![[$sink getMaster] isSequential]} { incr other; continue }
+            set group [$sink getGroup]
+            set key [expr {$group ne "NULL" && [regexp {^(strip|band)_} [$group getName]] ? $group : "other"}]
+            if {$key eq "other"} { incr other; continue }
+            dict lappend by_group $key $iterm
+        }
+        if {![dict size $by_group]} continue
+        if {!$other && [dict size $by_group] == 1} {
+            set group [lindex [dict keys $by_group] 0]
+            set xs {}
+            set ys {}
+            foreach iterm [dict get $by_group $group] {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+            }
+            notch_leaf_place $buffer $group $xs $ys
+            foreach load $loads { notch_leaf_place $load $group $xs $ys }
+            incr moved
+            continue
+        }
+        set input [lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+        set in_pin [[$input getMTerm] getName]
+        set out_pin [[$driver getMTerm] getName]
+        dict for {group iterms} $by_group {
+            if {[llength $iterms] < 2} continue
+            set name "clknotch_[incr split]_[regsub -all {\W} [$group getName] _]"
+            set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_$name]
+            set copy_net [odb::dbNet_create $block clknet_$name]
+            $copy_net setSigType CLOCK
+            [$copy findITerm $in_pin] connect [$input getNet]
+            [$copy findITerm $out_pin] connect $copy_net
+            set xs {}
+            set ys {}
+            foreach iterm $iterms {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            notch_leaf_place $copy $group $xs $ys
+        }
+    }
+    puts "top: notch leaves: $moved leaf buffers moved into their region, $split copies for mixed leaves"
+    return [expr {$moved + $split}]
+}
+
 # Take the SRAMs' clock pins off the tree's nets and give back where they were
 proc unhang_srams {} {
     global sram_master
@@ -329,7 +422,12 @@ proc port_registers {} {
 proc balance_port_registers {tolerance reach} {
     set block [ord::get_db_block]
     set registers [port_registers]
+    # A register moves once, to a leaf below the leaf limit: without these
+    # bounds, registers went back and forth between rounds and one leaf
+    # took 44 registers
+    set done {}
     for {set round 0} {$round < 4} {incr round} {
+        set taken {}
         estimate_parasitics -placement
         set moved 0
         set delayed 0
@@ -364,15 +462,23 @@ proc balance_port_registers {tolerance reach} {
                 set iterm [$inst findITerm CLK]
                 set root [[clock_root_net $iterm] getName]
                 if {![dict exists $subtrees $root]} { dict set subtrees $root [clock_leaf_nets [$block findNet $root]] }
+                if {[dict exists $done $name]} {
+                    lappend left [format "%s %s (moved before)" [string map {\\ {}} $name] [dict map {corner value} [dict get $offsets $name] { format %.1f [expr {1e12 * $value}] }]]
+                    continue
+                }
                 set best ""
                 set best_worst $worst
                 foreach net [dict get $subtrees $root] {
                     if {![dict exists $leaf_offsets [$net getName]] || [driver_distance $net $iterm] > $reach} continue
+                    set load [expr {[llength [$net getITerms]] - 1 + ([dict exists $taken [$net getName]] ? [dict get $taken [$net getName]] : 0)}]
+                    if {$load >= $::clock_leaf_limit} continue
                     set leaf_worst [tcl::mathfunc::max {*}[lmap value [dict values [dict get $leaf_offsets [$net getName]]] { expr {abs($value)} }]]
                     if {$leaf_worst < $best_worst} { set best $net; set best_worst $leaf_worst }
                 }
                 if {$best ne "" && $best_worst <= $tolerance} {
                     lappend moves $iterm $best
+                    dict incr taken [$best getName]
+                    dict set done $name 1
                     incr moved
                 } elseif {[tcl::mathfunc::max {*}[dict values [dict get $offsets $name]]] < -$tolerance} {
                     dict lappend early [[$iterm getNet] getName] $iterm

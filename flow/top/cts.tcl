@@ -24,12 +24,18 @@ set srams [unhang_srams]
 # Build the tree. The four group muxes and the fabric mux each root a
 # subtree, and the builder balances the subtrees against each other, since
 # every path between groups is functional. Leaf clusters are kept within
-# 20 um: the builder's own choice of 50 um gave leaves of 32 registers up
-# the 42 um notch strips, driven from one end, with 93.8 ps of clock slew
-# at TT against the limit of 60 ps.
+# 20 um and 10 registers: the builder's own choice of 50 um gave leaves of
+# 32 registers up the 42 um notch strips, driven from one end, with 93.8 ps
+# of clock slew at TT against the limit of 60 ps, and the diameter alone
+# still gave clusters of up to 30 (100.5 ps on the c1 top).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder keeps its buffers off the tiles' bounding boxes, notches and
+# all: the notch registers' leaf buffers go into their regions
+home_notch_leaves
 
 # Legalize the tree's buffers first, so that the arrivals below count from
 # where they stand, and buffer again the clock wires that legalizing
@@ -51,7 +57,14 @@ if {$tile_lib ne ""} {
     puts "top: tile clocks balanced after $steps buffer steps"
 }
 
-# Legalize the tree's buffers with the macros out
+# Port registers toward their clock's mean at both corners, since the port
+# budgets count from it (shard 7's release port missed hold by 15.6 ps at
+# FF on the c1 top, its leaf late at FF alone)
+puts "top: [balance_port_registers 20e-12 40] port registers left off the mean"
+
+# Legalize the tree's buffers with the macros out, the notch leaves in
+# their regions again after the moves
+home_notch_leaves
 legalize
 
 # Time the port budgets against the tree. The database takes its stage's

@@ -142,13 +142,15 @@ foreach inst [expr {$repair_electrical ? {} : [$block getInsts]}] {
     }
 }
 if {$repair_electrical} {
-    unset_case_analysis [get_ports scan_mode]
+    # Every scan input is freed, since repair_design leaves the nets of a
+    # port under case analysis alone: held, the scan_in input buffers kept
+    # 424 ps of slew at SS on the c1 top
+    unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     set_case_analysis 0 [get_ports scan_mode]
     puts "top: repaired slew and capacitance on the extracted wires"
 }
 if {$hold < 0 || $repair_electrical} {
-    if {$mode eq "func"} { unset_case_analysis [get_ports {scan_en scan_in[*]}] }
     unset_dont_use [get_lib_cells $hold_cells]
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
     # repair_timing stops with RSZ-0064 and leaves some endpoints: on the

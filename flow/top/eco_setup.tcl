@@ -83,4 +83,28 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 puts "top: setup ECO swapped $swapped cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
   total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+
+# The last reroute comes after the functional ECO's repair_design, so a few
+# long nets come out over the libraries' 320 ps slew limit at SS (35 pins on
+# the c1 top). Each such net's RVT driver goes to LVT, whose stronger output
+# keeps the same footprint and wires. Pins are taken from 300 ps up.
+set slew_swaps 0
+set slow_pins 0
+foreach pin [get_pins *] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] < 300} continue
+    incr slow_pins
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [$driver instance]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+        if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
+        if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
+        puts "top: slew swap [$inst getName] [[$inst getMaster] getName] to ${stem}L for [get_full_name $pin]"
+        replace_cell [$inst getName] ${stem}L
+        puts $swaps [list replace_cell [$inst getName] ${stem}L]
+        incr slew_swaps
+    }
+}
+puts "top: $slow_pins input pins at 300 ps of slew or more, $slew_swaps drivers swapped to LVT,\
+  worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 close $swaps

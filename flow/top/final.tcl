@@ -1,6 +1,7 @@
 # Elbaite-TQ top fill and final database
 
 source $::env(TOP_ROOT)/flow/top/settings.tcl
+source $::env(TOP_ROOT)/flow/top/macros.tcl
 
 read_views SS
 read_db $build/9_eco_setup.odb
@@ -10,8 +11,15 @@ set block [ord::get_db_block]
 # Fill the empty sites, decoupling capacitors first. The filler placer
 # wants fill of each threshold flavour that stands in a row (DPL-0050 with
 # RVT fill alone, once the ECOs had put LVT cells there).
+# The tiles and SRAMs stand out of the database meanwhile, as when the flow
+# legalizes: the filler placer takes a tile's whole bounding box as taken,
+# so with the tiles in it left the notch rows empty (about 20% of their
+# sites filled on the c1 top), and a notch cell whose well touched no tap or
+# neighbour was an untied well.
 set flavoured_fill [concat $fill_cells [lmap cell $fill_cells { string map {_ASAP7_75t_R _ASAP7_75t_L} $cell }]]
+set saved [lmap inst [concat [macros_of $tile_master] [macros_of $sram_master]] { take_out $inst }]
 filler_placement $flavoured_fill
+foreach record $saved { put_back $record }
 
 # Join every new cell to the supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

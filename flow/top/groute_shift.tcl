@@ -50,17 +50,32 @@ proc reaches_port {net port depth} {
     return 0
 }
 
-proc shift_mux_input {phase} {
+# The muxes that take a phase's shift clock: the phase's group mux, and for
+# phase 2 the fabric mux too, whose registers shift on scan_clk2. Delaying
+# group 2's mux alone on the c1 top left the fabric's registers at 293 ps
+# and the core's phase 2 registers at 845 ps, 552 ps apart against the
+# 500 ps port skew limit.
+set shift_muxes {0 {g_group[0].u_clock_mux.clk_out} 1 {g_group[1].u_clock_mux.clk_out}
+    2 {g_group[2].u_clock_mux.clk_out fabric_clk} 3 {g_group[3].u_clock_mux.clk_out}}
+
+proc shift_mux_inputs {phase} {
+    global shift_muxes
     set block [ord::get_db_block]
-    set output [$block findNet "g_group\\\[$phase\\\].u_clock_mux.clk_out"]
-    if {$output eq "NULL"} { error "no net g_group\[$phase\].u_clock_mux.clk_out" }
-    set mux ""
-    foreach iterm [$output getITerms] { if {[$iterm isOutputSignal]} { set mux [$iterm getInst] } }
-    if {$mux eq ""} { error "g_group\[$phase\].u_clock_mux.clk_out has no driver" }
-    foreach iterm [$mux getITerms] {
-        if {[$iterm isInputSignal] && [reaches_port [$iterm getNet] scan_clk$phase 0]} { return $iterm }
+    set inputs {}
+    foreach net_name [dict get $shift_muxes $phase] {
+        set output [$block findNet [string map {[ \\[ ] \\]} $net_name]]
+        if {$output eq "NULL"} { error "no net $net_name" }
+        set mux ""
+        foreach iterm [$output getITerms] { if {[$iterm isOutputSignal]} { set mux [$iterm getInst] } }
+        if {$mux eq ""} { error "$net_name has no driver" }
+        set found ""
+        foreach iterm [$mux getITerms] {
+            if {[$iterm isInputSignal] && [reaches_port [$iterm getNet] scan_clk$phase 0]} { set found $iterm; break }
+        }
+        if {$found eq ""} { error "scan_clk$phase reaches no input of [$mux getName]" }
+        lappend inputs $found
     }
-    error "scan_clk$phase reaches no input of [$mux getName]"
+    return $inputs
 }
 
 proc insert_delays {pin name count} {
@@ -111,9 +126,11 @@ proc balance_tile_shift {} {
             set latest [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
             if {$latest >= -$shift_tolerance} continue
             set count [expr {max(1, int(-$latest / (1.5 * $shift_step)))}]
-            set iterm [shift_mux_input $phase]
-            insert_delays [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] "shift_mux_delay_${phase}_$round" $count
-            puts "top: scan_clk$phase mux input delayed by $count buffers"
+            set index 0
+            foreach iterm [shift_mux_inputs $phase] {
+                insert_delays [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] "shift_mux_delay_${phase}_${round}_[incr index]" $count
+            }
+            puts "top: scan_clk$phase mux inputs ($index) delayed by $count buffers"
             incr total $count
             incr late
         }

@@ -13,7 +13,10 @@ set sram_lib $platform/lib/NLDM/fakeram7_64x256.lib
 set sram_master fakeram7_64x256
 set tile_master tq_shard
 set site asap7sc7p5t
-set tap_master TAPCELL_ASAP7_75t_R
+# The tiles' taps are the LVT flavour, and the top's are the same master,
+# so that a well check that takes as taps only the masters the top itself
+# places finds the tiles' taps too
+set tap_master TAPCELL_ASAP7_75t_L
 
 # Floorplan
 # Channels between tiles: where two notches meet, and where two tile bodies meet
@@ -149,6 +152,10 @@ set clock_layer M5
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_cluster_diameter 20
+# Leaves of at most 10 registers, and no leaf above 14 once the port
+# registers have moved between leaves
+set clock_cluster_size 10
+set clock_leaf_limit 14
 
 # The tiles' registers and the top's meet within this gap, at steps of one buffer
 set tile_clock_tolerance 12e-12
