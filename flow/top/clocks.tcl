@@ -140,6 +140,50 @@ proc home_notch_leaves {} {
     return [expr {$moved + $split}]
 }
 
+# Move each register that hangs on a trunk net of the tree (one that also
+# drives clock buffers) to the nearest leaf of its own subtree, a net that
+# drives registers alone and fewer than the leaf limit. On the first tree
+# with notch leaves, two notch registers hung 41 and 58 um from a trunk
+# buffer, and four fabric registers about 52 um from theirs. Returns the
+# number of registers moved.
+proc rehang_trunk_registers {limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    set leaves_of {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+        set trunk 0
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] && ![[[$other getInst] getMaster] isSequential]} { set trunk 1; break }
+        }
+        if {!$trunk} continue
+        set root [clock_root_net $iterm]
+        if {![dict exists $leaves_of [$root getName]]} { dict set leaves_of [$root getName] [clock_leaf_nets $root] }
+        set best ""
+        set best_distance [driver_distance $net $iterm]
+        foreach leaf [dict get $leaves_of [$root getName]] {
+            set pure 1
+            set load 0
+            foreach other [$leaf getITerms] {
+                if {![$other isInputSignal]} continue
+                if {![[[$other getInst] getMaster] isSequential]} { set pure 0; break }
+                incr load
+            }
+            if {!$pure || $load >= $limit} continue
+            set distance [driver_distance $leaf $iterm]
+            if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
+        }
+        if {$best eq ""} continue
+        puts [format "top: %s moved from trunk net %s to leaf %s, %.1f um from its buffer" [$inst getName] [$net getName] [$best getName] $best_distance]
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+    }
+    return $moved
+}
+
 # Take the SRAMs' clock pins off the tree's nets and give back where they were
 proc unhang_srams {} {
     global sram_master

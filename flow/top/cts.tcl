@@ -63,7 +63,8 @@ if {$tile_lib ne ""} {
 puts "top: [balance_port_registers 20e-12 40] port registers left off the mean"
 
 # Legalize the tree's buffers with the macros out, the notch leaves in
-# their regions again after the moves
+# their regions again after the moves, and no register left on a trunk net
+puts "top: [rehang_trunk_registers $clock_leaf_limit] registers moved from trunk nets to leaves"
 home_notch_leaves
 legalize
 

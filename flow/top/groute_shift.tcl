@@ -119,7 +119,9 @@ proc balance_tile_shift {} {
     global shift_tolerance shift_step
     set total 0
     set delayed {}
-    for {set round 0} {$round < 16} {incr round} {
+    # The first routed run with the fabric mux delayed too met the
+    # tolerance on all but three tiles after 16 rounds, each round closer
+    for {set round 0} {$round < 40} {incr round} {
         set gaps [tile_shift_gaps $round]
         set late 0
         dict for {phase entries} $gaps {
@@ -150,7 +152,7 @@ proc balance_tile_shift {} {
         }
         if {!$early} { return $total }
     }
-    error "the tiles' shift clocks are still apart after 16 rounds"
+    error "the tiles' shift clocks are still apart after 40 rounds"
 }
 
 puts "top: [balance_tile_shift] delay buffers for the tiles' shift clocks on the global routes"

@@ -55,8 +55,15 @@ proc join_regions {} {
             if {$dx + $dy == 0} { set home $region; set inside 1; break }
             if {$dx + $dy < $nearest} { set home $region; set nearest [expr {$dx + $dy}] }
         }
+        # A cell inside that sticks out of the region, or stands on its edge,
+        # goes a little inside too: a hold buffer set exactly on a notch
+        # strip's corner stopped the legalizer (DPL-0017).
         set bound [lindex [$home getBoundaries] 0]
-        set inset [expr {$inside ? 0 : [ord::microns_to_dbu 1.08]}]
+        set inset [ord::microns_to_dbu 1.08]
+        set box [$inst getBBox]
+        if {$inside && [$box xMin] > [$bound xMin] && [$box yMin] > [$bound yMin] && [$box xMax] < [$bound xMax] && [$box yMax] < [$bound yMax]} {
+            set inset 0
+        }
         lassign [$inst getLocation] x y
         set width [[$inst getMaster] getWidth]
         set height [[$inst getMaster] getHeight]
