@@ -240,3 +240,14 @@ commit is the one whose sources the run read.
      - 98,736 instances, 165.5 mW
      - 7f884ac
      - top_layout.rst
+   * - top with notch leaf buffers in their regions, LVT taps, notch fill, port registers balanced at the tree, whole sign-off (FAIL, 22 passed) (d1)
+     - elbaite_tq
+     - GDS, chains, whole sign-off
+     - -34.1
+     - -611.7
+     - +1.1 (FF)
+     - 0
+     - 0 router markers after the ECO; drc passed
+     - 140,271 instances with the notch fill, 171.3 mW
+     - 85cc525
+     - top_layout.rst

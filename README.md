@@ -18,22 +18,24 @@ The run records are in [runs/](runs/README.rst).
 ## Status
 
 **Not signed off.** The shard tile gives `SIGNOFF PASS`. The top is routed
-to GDS on the tile's views, which are now written from the tile's extracted
-wires (the earlier views had been timed on placement estimates). Its
-latest whole sign-off run (c1 run, flow at 7f884ac) gave `SIGNOFF FAIL`
-with 22 checks passed: setup in both modes at every corner, power, IR,
-DRC, routing, grid, levels, goals, constraints in functional mode and the
-function checks. Hold misses by 15.6 ps at FF on shard 7's release port,
-clock-pin slew at TT and one shift-mode port skew fail, the shift-mode
-constraints into the tiles fail, and LVS wells, electrical slew, macros and
-check_placement stay open (listed below and in `signoff/pending`). The
-macro overlaps, check_placement and the shift-mode constraints are limits
-of `signoff` for this design, each with an own check standing in. The project's flat timing of both netlists now passes hold
-and the tile boundary at SS, where the first routed top failed by 168 ps of
-setup and 75 ps of hold. RTL freeze is declared at commit cdc147e (the
-steering's push register): from then on an RTL change needs a reason from
-a report, a review or a failing test, and CI runs coverage. The top's die
-is 386.640 x 300.780 um, 116,294 um2.
+to GDS on the tile's views, which are written from the tile's extracted
+wires. Its latest whole sign-off run (d1 run, flow at 85cc525) gave
+`SIGNOFF FAIL` with 22 checks passed: hold in both modes at every corner,
+setup in shift mode and at TT and FF, clocks (clock-pin slew and every
+port skew), power, IR, DRC, LVS wells, routing, grid, levels, goals,
+constraints in functional mode and the function checks. Setup at SS misses
+by 34.1 ps on 35 endpoints, nearly all the input paths from
+`release_ready[1]` into shard 1's release port, whose leaf arrives 116 ps
+before the register that the port budgets count from. Two pins are 1.9 ps
+over the slew limit at SS. The rows that the run left with nothing to
+cover (hold, clock-pin slew, shift port skew, LVS wells) are removed from
+`signoff/pending`; lvs and clocks failed on those rows alone. The
+shift-mode constraints into the tiles, the macro overlaps and
+check_placement stay open as limits of `signoff` for this design, each
+with an own check standing in. RTL freeze is declared at commit cdc147e
+(the steering's push register): from then on an RTL change needs a reason
+from a report, a review or a failing test, and CI runs coverage. The top's
+die is 386.640 x 300.780 um, 116,294 um2.
 
 ![routed top, tiles and notch SRAMs](doc/images/elbaite_tq_routed.png)
 
@@ -43,11 +45,11 @@ What is closed and what is open, with the run behind each figure:
 |---|---|---|
 | tile sign-off | `SIGNOFF PASS tq_shard: 27 passed` on the sixth layout in its own build folder (first passed with 26 checks on a copy of it), recorded in runs/signoff.csv | sixth layout, flow at c82c6c2, RTL at 6b4c49c (runs/tile_layout.rst) |
 | tile layout to GDS | routed with 0 router violations, ECO stages for hold and SLVT swaps, fill, GDS, LEF abstract, Liberty a corner, netlist, chain file | sixth layout |
-| top layout to GDS | taps in the notch rows, tiles balanced to their views' clock latency with a strong driver at each tile clock pin, shift clocks balanced to the tiles, global route without overflow, detailed route, hold, shift and setup ECO stages, fill, GDS merged with the tile's, 188 chain definitions; 98,736 instances | c1 run, flow at 7f884ac (runs/top_layout.rst) |
-| top sign-off | open: `SIGNOFF FAIL`, 22 passed (lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, grid, routing, power, ir, drc, corners, parasitics, sdc, exceptions, levels, goals); failed slack (hold -15.6 ps at FF), clocks (clock-pin slew at TT, shift port skew of scan_clk2) and constrained (shift mode into the tiles, a limit of one view a corner); open lvs (wells), electrical (35 pins at SS), macros and placement (limits of the check for an L-shaped block) | c1 run, whole sign-off run with `--record` |
+| top layout to GDS | LVT taps in every row, notch leaf buffers inside their notch regions, port registers balanced at the tree stage at both corners, tiles balanced to their views' clock latency, shift clocks balanced to the tiles (group 2 with the fabric mux), global route without overflow, detailed route, hold, shift and setup ECO stages, fill of the notch rows too, GDS merged with the tile's, 188 chain definitions; 140,271 instances with fill | d1 run, flow at 85cc525 (runs/top_layout.rst) |
+| top sign-off | open: `SIGNOFF FAIL`, 22 passed (lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, grid, routing, power, ir, drc, corners, parasitics, sdc, exceptions, levels, goals); failed slack (setup -34.1 ps at SS), lvs and clocks (on obsolete pending rows only, since removed); open electrical (2 pins at 321.9 ps against 320 at SS), constrained (shift mode into the tiles, a limit of one view a corner), macros and placement (limits of the check for an L-shaped block) | d1 run, whole sign-off run with `--record` |
 | RTL | bench passes all 12 runs at both levels; coverage 100% of lines and branches at both levels; mutants caught: tile 29 of 30 and 19 of 20 in control logic, top 30 of 30 and 20 of 20 | signoff --only lock,design,bench,coverage,mutants on 6b4c49c |
 | RTL freeze | declared at cdc147e | |
-| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; top: SLVT (0 of 39,972 cells), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um), notch overlap (0 on the tiles' L bodies, 17,921 in the notches) and chains (28 own and 160 tile chains, longest 314, shortest 91.1% of it) pass on the c1 top; flat timing passes hold and the tile boundary at SS and fails 18 top input paths by up to 13.7 ps (see Known weaknesses); the top's shift and reset simulations and shift-mode IR were not run | flow/signoff/README.rst, sim/README.rst; c1 run |
+| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; top: SLVT (0 of 42,000 cells), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um), notch overlap (0 on the tiles' L bodies, 58,783 instances in the notches with the fill) and chains (28 own and 160 tile chains, longest 314, shortest 91.1% of it) pass on the d1 top; flat timing fails setup (-50.4 ps) and hold (-9.1 ps, tile boundary) at SS and hold at FF (-0.5 ps, 2 endpoints) (see Known weaknesses); the top's shift and reset simulations and shift-mode IR were not run | flow/signoff/README.rst, sim/README.rst; d1 run |
 
 The open items are listed in `signoff/pending`.
 
@@ -59,35 +61,31 @@ The open items are listed in `signoff/pending`.
   picosecond, so those repairs ran without margin. The tile's ECO stages
   use picoseconds and close it. Correcting them rebuilds and signs off the
   tile again, which was not run. The top's margins are in picoseconds.
-- Flat timing of both netlists (`own-flat-timing`) on the c1 top passes
-  hold (+3.1 ps) and the tile boundary's setup (+14.8 ps) in functional
-  mode at SS. It fails setup by 13.7 ps on 18 top paths from the
-  `time_tick` input, because a flat session takes the port budgets from the
-  mean arrival of every register, the tiles' included; sign-off, which
-  times the tiles by their views, gives those paths +2.2 ps. At FF hold
-  fails by 4.2 ps on two endpoints and passes at the boundary (+1.7 ps). In
-  shift mode at SS hold fails by 7.5 ps on seven endpoints (224.4 ps on the
-  first routed top), and setup passes (+274.1 ps).
+- Flat timing of both netlists (`own-flat-timing`) on the d1 top fails in
+  functional mode at SS: setup by 50.4 ps on 37 endpoints (the
+  `release_ready` input paths that sign-off fails by 34.1 ps, worse since a
+  flat session takes the port budgets from the mean arrival of every
+  register, the tiles' included) and hold by 9.1 ps on 25 endpoints at the
+  tile boundary (shard 6's spill buffer into its notch write-data
+  registers); the tile boundary's setup passes (+11.0 ps). At FF hold fails
+  by 0.5 ps on two endpoints. The c1 top had passed hold at SS (+3.1 ps).
+  The shift-mode sessions are in runs/top_layout.rst.
 - The tile is an L, and `signoff`'s macro check and check_placement take
   its bounding box, so every notch SRAM and cell overlaps it, and
   check_placement stops with a range error on this floorplan's rows. The
   own check `own-notch-overlap` stands in for the overlaps.
 - The top's tile timing views come from the tile's functional constraints,
   so shift-mode timing into the tiles' scan pins is not judged at the top.
-- The top's clock tree reaches the notch strip registers with up to
-  100.5 ps of clock-pin slew at TT (limit 60 ps), because a strip's leaf
-  holds about 31 registers over 47 um and is driven from the spine end.
-- Shard 7's release port registers miss hold by up to 15.6 ps at FF and
-  have only 12 to 18 ps of setup slack at SS: their leaf runs late at FF
-  alone, so a delay cell would break setup.
-- In shift mode the tiles' shift clocks are delayed toward the top's
-  registers, and group 2's mux is delayed for the far tiles, which spreads
-  scan_clk2's port registers by 552 ps (limit 500 ps).
-- The tile's taps are LVT tap cells, which the top places nowhere, and
-  `signoff`'s well check counts only the top's own masters as taps, so the
-  tile bodies' n-wells count as untied (3,471 in all). Two of the five
-  points that the check names lie in notch bands instead, which is not
-  explained.
+- Setup at SS misses by 34.1 ps on the input paths from `release_ready[1]`
+  into shard 1's release port registers. Their leaf arrives at 838 ps at SS
+  against 954 ps for the register that the port budgets count from; at the
+  tree stage, on placement estimates, they were within 20 ps of the mean.
+  Why the leaf moved 116 ps between the tree stage and the extracted wires
+  is not yet read. At FF the same endpoints keep 29.8 to 38.8 ps of hold,
+  so a clock delay on that leaf on the routed database is the next fix; it
+  was not run.
+- Two pins stand 1.9 ps over the 320 ps slew limit at SS after the last
+  reroute (`_29306_/B`, `_29228_/A1`).
 - The top's global router copies the tiles' M6 obstruction onto its top
   layer, so it runs up to M8 with no capacity there, and it still halves M7
   over the tiles. The AHB and scan pins therefore stand at the spine's
@@ -112,20 +110,20 @@ The open items are listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +6.5 ps, hold +8.2 ps (worst corner) after extraction; top: setup +2.2 ps (SS), hold -15.6 ps (FF, shard 7 release port, failed) | tile sixth layout; c1 run |
-| shift clock | 10 ns, 200 ps | tile: setup +913 ps, hold +10.7 ps; top: setup +292 ps, hold +0.05 ps (FF) (the tiles' scan pins not judged at the top) | tile sixth layout; c1 run |
+| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +6.5 ps, hold +8.2 ps (worst corner) after extraction; top: setup -34.1 ps (SS, shard 1 release port inputs, failed), hold +1.1 ps (FF) | tile sixth layout; d1 run |
+| shift clock | 10 ns, 200 ps | tile: setup +913 ps, hold +10.7 ps; top: setup +242 ps, hold +5.1 ps (FF) (the tiles' scan pins not judged at the top) | tile sixth layout; d1 run |
 | insert throughput, peak workload | at least 990 per 1,000 cycles | 994 (bench, with the push register), 995.4 (model) | bench on 6b4c49c, runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 (7 or 8 when a release delays the merge) | tile's own directed test, edb044e |
 | tile cells | planned 24,000, ceiling 48,000 | 38,325 synthesized | tile sign-off, sixth layout |
 | top's own cells | planned 15,000, ceiling 30,000 | 32,654 synthesized (limit for a synthesized netlist 45,000) | top synthesis on cdc147e |
 | tile utilization | 58% of the L at the end | 57.1% (5,454 um2 of 9,546 um2) | tile sixth layout, own check |
-| SLVT share | at most 35% per level | tile 16.8% | tile sixth layout, own check |
+| SLVT share | at most 35% per level | tile 16.8%, top 0% | tile sixth layout, own check; d1 run, own check |
 | shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile sixth layout, top placement |
-| static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.50 mW); top VSS 1.10%, VDD 1.02% at 165.5 mW, each tile counted with its own run's 15.5 mW | tile sixth layout; c1 run |
+| static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.50 mW); top VSS 0.95%, VDD 0.85% at 171.3 mW, each tile counted with its own run's 15.5 mW | tile sixth layout; d1 run |
 | static IR drop, shift | tile 0.4%, top 2.0% | tile 0.046% VDD, 0.043% VSS at 3.55 mW (own check) | tile sixth layout |
 | hold buffers | under 8% of tile cell area | 2.17% (1,621 buffers, both modes) | tile sixth layout, own check |
 | chains | at most 320 flops, within 10% | tile 20 chains, longest 293; top 28 own chains of 304 to 314, traced on the final database with the 160 tile chains | tile sixth layout shift simulation, top stitching and final chain file |
-| top clock tree | port registers near the mean | port skew at most 26.1 ps in func mode (limit 55.5), 412 port registers; shift scan_clk2 552 ps (limit 500), failed; clock-pin slew up to 100.5 ps at TT (limit 60), failed | c1 run |
+| top clock tree | port registers near the mean | port skew at most 44.7 ps in func mode (limit 55.6), 412 port registers; shift scan_clk2 260 ps (limit 500); clock-pin slew at most 39.9 ps at TT (limit 60) | d1 run |
 | tile clock tree | four subtrees balanced | phase means within 10.1 ps (SS) and 6.2 ps (FF), insertion 290 to 300 ps (SS), skew in a phase at most 32.5 ps, at the tree stage | tile sixth layout (reports/7_cts_clock.rpt) |
 
 ## Tools
