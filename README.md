@@ -80,10 +80,14 @@ The open items are listed in `signoff/pending`.
   into shard 1's release port registers. Their leaf arrives at 838 ps at SS
   against 954 ps for the register that the port budgets count from; at the
   tree stage, on placement estimates, they were within 20 ps of the mean.
-  Why the leaf moved 116 ps between the tree stage and the extracted wires
-  is not yet read. At FF the same endpoints keep 29.8 to 38.8 ps of hold,
-  so a clock delay on that leaf on the routed database is the next fix; it
-  was not run.
+  The netlist did not move it: timed on placement estimates, the final
+  database still puts the leaf at 930 ps against a mean of 922 ps. It is
+  the extracted wires that move it 124 ps against the mean (the leaf from
+  930 to 838 ps, the register at the mean from 922 to 954 ps), so the tree
+  is balanced on estimates that don't hold for every branch.
+  At FF the same endpoints keep 29.8 to 38.8 ps of hold, so a clock delay
+  on that leaf on the routed database, or a balance of the port registers
+  again on the extracted wires, is the next fix; neither was run.
 - Two pins stand 1.9 ps over the 320 ps slew limit at SS after the last
   reroute (`_29306_/B`, `_29228_/A1`).
 - The top's global router copies the tiles' M6 obstruction onto its top
