@@ -49,7 +49,7 @@ What is closed and what is open, with the run behind each figure:
 | top sign-off | open: `SIGNOFF FAIL`, 22 passed (lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, grid, routing, power, ir, drc, corners, parasitics, sdc, exceptions, levels, goals); failed slack (setup -34.1 ps at SS), lvs and clocks (on obsolete pending rows only, since removed); open electrical (2 pins at 321.9 ps against 320 at SS), constrained (shift mode into the tiles, a limit of one view a corner), macros and placement (limits of the check for an L-shaped block) | d1 run, whole sign-off run with `--record` |
 | RTL | bench passes all 12 runs at both levels; coverage 100% of lines and branches at both levels; mutants caught: tile 29 of 30 and 19 of 20 in control logic, top 30 of 30 and 20 of 20 | signoff --only lock,design,bench,coverage,mutants on 6b4c49c |
 | RTL freeze | declared at cdc147e | |
-| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; top: SLVT (0 of 42,000 cells), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um), notch overlap (0 on the tiles' L bodies, 58,783 instances in the notches with the fill) and chains (28 own and 160 tile chains, longest 314, shortest 91.1% of it) pass on the d1 top; flat timing fails setup (-50.4 ps) and hold (-9.1 ps, tile boundary) at SS and hold at FF (-0.5 ps, 2 endpoints) (see Known weaknesses); the top's shift and reset simulations and shift-mode IR were not run | flow/signoff/README.rst, sim/README.rst; d1 run |
+| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; top: SLVT (0 of 42,000 cells), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um), notch overlap (0 on the tiles' L bodies, 58,783 instances in the notches with the fill) and chains (28 own and 160 tile chains, longest 314, shortest 91.1% of it) pass on the d1 top; flat timing fails setup (-50.4 ps) and hold (-9.1 ps, tile boundary) at SS, hold at FF (-0.5 ps, 2 endpoints) and shift-mode hold at SS (-30.8 ps) (see Known weaknesses); the top's shift and reset simulations and shift-mode IR were not run | flow/signoff/README.rst, sim/README.rst; d1 run |
 
 The open items are listed in `signoff/pending`.
 
@@ -69,7 +69,8 @@ The open items are listed in `signoff/pending`.
   tile boundary (shard 6's spill buffer into its notch write-data
   registers); the tile boundary's setup passes (+11.0 ps). At FF hold fails
   by 0.5 ps on two endpoints. The c1 top had passed hold at SS (+3.1 ps).
-  The shift-mode sessions are in runs/top_layout.rst.
+  In shift mode at SS setup passes (+234.1 ps) and hold fails by 30.8 ps on
+  87 endpoints (7.5 ps on the c1 top).
 - The tile is an L, and `signoff`'s macro check and check_placement take
   its bounding box, so every notch SRAM and cell overlaps it, and
   check_placement stops with a range error on this floorplan's rows. The
@@ -87,7 +88,10 @@ The open items are listed in `signoff/pending`.
   is balanced on estimates that don't hold for every branch.
   At FF the same endpoints keep 29.8 to 38.8 ps of hold, so a clock delay
   on that leaf on the routed database, or a balance of the port registers
-  again on the extracted wires, is the next fix; neither was run.
+  again on the extracted wires, is the next fix. A trial ECO script
+  (`flow/top/eco_clock.tcl`, outside the flow) reached +4.3 ps on the
+  extracted wires before routing, but its incremental route took every net
+  again and was stopped (runs/top_layout.rst).
 - Two pins stand 1.9 ps over the 320 ps slew limit at SS after the last
   reroute (`_29306_/B`, `_29228_/A1`).
 - The top's global router copies the tiles' M6 obstruction onto its top
