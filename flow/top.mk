@@ -249,6 +249,7 @@ $(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/stamps/9_eco_shift.sum
 # Setup ECO by threshold swaps, chosen on the extracted routes and applied
 # in a session without extraction
 $(TOP_BUILD)/stamps/9_eco_setup.sum: $(TOP_BUILD)/9_eco_shift.odb $(TOP_ROOT)/flow/top/eco_setup.tcl $(TOP_ROOT)/flow/top/eco_apply.tcl \
+  $(TOP_ROOT)/flow/top/slvt.tcl \
   $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 
@@ -277,7 +278,8 @@ $(TOP_BUILD)/final/6_final.def $(TOP_BUILD)/views/elbaite_tq.v: $(TOP_BUILD)/fin
 # GDS, merged with the cells' and the tile's layouts. The SRAM has no layout
 # in the platform, so its cell alone may stay empty.
 TOP_GDS_FILES = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_R_220121a.gds \
-  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $(TOP_TILE_GDS)
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(TOP_TILE_GDS)
 
 $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.def $(TOP_GDS_FILES) $(TOP_TILE_LEF)
 	@test -s $(TOP_TILE_GDS) || { echo "top: no tile layout $(TOP_TILE_GDS)"; exit 1; }
@@ -285,6 +287,7 @@ $(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/final/6_final.def $(TOP_GDS_FILES) 
 	  --output $(TOP_BUILD)/final/klayout.lyt --reference-dir $(TOP_BUILD)/final \
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef $(TOP_TILE_LEF)
 	GDS_ALLOW_EMPTY='fakeram7_64x256' klayout -zz -rd design_name=elbaite_tq -rd in_def=$(TOP_BUILD)/final/6_final.def \
 	  -rd in_files="$(TOP_GDS_FILES)" -rd seal_file= -rd layer_map= -rd out_file=$(TOP_BUILD)/final/6_final.partial.gds \

@@ -25,6 +25,16 @@ proc top_extract {name} {
     write_spef $build/reports/$name.spef
     foreach corner {slow fast} { read_spef -corner $corner $build/reports/$name.spef }
 }
+# Every net gets a placement estimate first, and the extraction then takes
+# the place of the estimate on each routed net. A net that this session
+# makes, or one left without wires, so keeps an estimate: without one it is
+# timed with no wire at all. On the d1 run, repair_design's new nets came
+# out that way, the release_ready[1] input paths read 77 ps faster than
+# they were, and hold repair put a 105 ps hold buffer on that port, which
+# the route then showed as -83.5 ps of setup at SS (runs/top_layout.rst).
+# With the estimates, the same database read +70 ps of hold there and hold
+# repair left the port alone.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 file mkdir $build/reports
 top_extract $source
@@ -113,6 +123,124 @@ proc clear_pins_of_straps {clearance} {
     }
     return $moved
 }
+# Nets whose drivers the flow can't size (a tile's output pin, an input
+# port's buffer) and whose wires are long swing most when the last stage
+# routes every net again: on the e1 run, shard 4's rel_entry[6] went from
+# 241 ps of slew at SS on the route stage's wires to 338 ps on the final
+# ones, with the same resistance and 39% more capacitance, all of it
+# coupling. Each such net with a load at this slew or more at SS gets a
+# strong buffer at its tile pin, or a strong input buffer, in the
+# functional stage.
+set eco_weak_slew 180
+proc drive_weak_nets {threshold} {
+    set block [ord::get_db_block]
+    set done {}
+    set count 0
+    foreach pin [get_pins *] {
+        if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] < $threshold} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $done [get_full_name $net]]} continue
+        dict set done [get_full_name $net] 1
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} continue
+        set iterm [sta::sta_to_db_pin [lindex $drivers 0]]
+        if {$iterm eq "NULL"} continue
+        set inst [$iterm getInst]
+        set slew [format %.1f [get_property $pin slew_max]]
+        if {[[$inst getMaster] isBlock]} {
+            lassign [$iterm getAvgXY] found x y
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads -buffer_name "eco_drive_[incr count]" \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+            puts "top: net [get_full_name $net] ($slew ps) buffered at [$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[string match input* [$inst getName]] && [[$inst getMaster] getName] ne "BUFx6f_ASAP7_75t_L"} {
+            puts "top: input buffer [$inst getName] ($slew ps) [[$inst getMaster] getName] to BUFx6f_ASAP7_75t_L"
+            replace_cell [$inst getName] BUFx6f_ASAP7_75t_L
+            incr count
+        }
+    }
+    return $count
+}
+
+# Functional setup against shift-mode hold. The shift stage's hold repair
+# times shift mode alone: on the e1 run it put an HB4xp67 on
+# release_ready[1], whose shift-mode hold read 8.2 ps on the functional
+# stage's database and 100 ps on the final wires, and which cost the
+# functional paths behind it 78 ps of setup at SS (-12.2 ps at the end).
+# The functional stage writes every pin of a path with less than this
+# setup slack at SS, and the shift stage takes out each of its new hold
+# cells that delays one of those pins, and puts no delay cell in front of
+# one.
+set eco_setup_guard 60
+proc write_setup_pins {file guard} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max $guard] {
+        # The path's pins from its end back to its start, without the
+        # launching clock's
+        set names [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+        set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+        if {$start >= 0} { set names [lrange $names 0 $start] }
+        foreach name $names { dict set pins $name 1 }
+    }
+    set stream [open $file w]
+    puts $stream "# Pins on functional paths with less than $guard ps of setup slack at SS, written by the functional ECO stage"
+    foreach name [dict keys $pins] { puts $stream $name }
+    close $stream
+    puts "top: [dict size $pins] pins on paths with less than $guard ps of setup slack written to [file tail $file]"
+}
+proc read_setup_pins {file} {
+    if {![file exists $file]} { error "no functional setup pins in $file" }
+    set pins {}
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        dict set pins $line 1
+    }
+    close $stream
+    return $pins
+}
+# A new hold cell's loads, through any new hold cells behind it
+proc hold_cell_loads {inst added} {
+    set loads {}
+    set net NULL
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
+    if {$net eq "NULL"} { return {} }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[dict exists $added [$load getName]]} {
+            lappend loads {*}[hold_cell_loads $load $added]
+        } else {
+            lappend loads "[$load getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $loads
+}
+proc drop_setup_critical_hold_cells {added setup_pins} {
+    set block [ord::get_db_block]
+    set new {}
+    foreach name $added { dict set new $name 1 }
+    set drop {}
+    foreach name $added {
+        set inst [$block findInst $name]
+        foreach load [hold_cell_loads $inst $new] {
+            if {[dict exists $setup_pins $load]} {
+                lappend drop $name
+                puts "top: hold cell $name ([[$inst getMaster] getName]) delays $load, on a functional setup path"
+                break
+            }
+        }
+    }
+    if {[llength $drop]} {
+        remove_buffers {*}$drop
+        foreach name $drop {
+            if {[$block findInst $name] ne "NULL"} { error "hold cell $name was not taken out" }
+        }
+    }
+    return [llength $drop]
+}
+set setup_pins [expr {$mode eq "func" ? {} : [read_setup_pins $build/reports/$source.setup_pins.txt]}]
+
 set moved_pins [expr {$reroute_stage ? [clear_pins_of_straps 0.072] : 0}]
 set reroute [expr {$reroute_stage && ($hold < 0 || $unrouted > 0 || $moved_pins > 0)}]
 # The functional stage repairs slew and capacitance on the extracted wires
@@ -147,12 +275,21 @@ if {$repair_electrical} {
     # 424 ps of slew at SS on the c1 top
     unset_case_analysis [get_ports {scan_mode scan_en scan_in[*]}]
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-    set_case_analysis 0 [get_ports scan_mode]
     puts "top: repaired slew and capacitance on the extracted wires"
+    puts "top: [drive_weak_nets $eco_weak_slew] weak drivers of long nets strengthened"
+    set_case_analysis 0 [get_ports scan_mode]
 }
 if {$hold < 0 || $repair_electrical} {
     unset_dont_use [get_lib_cells $hold_cells]
+    set names_before [lmap inst [$block getInsts] { $inst getName }]
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    if {$mode ne "func"} {
+        set new_cells [lmap inst [$block getInsts] { $inst getName }]
+        set known {}
+        foreach name $names_before { dict set known $name 1 }
+        set added [lmap name $new_cells { expr {[dict exists $known $name] ? [continue] : $name} }]
+        puts "top: [drop_setup_critical_hold_cells $added $setup_pins] hold cells on functional setup paths taken out"
+    }
     # repair_timing stops with RSZ-0064 and leaves some endpoints: on the
     # first routed top it inserted one buffer and left seven endpoints at
     # -1.3 to -11.5 ps, each with at least 45 ps of setup slack. Each one
@@ -172,7 +309,7 @@ if {$hold < 0 || $repair_electrical} {
             set pin [get_pins $name]
             set iterm [sta::sta_to_db_pin $pin]
             if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
-            if {[get_property $pin slack_max] < 40} {
+            if {[get_property $pin slack_max] < 40 || [dict exists $setup_pins $name]} {
                 dict set skipped $name [get_property $pin slack_max]
                 continue
             }
@@ -191,6 +328,7 @@ if {$hold < 0 || $repair_electrical} {
     # pins are routed again by the last stage
     legalize
 }
+if {$mode eq "func"} { write_setup_pins $build/reports/$target.setup_pins.txt $eco_setup_guard }
 foreach inst $before { $inst setPlacementStatus PLACED }
 
 # The last stage routes both modes' buffers in one pass

@@ -6,9 +6,15 @@ source $::env(TOP_ROOT)/flow/top/macros.tcl
 set source $::env(TOP_ECO_SOURCE)
 set target $::env(TOP_ECO_TARGET)
 
-# The slow corner alone, where setup is judged
-read_views {SS}
+source $::env(TOP_ROOT)/flow/top/slvt.tcl
+
+# The slow corner, where setup is judged, and the fast one, where hold is,
+# with the SLVT flavour as well: the last setup misses can sit on paths
+# whose cells are all LVT already (two counter paths of shard 0 on the e2
+# run, -14.0 ps)
+read_views {SS FF}
 read_db $build/$source.odb
+read_slvt {SS FF}
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 set_upper_rc
@@ -20,66 +26,95 @@ file mkdir $build/reports
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/reports/$target.spef
-read_spef $build/reports/$target.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/reports/$target.spef }
 read_sdc $root/constraints/elbaite_tq.func.sdc
 set_propagated_clock [all_clocks]
 puts "top: setup ECO on $source, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
-  total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+  total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
-# Swap the RVT data cells of each failing path to LVT. The flavours share
-# one footprint and pin layout, so the wires stay as they are; the top reads
-# no SLVT views. The swaps go to a script that a session without extraction
+# Swap the data cells of each failing path one threshold flavour faster.
+# The flavours share one footprint and pin layout, so the wires stay as
+# they are. The swaps go to a script that a session without extraction
 # applies, because a database written after extraction loses the router's
 # patches. repair_timing -setup crashed on annotated wires in the tile's ECO.
 set margin 3
 set swaps [open $build/reports/$target.swaps.tcl w]
 set swapped 0
+# The next faster and the next slower flavour of a master, or "" where the
+# library has none
+proc faster {master} {
+    if {[regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} { set next ${stem}L
+    } elseif {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} { set next ${stem}SL
+    } else { return "" }
+    return [expr {[[ord::get_db] findMaster $next] eq "NULL" ? "" : $next}]
+}
+proc slower {master} {
+    if {[regexp {^(.*_ASAP7_75t_)SL$} $master -> stem]} { set next ${stem}L
+    } elseif {[regexp {^(.*_ASAP7_75t_)L$} $master -> stem]} { set next ${stem}R
+    } else { return "" }
+    return [expr {[[ord::get_db] findMaster $next] eq "NULL" ? "" : $next}]
+}
+proc swap {inst_name cell why} {
+    global block swaps
+    puts "top: $why swap $inst_name [[[$block findInst $inst_name] getMaster] getName] to $cell"
+    replace_cell $inst_name $cell
+    puts $swaps [list replace_cell $inst_name $cell]
+}
+# The data path's instances of a path end, from its end to its start,
+# without the clock path: database instances, whose names keep the escapes
+# that replace_cell needs
+proc path_cells {path_end} {
+    set pins [[$path_end path] pins]
+    set names [lmap pin $pins { get_full_name $pin }]
+    set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+    if {$start > 0} {
+        set pins [lrange $pins 0 [expr {$start - 1}]]
+    } elseif {$start == 0} {
+        set pins [lrange $pins 1 end]
+    }
+    set cells {}
+    foreach pin $pins {
+        set cell [$pin instance]
+        if {$cell eq "NULL" || $cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        if {[lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+    }
+    return $cells
+}
 for {set pass 1} {$pass <= 8} {incr pass} {
     if {[sta::worst_slack_cmd max] >= $margin * 1e-12} break
+    # Each failing path's RVT cells go to LVT; a path with none left takes
+    # its LVT cells to SLVT
     set candidates {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
-        # The pins between the start and the end, without the clock path
-        # The database's instances, whose names keep the escapes that
-        # replace_cell needs
-        set pins [[$path_end path] pins]
-        set names [lmap pin $pins { get_full_name $pin }]
-        set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
-        if {$start > 0} {
-            set pins [lrange $pins 0 [expr {$start - 1}]]
-        } elseif {$start == 0} {
-            set pins [lrange $pins 1 end]
-        }
-        foreach pin $pins {
-            set cell [$pin instance]
-            if {$cell eq "NULL" || $cell eq ""} continue
-            set inst [sta::sta_to_db_inst $cell]
-            if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-            if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
-            if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
-            dict set candidates [$inst getName] ${stem}L
+    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
+    foreach path_end $paths {
+        set cells [path_cells $path_end]
+        set rvt [lmap inst $cells { expr {[string match *_ASAP7_75t_R [[$inst getMaster] getName]] && [faster [[$inst getMaster] getName]] ne "" ? $inst : [continue]} }]
+        foreach inst [expr {[llength $rvt] ? $rvt : $cells}] {
+            set next [faster [[$inst getMaster] getName]]
+            if {$next ne ""} { dict set candidates [$inst getName] $next }
         }
     }
-    # With no RVT logic left on the failing paths, their capturing flops go
-    # to LVT, for the smaller setup time
+    # With no data cell left to swap, the capturing flops go one flavour
+    # faster, for the smaller setup time
     if {[dict size $candidates] == 0} {
         foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
             set cell [[get_property $path_end endpoint] instance]
             if {$cell eq "NULL" || $cell eq ""} continue
             set inst [sta::sta_to_db_inst $cell]
             if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
-            if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
-            if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
-            dict set candidates [$inst getName] ${stem}L
+            set next [faster [[$inst getMaster] getName]]
+            if {$next ne ""} { dict set candidates [$inst getName] $next }
         }
     }
     if {[dict size $candidates] == 0} break
     dict for {inst_name cell} $candidates {
-        puts "top: swap $inst_name [[[$block findInst $inst_name] getMaster] getName] to $cell"
-        replace_cell $inst_name $cell
-        puts $swaps [list replace_cell $inst_name $cell]
+        swap $inst_name $cell setup
         incr swapped
     }
-    puts "top: setup ECO pass $pass swapped [dict size $candidates] cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+    puts "top: setup ECO pass $pass swapped [dict size $candidates] cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
+      hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }
 puts "top: setup ECO swapped $swapped cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
   total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
@@ -99,12 +134,59 @@ foreach pin [get_pins *] {
         if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
         if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
         if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
-        puts "top: slew swap [$inst getName] [[$inst getMaster] getName] to ${stem}L for [get_full_name $pin]"
-        replace_cell [$inst getName] ${stem}L
-        puts $swaps [list replace_cell [$inst getName] ${stem}L]
+        swap [$inst getName] ${stem}L "slew ([get_full_name $pin])"
         incr slew_swaps
     }
 }
 puts "top: $slow_pins input pins at 300 ps of slew or more, $slew_swaps drivers swapped to LVT,\
   worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+
+# Hold at FF after the last reroute: the functional stage leaves hold a few
+# picoseconds positive on its estimates, and the reroute moved one
+# release-port endpoint of the e2 run to -2.1 ps. Each failing hold path
+# takes one of its data cells one flavour slower, the cell whose paths keep
+# the most setup slack first, and a swap that takes the worst setup slack
+# below the smaller of its value before and the margin is undone.
+set hold_margin_ps 1
+set hold_swaps 0
+for {set round 1} {$round <= 20 && [sta::worst_slack_cmd min] < $hold_margin_ps * 1e-12} {incr round} {
+    set fixed 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+        set end [get_full_name [get_property $path_end endpoint]]
+        set ranked {}
+        foreach inst [path_cells $path_end] {
+            if {[slower [[$inst getMaster] getName]] eq ""} continue
+            set room 1e9
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq ""} continue
+                set value [get_property $pin slack_max]
+                if {[string is double -strict $value]} { set room [expr {min($room, $value)}] }
+            }
+            lappend ranked [list $room $inst]
+        }
+        foreach entry [lsort -real -decreasing -index 0 $ranked] {
+            lassign $entry room inst
+            set setup_before [sta::worst_slack_cmd max]
+            set master [[$inst getMaster] getName]
+            swap [$inst getName] [slower $master] "hold ($end)"
+            if {[sta::worst_slack_cmd max] < min($setup_before, $margin * 1e-12)} {
+                swap [$inst getName] $master "undo, setup"
+                continue
+            }
+            incr hold_swaps
+            incr fixed
+            break
+        }
+    }
+    puts "top: hold round $round, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+      setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+    if {!$fixed} break
+}
+puts "top: $hold_swaps cells swapped one flavour slower for hold, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
+  setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+set slvt 0
+foreach inst [$block getInsts] { if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt } }
+puts "top: $slvt SLVT cells in the top's own logic"
 close $swaps

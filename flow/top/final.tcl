@@ -17,6 +17,10 @@ set block [ord::get_db_block]
 # sites filled on the c1 top), and a notch cell whose well touched no tap or
 # neighbour was an untied well.
 set flavoured_fill [concat $fill_cells [lmap cell $fill_cells { string map {_ASAP7_75t_R _ASAP7_75t_L} $cell }]]
+# and SLVT fill where the setup ECO put SLVT cells
+if {[[ord::get_db] findMaster FILLERxp5_ASAP7_75t_SL] ne "NULL"} {
+    lappend flavoured_fill {*}[lmap cell $fill_cells { string map {_ASAP7_75t_R _ASAP7_75t_SL} $cell }]
+}
 set saved [lmap inst [concat [macros_of $tile_master] [macros_of $sram_master]] { take_out $inst }]
 filler_placement $flavoured_fill
 foreach record $saved { put_back $record }
