@@ -251,3 +251,36 @@ commit is the one whose sources the run read.
      - 140,271 instances with the notch fill, 171.3 mW
      - 85cc525
      - top_layout.rst
+   * - top, ECO sessions on placement estimates for unrouted nets; sign-off of slack, clocks and electrical (e1)
+     - elbaite_tq
+     - GDS, chains, partial sign-off
+     - -10.7
+     - -47.3
+     - +1.6
+     - 0
+     - -
+     - 140,207 instances
+     - 620476f with the ECO estimates of 4524fa6
+     - top_layout.rst
+   * - top, weak drivers strengthened, shift hold cells kept off functional setup paths; sign-off of slack, clocks and electrical (e2)
+     - elbaite_tq
+     - GDS, chains, partial sign-off
+     - -14.0
+     - -18.6
+     - -2.1 (FF)
+     - 0
+     - -
+     - 140,199 instances
+     - 4524fa6 without its SLVT and hold swaps
+     - top_layout.rst
+   * - top, SLVT and hold swaps on the routed database, whole sign-off (e3)
+     - elbaite_tq
+     - GDS, chains, whole sign-off
+     - +4.1
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 router markers after the ECO; drc passed
+     - 140,199 instances with the notch fill, 171.3 mW
+     - 4524fa6
+     - top_layout.rst
