@@ -11,7 +11,8 @@ TILE_DESIGN_JSON ?= designs/tq_shard.json
 TILE_SOURCES = $(if $(wildcard $(TILE_DESIGN_JSON)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN_JSON)))
 TILE_SDC := constraints/tq_shard.func.sdc constraints/tq_shard.shift.sdc constraints/tq_shard.common.tcl
 TILE_SETUP := flow/tile/setup.tcl flow/tile/settings.tcl
-TILE_VIEWS := $(TILE)/views/tq_shard.lef $(foreach corner,slow fast typical,$(TILE)/views/tq_shard_$(corner).lib) $(TILE)/views/tq_shard.v
+TILE_VIEWS := $(TILE)/views/tq_shard.lef $(foreach corner,slow fast typical,$(TILE)/views/tq_shard_$(corner).lib) $(TILE)/views/tq_shard.v \
+  $(foreach corner,slow fast,$(TILE)/views/tq_shard_shift_$(corner).lib)
 
 # The platform's own list is repeated here, because a value given on make's
 # command line replaces it. DFFHQx4 has no scan twin.
@@ -216,6 +217,13 @@ $(TILE)/views/tq_shard_%.lib: $(TILE)/final/6_final.odb flow/tile/views.tcl cons
 	TILE_VIEW_CORNER=$* TILE_BUILD=$(TILE) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
 		openroad -no_init -threads $(NUM_CORES) -exit flow/tile/views.tcl > $(TILE)/logs/views_$*.log 2>&1 \
 		|| { tail -20 $(TILE)/logs/views_$*.log; exit 1; }
+
+# Shift-mode views for the top flow's shift-mode hold repair alone
+$(TILE)/views/tq_shard_shift_%.lib: $(TILE)/final/6_final.odb flow/tile/views.tcl constraints/tq_shard.shift_views.sdc $(TILE_SDC)
+	@mkdir -p $(TILE)/logs
+	TILE_VIEW_MODE=shift TILE_VIEW_CORNER=$* TILE_BUILD=$(TILE) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/tile/views.tcl > $(TILE)/logs/views_shift_$*.log 2>&1 \
+		|| { tail -20 $(TILE)/logs/views_shift_$*.log; exit 1; }
 
 $(TILE)/views/tq_shard.v: $(TILE)/final/6_final.odb
 	@mkdir -p $(TILE)/views

@@ -18,6 +18,9 @@ TOP_TILE_CHAINS ?= $(TOP_TILE_VIEWS)/tq_shard.chains.json
 # empty to time the top with the tiles as black boxes.
 TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/tq_shard_CORNER.lib
 TOP_TILE_LIBS = $(if $(TOP_TILE_LIB),$(foreach corner,slow fast typical,$(subst CORNER,$(corner),$(TOP_TILE_LIB))))
+# Shift-mode views, for the shift-mode hold ECO alone
+TOP_TILE_SHIFT_LIB ?= $(if $(TOP_TILE_LIB),$(TOP_TILE_VIEWS)/tq_shard_shift_CORNER.lib)
+TOP_TILE_SHIFT_LIBS = $(if $(TOP_TILE_SHIFT_LIB),$(foreach corner,slow fast,$(subst CORNER,$(corner),$(TOP_TILE_SHIFT_LIB))))
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, so it joins the
 # platform's own list here, where the platform can't overwrite it.
@@ -31,6 +34,7 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_ENV = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
+  TOP_TILE_SHIFT_LIB=$(TOP_TILE_SHIFT_LIB) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE)
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(NUM_CORES)
 
@@ -232,15 +236,16 @@ define top_eco
 	  echo "top: $(3) took $$(( $$(date +%s) - start )) s"
 endef
 
-$(TOP_BUILD)/stamps/9_eco_func.sum: $(TOP_BUILD)/9_route.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/taps.tcl $(TOP_MACROS) $(TOP_SETUP) \
+$(TOP_BUILD)/stamps/9_eco_func.sum: $(TOP_BUILD)/9_route.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/taps.tcl \
+  $(TOP_ROOT)/flow/top/boundary.tcl $(TOP_MACROS) $(TOP_SETUP) \
   $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 
 $(TOP_BUILD)/9_eco_func.odb: $(TOP_BUILD)/stamps/9_eco_func.sum
 	$(call top_eco,func,9_route,9_eco_func,0)
 
-$(TOP_BUILD)/stamps/9_eco_shift.sum: $(TOP_BUILD)/9_eco_func.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/taps.tcl $(TOP_MACROS) $(TOP_SETUP) \
-  $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) FORCE
+$(TOP_BUILD)/stamps/9_eco_shift.sum: $(TOP_BUILD)/9_eco_func.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/taps.tcl \
+  $(TOP_ROOT)/flow/top/boundary.tcl $(TOP_MACROS) $(TOP_SETUP) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_TILE_SHIFT_LIBS) FORCE
 	$(call top_stamp)
 
 $(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/stamps/9_eco_shift.sum
@@ -249,7 +254,7 @@ $(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/stamps/9_eco_shift.sum
 # Setup ECO by threshold swaps, chosen on the extracted routes and applied
 # in a session without extraction
 $(TOP_BUILD)/stamps/9_eco_setup.sum: $(TOP_BUILD)/9_eco_shift.odb $(TOP_ROOT)/flow/top/eco_setup.tcl $(TOP_ROOT)/flow/top/eco_apply.tcl \
-  $(TOP_ROOT)/flow/top/slvt.tcl \
+  $(TOP_ROOT)/flow/top/slvt.tcl $(TOP_ROOT)/flow/top/boundary.tcl \
   $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 

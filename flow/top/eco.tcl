@@ -8,6 +8,14 @@ set source $::env(TOP_ECO_SOURCE)
 set target $::env(TOP_ECO_TARGET)
 set reroute_stage $::env(TOP_ECO_REROUTE)
 
+# The shift stage times the tiles by their shift-mode views, which hold the
+# scan pins' checks against the shift clocks; the functional views time
+# them against no clock, and on the e3 top flat timing found 197 endpoints
+# at the tiles' scan inputs up to 62.4 ps short of hold in shift mode
+if {$mode eq "shift" && [info exists ::env(TOP_TILE_SHIFT_LIB)] && $::env(TOP_TILE_SHIFT_LIB) ne ""} {
+    set tile_lib $::env(TOP_TILE_SHIFT_LIB)
+    puts "top: tiles timed by their shift-mode views"
+}
 read_views {SS FF}
 read_db $build/$source.odb
 set ::clock_tree_built 1
@@ -40,6 +48,8 @@ file mkdir $build/reports
 top_extract $source
 read_sdc $root/constraints/elbaite_tq.$mode.sdc
 set_propagated_clock [all_clocks]
+source $root/flow/top/boundary.tcl
+tile_view_hold_margins
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts "top: $mode mode on $source, worst slack [sta::format_time $setup 1] ps, hold [sta::format_time $hold 1] ps"

@@ -29,6 +29,9 @@ write_spef $build/reports/$target.spef
 foreach corner {slow fast} { read_spef -corner $corner $build/reports/$target.spef }
 read_sdc $root/constraints/elbaite_tq.func.sdc
 set_propagated_clock [all_clocks]
+# Hold at the tile boundary as flat timing sees it; setup is not touched
+source $root/flow/top/boundary.tcl
+tile_view_hold_margins
 puts "top: setup ECO on $source, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
   total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 
