@@ -284,3 +284,14 @@ commit is the one whose sources the run read.
      - 140,199 instances with the notch fill, 171.3 mW
      - 4524fa6
      - top_layout.rst
+   * - top, tile views derated for hold in the ECO sessions, shift-mode tile views in the shift ECO, whole sign-off (f1)
+     - elbaite_tq
+     - GDS, chains, whole sign-off
+     - +3.4
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 0 router markers after the ECO; drc passed
+     - 141,175 instances with the notch fill, 171.3 mW
+     - 8392198
+     - top_layout.rst
