@@ -308,17 +308,29 @@ if {$hold < 0 || $repair_electrical} {
     # less than 40 ps of setup slack gets none: on the second routed top
     # three rounds took the release port registers of shard 7, clocked
     # 58 ps early at SS and late at FF, from -9.1 to -109.1 ps of setup.
+    #
+    # A tile's input pin takes its delay cell at the pin, and the legalizer
+    # moves the cell to the nearest row; an SRAM's pins take none. In shift
+    # mode the rounds aim at 15 ps, up to five of them: on the f1 run three
+    # rounds left -13.5 ps here, the final wires read -29.0 ps (both with
+    # the view derates of boundary.tcl), and flat timing found 31 endpoints
+    # short of hold at SS, by up to 16.3 ps, all of them registers of the
+    # shard 2 release port and notch fed by the tile.
     set skipped {}
-    for {set round 1} {$round <= 3 && [sta::worst_slack_cmd min] < 2e-12} {incr round} {
+    set round_margin [expr {$mode eq "shift" ? 15 : 2}]
+    set rounds [expr {$mode eq "shift" ? 5 : 3}]
+    for {set round 1} {$round <= $rounds && [sta::worst_slack_cmd min] < $round_margin * 1e-12} {incr round} {
         set pins {}
-        foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max 2] {
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $round_margin] {
             lappend pins [get_full_name [get_property $path_end endpoint]]
         }
         set index 0
         foreach name $pins {
             set pin [get_pins $name]
             set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+            if {$iterm eq "NULL"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] && [$master getName] ne $tile_master} continue
             if {[get_property $pin slack_max] < 40 || [dict exists $setup_pins $name]} {
                 dict set skipped $name [get_property $pin slack_max]
                 continue

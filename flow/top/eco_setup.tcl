@@ -40,7 +40,11 @@ puts "top: setup ECO on $source, worst slack [sta::format_time [sta::worst_slack
 # they are. The swaps go to a script that a session without extraction
 # applies, because a database written after extraction loses the router's
 # patches. repair_timing -setup crashed on annotated wires in the tile's ECO.
-set margin 3
+# The margin covers the difference between sign-off's port budgets, counted
+# from the mean arrival at the top's own registers, and flat timing's,
+# counted over the tiles' registers too: on the f1 run time_tick into the
+# time base kept +6.2 ps at sign-off and -5.4 ps flat.
+set margin 15
 set swaps [open $build/reports/$target.swaps.tcl w]
 set swapped 0
 # The next faster and the next slower flavour of a master, or "" where the
