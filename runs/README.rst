@@ -295,3 +295,14 @@ commit is the one whose sources the run read.
      - 141,175 instances with the notch fill, 171.3 mW
      - 8392198
      - top_layout.rst
+   * - top, five shift-mode delay rounds, 15 ps setup margin for the threshold swaps, whole sign-off (f2)
+     - elbaite_tq
+     - GDS, chains, whole sign-off
+     - +15.6
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router markers after the ECO; drc passed
+     - 141,193 instances with the notch fill, 171.3 mW
+     - 1ce451f
+     - top_layout.rst
