@@ -62,7 +62,7 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-pins top-bumps top-ir top-ir-placed top-ir-routed top-image top-floorplan-image \
-  top-global top-stitch top-place top-cts top-repair top-shift top-groute top-groute-shift top-route top-eco top-final top-gds top-chains \
+  top-global top-stitch top-place top-cts top-repair top-shift top-groute top-groute-shift top-route top-eco top-patch top-final top-gds top-chains \
   top-views top-power-sources top-clean FORCE
 FORCE:
 
@@ -82,6 +82,7 @@ top-groute: $(TOP_BUILD)/8_groute.odb
 top-groute-shift: $(TOP_BUILD)/8_groute_shift.odb
 top-route: $(TOP_BUILD)/9_route.odb
 top-eco: $(TOP_BUILD)/9_eco_setup.odb
+top-patch: $(TOP_BUILD)/9_eco_patch.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-gds: $(TOP_BUILD)/final/6_final.gds
 top-chains: $(TOP_BUILD)/views/elbaite_tq.chains.json
@@ -267,8 +268,30 @@ $(TOP_BUILD)/9_eco_setup.odb: $(TOP_BUILD)/stamps/9_eco_setup.sum
 	  > $(TOP_BUILD)/logs/9_eco_apply.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_eco_apply.log; exit 1; }
 	@grep -h "^top:" $(TOP_BUILD)/logs/9_eco_apply.log
 
+# Shift-mode hold patch on the final wires: delay cells in front of the
+# endpoints under target, and a route of the changed nets alone, the other
+# nets held as they are (flow/top/patch.tcl)
+define top_patch
+	@TOP_PATCH_STEP=$(1) $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/patch.tcl > $(TOP_BUILD)/logs/9_eco_patch_$(1).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/9_eco_patch_$(1).log; echo "top: patch $(1) failed, see $(TOP_BUILD)/logs/9_eco_patch_$(1).log"; exit 1; }
+	@grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/9_eco_patch_$(1).log
+endef
+
+$(TOP_BUILD)/stamps/9_eco_patch.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_ROOT)/flow/top/patch.tcl $(TOP_ROOT)/flow/top/wires.tcl \
+  $(TOP_ROOT)/flow/top/sites.tcl $(TOP_ROOT)/flow/top/slvt.tcl $(TOP_ROOT)/flow/top/boundary.tcl \
+  $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_TILE_SHIFT_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/9_eco_patch.odb: $(TOP_BUILD)/stamps/9_eco_patch.sum
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	@echo "top: shift-mode hold patch started"
+	@test -s $(TOP_BUILD)/reports/9_eco_setup.spef || { echo "top: no extraction of the setup ECO's wires"; exit 1; }
+	$(call top_patch,guard)
+	$(call top_patch,insert)
+	$(call top_patch,merge)
+
 # Fill, final database and netlist
-$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \
+$(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_eco_patch.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \
   $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 

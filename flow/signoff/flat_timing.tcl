@@ -136,40 +136,72 @@ proc flat_run {} {
     }
   }
 
-  # Paths across the tile boundary
-  set boundary [get_pins -of_objects $tiles]
-  foreach {check side} {setup max hold min} {
-    # Each clock is a path group of its own, so sort the worst of every group together
-    set ends [find_timing_paths -through $boundary -path_delay $side -group_path_count 5 -endpoint_path_count 1]
-    set ends [lmap pair [lrange [lsort -real -index 0 [lmap path_end $ends { list [get_property $path_end slack] $path_end }]] 0 4] {
-      lindex $pair 1
-    }]
-    if {![llength $ends]} {
-      flat_judge "boundary $check $mode $tag" 0 "no timed path crosses a tile pin"
-      continue
+  # Paths across the tile boundary. A search through every tile pin
+  # (find_timing_paths -through) ended in functional mode but had not
+  # ended after 40 minutes in shift mode, so the worst path of each
+  # endpoint within the window below is read instead, and a path counts as
+  # crossing when two pins next to each other on it lie in different tiles
+  # or one in a tile and one outside. A crossing path that is not its
+  # endpoint's worst is not seen, but that endpoint's worst path is judged
+  # with the whole design above.
+  set window 50
+  set tile_names [lmap tile $tiles { get_full_name $tile }]
+  proc flat_home {name tile_names} {
+    foreach tile $tile_names {
+      if {[string first "$tile/" $name] == 0} { return $tile }
     }
-    set worst [lindex $ends 0]
-    set slack [get_property $worst slack]
-    set figure "worst [format %.1f $slack] ps, [get_full_name [get_property $worst startpoint]] to [get_full_name [get_property $worst endpoint]]"
+    return ""
+  }
+  set crossing_ends {}
+  foreach {check side} {setup max hold min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 20000 -endpoint_path_count 1 -slack_max $window]
+    set read [llength $ends]
+    set crossing {}
+    foreach path_end $ends {
+      # The path's pins run from its end back to the launching clock's
+      # source: the clock's own pins are left out
+      set names [lmap pin [[$path_end path] pins] { get_full_name $pin }]
+      set start [lsearch -exact $names [get_full_name [get_property $path_end startpoint]]]
+      if {$start >= 0} { set names [lrange $names 0 $start] }
+      set homes [lmap name $names { flat_home $name $tile_names }]
+      set crosses 0
+      for {set i 1} {$i < [llength $homes]} {incr i} {
+        if {[lindex $homes $i] ne [lindex $homes [expr {$i - 1}]]} { set crosses 1; break }
+      }
+      if {$crosses} { lappend crossing [list [get_property $path_end slack] $path_end] }
+    }
+    set crossing [lsort -real -index 0 $crossing]
+    if {![llength $crossing]} {
+      set figure "no endpoint within $window ps has a worst path across a tile pin ($read endpoints read)"
+      set slack $window
+    } else {
+      lassign [lindex $crossing 0] slack worst
+      set figure "worst [format %.1f $slack] ps, [get_full_name [get_property $worst startpoint]] to\
+        [get_full_name [get_property $worst endpoint]], [llength $crossing] of $read endpoints within $window ps cross"
+      dict lappend crossing_ends $side {*}[lmap pair [lrange $crossing 0 4] { get_full_name [get_property [lindex $pair 1] endpoint] }]
+    }
     if {$check eq "setup" && $corner eq "fast"} {
       flat_say "boundary $check $mode $tag: $figure (not judged at the fast corner)"
     } else {
       flat_judge "boundary $check $mode $tag" [expr {$slack >= 0}] $figure
     }
-    foreach path_end [lrange $ends 1 end] {
+    foreach pair [lrange $crossing 1 4] {
+      set path_end [lindex $pair 1]
       flat_say "  next [format %.1f [get_property $path_end slack]] ps, [get_full_name [get_property $path_end startpoint]] to [get_full_name [get_property $path_end endpoint]]"
     }
   }
 
-  # Write the worst paths for reading
+  # Write the worst paths for reading, and the worst crossing paths by their endpoints
   report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {fanout cap slew input_pins} -digits 1 > $report
   report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {fanout cap slew input_pins} -digits 1 >> $report
-  report_checks -through $boundary -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {fanout cap slew input_pins} -digits 1 >> $report
-  report_checks -through $boundary -path_delay min -group_path_count 5 -endpoint_path_count 1 \
-    -format full_clock_expanded -fields {fanout cap slew input_pins} -digits 1 >> $report
+  dict for {side names} $crossing_ends {
+    foreach name $names {
+      report_checks -to [get_pins $name] -path_delay $side -format full_clock_expanded \
+        -fields {fanout cap slew input_pins} -digits 1 >> $report
+    }
+  }
   flat_say "wrote $report"
 }
 

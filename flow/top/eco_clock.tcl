@@ -150,67 +150,12 @@ dict for {net reason} $skipped { puts "top: clock ECO left $net: $reason" }
 # replaced), so shift-mode hold at the delayed registers is left to
 # sign-off.
 
-# Place each new buffer on the free sites nearest its spot, in its region,
-# without the legalizer: legalizing takes the tiles and SRAMs out of the
-# database, which would give every net on their pins to the router again.
-proc place_on_free_sites {inst} {
-    set block [ord::get_db_block]
-    set width [[$inst getMaster] getWidth]
-    lassign [$inst getLocation] x0 y0
-    set reach [ord::microns_to_dbu 20]
-    set group [$inst getGroup]
-    set bound [expr {$group eq "NULL" ? "" : [lindex [[$group getRegion] getBoundaries] 0]}]
-    # Cells near the spot, by row
-    set taken {}
-    foreach other [$block getInsts] {
-        if {$other eq $inst} continue
-        set box [$other getBBox]
-        if {[$box xMax] < $x0 - $reach || [$box xMin] > $x0 + $reach || [$box yMax] < $y0 - $reach || [$box yMin] > $y0 + $reach} continue
-        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set best ""
-    set best_distance 1e18
-    foreach row [$block getRows] {
-        set rbox [$row getBBox]
-        if {abs([$rbox yMin] - $y0) > $reach} continue
-        if {$bound ne "" && ([$rbox yMin] < [$bound yMin] || [$rbox yMax] > [$bound yMax])} continue
-        set site [[$row getSite] getWidth]
-        set origin [lindex [$row getOrigin] 0]
-        set busy {}
-        foreach box $taken {
-            lassign $box bx0 by0 bx1 by1
-            if {$by1 <= [$rbox yMin] || $by0 >= [$rbox yMax]} continue
-            lappend busy [list $bx0 $bx1]
-        }
-        set low [expr {max([$rbox xMin], $x0 - $reach)}]
-        set high [expr {min([$rbox xMax], $x0 + $reach)}]
-        if {$bound ne ""} {
-            set low [expr {max($low, [$bound xMin])}]
-            set high [expr {min($high, [$bound xMax])}]
-        }
-        set start [expr {$origin + int(ceil(($low - $origin) / double($site))) * $site}]
-        for {set x $start} {$x + $width <= $high} {incr x $site} {
-            set free 1
-            foreach span $busy {
-                lassign $span bx0 bx1
-                if {$x < $bx1 && $x + $width > $bx0} { set free 0; break }
-            }
-            if {!$free} continue
-            set distance [expr {abs($x - $x0) + abs([$rbox yMin] - $y0)}]
-            if {$distance < $best_distance} { set best [list $x [$rbox yMin] [$row getOrient]]; set best_distance $distance }
-        }
-    }
-    if {$best eq ""} { error "no free site within 20 um for [$inst getName]" }
-    lassign $best x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return [ord::dbu_to_microns $best_distance]
-}
+# Place each new buffer on the free sites nearest its spot, in its region
+source $root/flow/top/sites.tcl
 puts "top: [join_regions] new cells joined a region"
 foreach inst [$block getInsts] {
     if {![string match eco_clock_* [$inst getName]]} continue
-    puts [format "top: %s placed %.2f um from its spot" [$inst getName] [place_on_free_sites $inst]]
+    puts [format "top: %s placed %.2f um from its spot" [$inst getName] [place_on_free_sites $inst 20]]
 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

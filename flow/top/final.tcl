@@ -4,7 +4,7 @@ source $::env(TOP_ROOT)/flow/top/settings.tcl
 source $::env(TOP_ROOT)/flow/top/macros.tcl
 
 read_views SS
-read_db $build/9_eco_setup.odb
+read_db $build/9_eco_patch.odb
 
 set block [ord::get_db_block]
 
