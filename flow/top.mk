@@ -83,6 +83,7 @@ top-groute-shift: $(TOP_BUILD)/8_groute_shift.odb
 top-route: $(TOP_BUILD)/9_route.odb
 top-eco: $(TOP_BUILD)/9_eco_setup.odb
 top-patch: $(TOP_BUILD)/9_eco_patch.odb
+top-patch-placed: $(TOP_BUILD)/9_eco_patch_placed.odb
 top-final: $(TOP_BUILD)/final/6_final.odb
 top-gds: $(TOP_BUILD)/final/6_final.gds
 top-chains: $(TOP_BUILD)/views/elbaite_tq.chains.json
@@ -270,25 +271,47 @@ $(TOP_BUILD)/9_eco_setup.odb: $(TOP_BUILD)/stamps/9_eco_setup.sum
 
 # Shift-mode hold patch on the final wires: delay cells in front of the
 # endpoints under target, and a route of the changed nets alone, the other
-# nets held as they are (flow/top/patch.tcl)
+# nets held as they are (flow/top/patch.tcl, flow/top/patch_route.tcl)
 define top_patch
 	@TOP_PATCH_STEP=$(1) $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/patch.tcl > $(TOP_BUILD)/logs/9_eco_patch_$(1).log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/9_eco_patch_$(1).log; echo "top: patch $(1) failed, see $(TOP_BUILD)/logs/9_eco_patch_$(1).log"; exit 1; }
 	@grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/9_eco_patch_$(1).log
 endef
 
-$(TOP_BUILD)/stamps/9_eco_patch.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_ROOT)/flow/top/patch.tcl $(TOP_ROOT)/flow/top/wires.tcl \
+$(TOP_BUILD)/stamps/9_eco_patch_placed.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_ROOT)/flow/top/patch.tcl \
+  $(TOP_ROOT)/flow/top/patch_common.tcl $(TOP_ROOT)/flow/top/wires.tcl \
   $(TOP_ROOT)/flow/top/sites.tcl $(TOP_ROOT)/flow/top/slvt.tcl $(TOP_ROOT)/flow/top/boundary.tcl \
   $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_TILE_SHIFT_LIBS) FORCE
 	$(call top_stamp)
 
-$(TOP_BUILD)/9_eco_patch.odb: $(TOP_BUILD)/stamps/9_eco_patch.sum
+$(TOP_BUILD)/9_eco_patch_placed.odb: $(TOP_BUILD)/stamps/9_eco_patch_placed.sum
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "top: shift-mode hold patch started"
 	@test -s $(TOP_BUILD)/reports/9_eco_setup.spef || { echo "top: no extraction of the setup ECO's wires"; exit 1; }
 	$(call top_patch,guard)
 	$(call top_patch,insert)
-	$(call top_patch,merge)
+
+# The changed nets' route and its check, in rounds until the check is clean
+$(TOP_BUILD)/stamps/9_eco_patch.sum: $(TOP_BUILD)/9_eco_patch_placed.odb $(TOP_ROOT)/flow/top/patch_route.tcl \
+  $(TOP_ROOT)/flow/top/patch_common.tcl $(TOP_ROOT)/flow/top/wires.tcl $(TOP_ROOT)/flow/top/sites.tcl \
+  $(TOP_ROOT)/flow/top/slvt.tcl $(TOP_ROOT)/flow/top/boundary.tcl \
+  $(TOP_MACROS) $(TOP_SETUP) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_TILE_SHIFT_LIBS) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/9_eco_patch.odb: $(TOP_BUILD)/stamps/9_eco_patch.sum
+	@rm -f $(TOP_BUILD)/reports/9_eco_patch.keepouts.txt
+	@round=1; while :; do \
+	  echo "top: patch route and check, round $$round"; \
+	  TOP_PATCH_STEP=route $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/patch_route.tcl > $(TOP_BUILD)/logs/9_eco_patch_route_$$round.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/9_eco_patch_route_$$round.log; echo "top: patch route failed"; exit 1; }; \
+	  grep -h "^top:" $(TOP_BUILD)/logs/9_eco_patch_route_$$round.log; \
+	  TOP_PATCH_STEP=merge $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/patch_route.tcl > $(TOP_BUILD)/logs/9_eco_patch_merge_$$round.log 2>&1; \
+	  status=$$?; grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/9_eco_patch_merge_$$round.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 3 ] || [ $$round -ge 6 ]; then \
+	    tail -20 $(TOP_BUILD)/logs/9_eco_patch_merge_$$round.log; echo "top: patch merge failed in round $$round"; exit 1; fi; \
+	  round=$$((round + 1)); \
+	done
 
 # Fill, final database and netlist
 $(TOP_BUILD)/stamps/final.sum: $(TOP_BUILD)/9_eco_patch.odb $(TOP_ROOT)/flow/top/final.tcl $(TOP_MACROS) $(TOP_SETUP) \

@@ -8,73 +8,24 @@
 # inputs inside shards 3 and 7 short by up to 10.0 ps at FF. This stage
 # mends them on the final wires and routes only the nets that it changes.
 #
-# Three sessions, by TOP_PATCH_STEP:
+# Four sessions, by TOP_PATCH_STEP, the last two in patch_route.tcl:
 #   guard   times functional mode on the setup ECO's extraction and writes
 #           the setup slack of every endpoint under the guard;
 #   insert  times shift mode with the tiles' shift-mode views, puts a delay
 #           cell in front of each endpoint under the hold target whose
 #           functional and shift setup slack allow it, places the cells on
-#           free sites and writes that database (the patched database);
-#           then, in the same session, makes every other net special
-#           wiring, its shapes as they are, routes the changed nets alone
-#           around them, and writes those nets' new wires as records;
+#           free sites clear of other nets' wires where it can, and writes
+#           that database (the patched database) and the changed nets;
+#   route   makes every other routed net of a copy of it special wiring,
+#           its shapes as they are, routes the changed nets alone around
+#           them, and writes those nets' new wires as records;
 #   merge   writes the records into the patched database, whose other wires
-#           were never touched, and times both corners of shift mode on the
-#           extracted result.
+#           were never touched, checks the ground of the routed nets with
+#           the router's own check, and either keeps each marker's box out
+#           of another route (exit code 3) or times both corners of shift
+#           mode on the extracted result.
 
-source $::env(TOP_ROOT)/flow/top/settings.tcl
-source $::env(TOP_ROOT)/flow/top/macros.tcl
-source $::env(TOP_ROOT)/flow/top/slvt.tcl
-source $::env(TOP_ROOT)/flow/top/wires.tcl
-source $::env(TOP_ROOT)/flow/top/sites.tcl
-
-set step $::env(TOP_PATCH_STEP)
-set source 9_eco_setup
-set target 9_eco_patch
-# The setup ECO extracted the shift stage's wires, which its swaps left as
-# they were
-set source_spef $build/reports/$source.spef
-
-# Hold target in shift mode on the derated tile views (boundary.tcl), in ps
-set patch_hold_target 10
-# Functional setup slack at SS, and shift-mode setup slack, that an
-# endpoint must have for a delay cell, in ps. An HB1xp67 with its wire
-# takes 20 to 30 ps at SS.
-set patch_setup_guard 50
-set patch_shift_setup_guard 40
-set patch_rounds 4
-set patch_cell HB1xp67_ASAP7_75t_R
-# How far from its pin a delay cell may stand, in um: a tile's scan input
-# lies on the tile's edge, and the nearest rows may be in the next notch or
-# the spine
-set patch_reach 60
-
-proc read_database {file mode} {
-    global build source_spef root
-    read_views {SS FF}
-    read_db $file
-    read_slvt {SS FF}
-    set ::clock_tree_built 1
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_upper_rc
-}
-
-# The worst hold path at each corner, over every clock's path group
-proc patch_corner_report {} {
-    foreach corner {slow fast} {
-        set ends [lsort -real -index 0 [lmap path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
-            list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]
-        }]]
-        if {![llength $ends]} { error "no hold path at the $corner corner" }
-        lassign [lindex $ends 0] slack name
-        puts [format "top: shift hold at the %s corner %.1f ps at %s" $corner $slack $name]
-    }
-}
-
-proc patch_report {label} {
-    puts [format "top: %s, worst slack %s ps, hold %s ps" $label \
-        [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
-}
+source $::env(TOP_ROOT)/flow/top/patch_common.tcl
 
 if {$step eq "guard"} {
     read_database $build/$source.odb func
@@ -207,87 +158,6 @@ if {$step eq "insert"} {
     close $stream
     write_db $build/${target}_placed.odb
     puts "top: [llength $added] delay cells, [dict size $changed] nets to route, written to ${target}_placed.odb"
-    if {![llength $added]} {
-        set stream [open $build/reports/$target.wires.tcl w]
-        puts $stream "# No net to route: the patch stage added no cell"
-        close $stream
-        exit
-    }
-
-    # The routing copy: every other routed net becomes special wiring with
-    # its segments, vias and patches as they stand, so that the router
-    # treats them as fixed shapes and routes the changed nets alone
-    set held [hold_as_special $changed]
-    puts "top: $held nets held as special wiring in the routing copy"
-
-    set_routing_layers -signal $router_layers -clock $clock_layers
-    set_global_routing_layer_adjustment M2-M7 0.10
-    set_global_routing_layer_adjustment M8 1.0
-    global_route -allow_congestion -congestion_report_file $build/reports/${target}_congestion.rpt
-    set_routing_layers -signal $signal_layers -clock $clock_layers
-    file delete $build/reports/${target}_drc.rpt
-    detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
-    # The router's last markers: none may stand
-    set markers 0
-    if {[file exists $build/reports/${target}_drc.rpt]} {
-        set stream [open $build/reports/${target}_drc.rpt]
-        set markers [regexp -all -line {violation type} [read $stream]]
-        close $stream
-    }
-    if {$markers} { error "the route of the changed nets left $markers violations, see ${target}_drc.rpt" }
-    puts "top: the changed nets routed with 0 violations"
-
-    set stream [open $build/reports/$target.wires.tcl w]
-    puts $stream "# The changed nets' wires as routed around the held ones, written by the patch stage's insert session"
-    foreach name [dict keys $changed] {
-        set net [$block findNet $name]
-        if {[$net getWire] eq "NULL"} { error "the router left $name without a wire" }
-        puts $stream [list $name [wire_records $net]]
-    }
-    close $stream
-    puts "top: [dict size $changed] changed nets routed, their wires in $target.wires.tcl"
-    exit
-}
-
-if {$step eq "merge"} {
-    if {![info exists ::env(TOP_TILE_SHIFT_LIB)] || $::env(TOP_TILE_SHIFT_LIB) eq ""} { error "the patch stage needs the tiles' shift-mode views" }
-    set tile_lib $::env(TOP_TILE_SHIFT_LIB)
-    read_database $build/${target}_placed.odb shift
-    set block [ord::get_db_block]
-    set stream [open $build/reports/$target.wires.tcl]
-    set merged 0
-    foreach line [split [read $stream] \n] {
-        if {$line eq "" || [string match #* $line]} continue
-        lassign $line name records
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "no net $name in ${target}_placed.odb" }
-        wire_from_records $net $records
-        incr merged
-    }
-    close $stream
-    # Every changed net must have its wire now
-    set stream [open $build/reports/$target.nets.txt]
-    foreach line [split [read $stream] \n] {
-        if {$line eq "" || [string match #* $line]} continue
-        if {[[$block findNet $line] getWire] eq "NULL"} { error "net $line has no wire after the merge" }
-    }
-    close $stream
-    write_db $build/$target.odb
-    puts "top: $merged nets' wires merged, written to $target.odb"
-
-    # Time shift mode on the extracted result; the database is written
-    # before, since extraction drops the router's patches from it
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/reports/$target.spef
-    foreach corner {slow fast} { read_spef -corner $corner $build/reports/$target.spef }
-    read_sdc $root/constraints/elbaite_tq.shift.sdc
-    set_propagated_clock [all_clocks]
-    source $root/flow/top/boundary.tcl
-    tile_view_hold_margins
-    patch_report "shift mode on $target"
-    patch_corner_report
-    status "patch: [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] eco_patch_*]] delay cells"
     exit
 }
 

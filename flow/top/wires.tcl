@@ -180,11 +180,87 @@ proc hold_as_special {changed} {
         $net setSpecial
         incr held
     }
-    # The router's stored pin access goes as well: with it, the router
-    # crashed writing its new access points back (dbITerm::setAccessPoint)
+    return $held
+}
+
+# The router's stored pin access, taken out before each route of the
+# routing copy: with it, the router crashed writing its new access points
+# back (dbITerm::setAccessPoint)
+proc clear_access_points {} {
+    set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
     }
     foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
-    return $held
+}
+
+# The ground that a set of nets' wires cover, as boxes around their points
+# margin dbu wide, joined where they overlap
+proc wire_boxes {names margin} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach name $names {
+        set xs {}
+        set ys {}
+        foreach record [wire_records [$block findNet $name]] {
+            if {[lindex $record 0] in {POINT POINT_EXT}} {
+                lappend xs [lindex $record 2]
+                lappend ys [lindex $record 3]
+            }
+        }
+        if {![llength $xs]} continue
+        lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+            [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    }
+    # Join overlapping boxes until none overlap
+    set joined 1
+    while {$joined} {
+        set joined 0
+        set result {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set merged 0
+            for {set i 0} {$i < [llength $result]} {incr i} {
+                lassign [lindex $result $i] a0 b0 a1 b1
+                if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
+                    lset result $i [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+                    set merged 1
+                    set joined 1
+                    break
+                }
+            }
+            if {!$merged} { lappend result $box }
+        }
+        set boxes $result
+    }
+    return $boxes
+}
+
+# The router's check (drt::check_drc) over the ground of the changed nets:
+# each marker that names a changed net, as {type layer nets box}, the box in
+# um. The reports go
+# to PREFIX.N.rpt, one for each box.
+proc changed_net_markers {changed prefix} {
+    set found {}
+    set index 0
+    foreach box [wire_boxes [dict keys $changed] 1000] {
+        set file $prefix.[incr index].rpt
+        file delete $file
+        drt::check_drc -box $box -output_file $file
+        if {![file exists $file]} continue
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        foreach {all type nets x0 y0 x1 y1 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+            # Split on spaces, not as a list, since the names keep their backslashes
+            set names {}
+            foreach src [split [string trim $nets] " "] {
+                if {[string match net:* $src]} { lappend names [string range $src 4 end] }
+            }
+            set mine 0
+            foreach name $names { if {[dict exists $changed $name]} { set mine 1 } }
+            if {$mine} { lappend found [list $type $layer $names [list $x0 $y0 $x1 $y1]] }
+        }
+    }
+    return $found
 }

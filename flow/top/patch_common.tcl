@@ -1,0 +1,70 @@
+# Elbaite-TQ top shift-mode hold patch: settings and procedures that its
+# sessions share (flow/top/patch.tcl, flow/top/patch_route.tcl)
+
+source $::env(TOP_ROOT)/flow/top/settings.tcl
+source $::env(TOP_ROOT)/flow/top/macros.tcl
+source $::env(TOP_ROOT)/flow/top/slvt.tcl
+source $::env(TOP_ROOT)/flow/top/wires.tcl
+source $::env(TOP_ROOT)/flow/top/sites.tcl
+
+set step $::env(TOP_PATCH_STEP)
+set source 9_eco_setup
+set target 9_eco_patch
+# The setup ECO extracted the shift stage's wires, which its swaps left as
+# they were
+set source_spef $build/reports/$source.spef
+
+# Hold target in shift mode on the derated tile views (boundary.tcl), in ps
+set patch_hold_target 10
+# Functional setup slack at SS, and shift-mode setup slack, that an
+# endpoint must have for a delay cell, in ps. An HB1xp67 with its wire
+# takes 20 to 30 ps at SS.
+set patch_setup_guard 50
+set patch_shift_setup_guard 40
+set patch_rounds 4
+set patch_cell HB1xp67_ASAP7_75t_R
+# How far from its pin a delay cell may stand, in um: a tile's scan input
+# lies on the tile's edge, and the nearest rows may be in the next notch or
+# the spine
+set patch_reach 60
+
+proc read_database {file mode} {
+    global build source_spef root
+    read_views {SS FF}
+    read_db $file
+    read_slvt {SS FF}
+    set ::clock_tree_built 1
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_upper_rc
+}
+
+# The worst hold path at each corner, over every clock's path group
+proc patch_corner_report {} {
+    foreach corner {slow fast} {
+        set ends [lsort -real -index 0 [lmap path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+            list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]
+        }]]
+        if {![llength $ends]} { error "no hold path at the $corner corner" }
+        lassign [lindex $ends 0] slack name
+        puts [format "top: shift hold at the %s corner %.1f ps at %s" $corner $slack $name]
+    }
+}
+
+proc patch_report {label} {
+    puts [format "top: %s, worst slack %s ps, hold %s ps" $label \
+        [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::worst_slack_cmd min] 1]]
+}
+
+# A file of net names, one a line, without its comments
+proc read_names {file} {
+    set names {}
+    if {![file exists $file]} { return $names }
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        dict set names $line 1
+    }
+    close $stream
+    return $names
+}
+

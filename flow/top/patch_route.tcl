@@ -1,0 +1,134 @@
+# Elbaite-TQ top shift-mode hold patch: the route of the changed nets and
+# its merge into the patched database (see flow/top/patch.tcl)
+
+source $::env(TOP_ROOT)/flow/top/patch_common.tcl
+
+if {$step eq "route"} {
+    # The routing copy of the patched database: the changed nets are
+    # routed; every other routed net becomes special wiring with its
+    # segments, vias and patches as they stand, so that the router takes
+    # them as fixed shapes. The keep-outs that earlier rounds' checks found
+    # stand as routing obstructions.
+    read_views {}
+    read_db $build/${target}_placed.odb
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set changed [read_names $build/reports/$target.nets.txt]
+    set stream [open $build/reports/$target.wires.tcl w]
+    if {![dict size $changed]} {
+        puts $stream "# No net to route: the patch stage added no cell"
+        close $stream
+        exit
+    }
+    set held [hold_as_special $changed]
+    clear_access_points
+    set keepouts 0
+    foreach name [dict keys [read_names $build/reports/$target.keepouts.txt]] {
+        lassign $name layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        incr keepouts
+    }
+    puts "top: [dict size $changed] nets to route, $held held as special wiring, $keepouts keep-outs"
+    set_routing_layers -signal $router_layers -clock $clock_layers
+    set_global_routing_layer_adjustment M2-M7 0.10
+    set_global_routing_layer_adjustment M8 1.0
+    global_route -allow_congestion -congestion_report_file $build/reports/${target}_congestion.rpt
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    file delete $build/reports/${target}_drc.rpt
+    detailed_route -output_drc $build/reports/${target}_drc.rpt -droute_end_iter 64 -verbose 1
+    # The router's last markers: none may stand
+    set markers 0
+    if {[file exists $build/reports/${target}_drc.rpt]} {
+        set report [open $build/reports/${target}_drc.rpt]
+        set markers [regexp -all -line {violation type} [read $report]]
+        close $report
+    }
+    if {$markers} { error "the route of the changed nets left $markers violations, see ${target}_drc.rpt" }
+    puts $stream "# The changed nets' wires as routed around the held ones, written by the patch stage's route session"
+    foreach name [dict keys $changed] {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL"} { error "the router left $name without a wire" }
+        puts $stream [list $name [wire_records $net]]
+    }
+    close $stream
+    puts "top: [dict size $changed] nets routed with 0 router violations, their wires in $target.wires.tcl"
+    exit
+}
+
+if {$step eq "merge"} {
+    if {![info exists ::env(TOP_TILE_SHIFT_LIB)] || $::env(TOP_TILE_SHIFT_LIB) eq ""} { error "the patch stage needs the tiles' shift-mode views" }
+    set tile_lib $::env(TOP_TILE_SHIFT_LIB)
+    read_database $build/${target}_placed.odb shift
+    set block [ord::get_db_block]
+    set stream [open $build/reports/$target.wires.tcl]
+    set merged 0
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        lassign $line name records
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no net $name in ${target}_placed.odb" }
+        wire_from_records $net $records
+        incr merged
+    }
+    close $stream
+    # Every changed net must have its wire now
+    set stream [open $build/reports/$target.nets.txt]
+    foreach line [split [read $stream] \n] {
+        if {$line eq "" || [string match #* $line]} continue
+        if {[[$block findNet $line] getWire] eq "NULL"} { error "net $line has no wire after the merge" }
+    }
+    close $stream
+    write_db $build/$target.odb
+    puts "top: $merged nets' wires merged, written to $target.odb"
+
+    # The router keeps clear of the held shapes for shorts and spacing, but
+    # not always for corner spacing: on the first trial on the f2 databases
+    # it reported 0 violations, and sign-off's routing check then found six
+    # Corner Spacing markers on M2 and M3, each between a changed net and a
+    # held one. The router's own check (drt::check_drc) over the ground of
+    # the routed nets finds them on the merged database, but not in the
+    # routing copy right after the route. Each such marker becomes a
+    # keep-out for the next round's route (exit code 3): its box, 40 nm
+    # wider on each side, on its layer. Giving the held net back to the
+    # router instead was tried on the g1 databases: three rounds left 6, 3
+    # and 3 markers, each new route meeting other held nets.
+    set routed [read_names $build/reports/$target.nets.txt]
+    set found [changed_net_markers $routed $build/reports/${target}_check]
+    set keepouts {}
+    set between {}
+    foreach marker $found {
+        lassign $marker type layer nets box
+        puts "top: check: $type on $layer at [join $box { }] um: [join $nets {, }]"
+        set held [lmap name $nets { expr {[dict exists $routed $name] ? [continue] : $name} }]
+        if {![llength $held]} { lappend between $marker }
+        lassign $box x0 y0 x1 y1
+        lappend keepouts [list $layer [expr {[ord::microns_to_dbu $x0] - 40}] [expr {[ord::microns_to_dbu $y0] - 40}] \
+            [expr {[ord::microns_to_dbu $x1] + 40}] [expr {[ord::microns_to_dbu $y1] + 40}]]
+    }
+    if {[llength $between]} { error "[llength $between] markers between the routed nets themselves, see ${target}_check.*.rpt" }
+    if {[llength $keepouts]} {
+        set stream [open $build/reports/$target.keepouts.txt a]
+        foreach keepout $keepouts { puts $stream $keepout }
+        close $stream
+        puts "top: [llength $keepouts] markers with held nets, kept out of the next round's route"
+        exit 3
+    }
+    puts "top: check: no marker with a routed net, over [llength [wire_boxes [dict keys $routed] 1000]] boxes"
+
+    # Time shift mode on the extracted result; the database is written
+    # before, since extraction drops the router's patches from it
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/reports/$target.spef
+    foreach corner {slow fast} { read_spef -corner $corner $build/reports/$target.spef }
+    read_sdc $root/constraints/elbaite_tq.shift.sdc
+    set_propagated_clock [all_clocks]
+    source $root/flow/top/boundary.tcl
+    tile_view_hold_margins
+    patch_report "shift mode on $target"
+    patch_corner_report
+    status "patch: [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] eco_patch_*]] delay cells"
+    exit
+}
+
+error "unknown patch step $step"
