@@ -306,3 +306,25 @@ commit is the one whose sources the run read.
      - 141,193 instances with the notch fill, 171.3 mW
      - 1ce451f
      - top_layout.rst
+   * - top, shift-mode hold patch routing only its own nets, first trial (g1, first patch)
+     - elbaite_tq
+     - GDS, chains, whole sign-off
+     - +15.6
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router violations; sign-off's routing (6 Corner Spacing) and drc (M2.S.6, M3.S.6) failed
+     - 141,338 instances with the notch fill
+     - 738e9c3
+     - top_layout.rst
+   * - top, shift-mode hold patch with the router's check and keep-outs, whole sign-off (g1)
+     - elbaite_tq
+     - GDS, chains, whole sign-off
+     - +15.6
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 router violations, 0 check markers after three route rounds; drc passed
+     - 141,338 instances with the notch fill, 171.3 mW
+     - 8ab3bd6
+     - top_layout.rst

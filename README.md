@@ -19,19 +19,19 @@ The run records are in [runs/](runs/README.rst).
 
 **Not signed off.** The shard tile gives `SIGNOFF PASS`. The top is routed
 to GDS on the tile's views, which are written from the tile's extracted
-wires. Its latest whole sign-off run (f2 run, flow at 1ce451f) gave
+wires. Its latest whole sign-off run (g1 run, flow at 8ab3bd6) gave
 `SIGNOFF OPEN elbaite_tq (not signed off): 26 passed; open: placement, macros, constrained`: every check passes but the
 three that stand open on limits of `signoff` for an L-shaped block with
 one timing view a corner (listed in `signoff/pending` with `tool:`).
-Setup at SS is +15.6 ps, hold +2.5 ps (FF), with no pin over the slew
-limit. The shift-mode
+Setup at SS is +15.6 ps, hold +2.5 ps (FF), shift-mode setup +237.8 ps
+and hold +6.8 ps (FF), with no pin over the slew limit. The shift-mode
 constraints into the tiles, the macro overlaps and check_placement stay
 open as limits of `signoff` for this design, each with an own check
-standing in. The project's own flat timing of both netlists now passes
-in functional mode at both corners (setup +8.2 ps at SS, hold +3.6 ps at
-SS and +4.1 ps at FF), and still fails shift-mode hold (-12.5 ps at SS
-on 21 registers of shard 2, -10.0 ps at FF on 10 scan inputs inside two
-tiles), see Known weaknesses.
+standing in. The project's own flat timing of both netlists passes in both
+modes at both corners (functional setup +9.0 ps and hold +8.5 ps at SS,
+hold +6.8 ps at FF; shift setup +248.0 ps and hold +16.4 ps at SS, hold
++6.8 ps at FF), since the top's last stage mends shift-mode hold on the
+final wires and routes only the nets that it changes.
 RTL freeze is declared at commit cdc147e (the steering's push register):
 from then on an RTL change needs a reason from a report, a review or a
 failing test, and CI runs coverage. The top's die is 386.640 x 300.780
@@ -45,11 +45,11 @@ What is closed and what is open, with the run behind each figure:
 |---|---|---|
 | tile sign-off | `SIGNOFF PASS tq_shard: 27 passed` on the sixth layout in its own build folder (first passed with 26 checks on a copy of it), recorded in runs/signoff.csv | sixth layout, flow at c82c6c2, RTL at 6b4c49c (runs/tile_layout.rst) |
 | tile layout to GDS | routed with 0 router violations, ECO stages for hold and SLVT swaps, fill, GDS, LEF abstract, Liberty a corner, netlist, chain file | sixth layout |
-| top layout to GDS | LVT taps in every row, notch leaf buffers inside their notch regions, port registers balanced at the tree stage at both corners, tiles balanced to their views' clock latency, shift clocks balanced to the tiles (group 2 with the fabric mux), global route without overflow, detailed route; ECO stages on the extracted wires with placement estimates for new nets, the tile views derated for hold as flat timing sees them, shift-mode tile views in the shift stage, strong drivers for 34 tile outputs and 83 input buffers, shift hold cells kept off functional setup paths, every net routed again, five shift-mode delay rounds, threshold swaps for setup to a 15 ps margin (138 SLVT cells); fill, GDS merged with the tile's, 188 chain definitions; 141,193 instances with fill | f2 run, flow at 1ce451f (runs/top_layout.rst) |
-| top sign-off | open: `SIGNOFF OPEN elbaite_tq (not signed off): 26 passed; open: placement, macros, constrained`; passed lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, grid, routing, power (171.3 mW), ir, drc (258 rules), lvs, corners, parasitics, sdc, exceptions, electrical, slack (setup +15.6 ps at SS, hold +2.5 ps at FF), clocks, levels, goals; open constrained (shift mode into the tiles, a limit of one view a corner), macros and placement (limits of the check for an L-shaped block) | f2 run, whole sign-off run with `--record` |
+| top layout to GDS | LVT taps in every row, notch leaf buffers inside their notch regions, port registers balanced at the tree stage at both corners, tiles balanced to their views' clock latency, shift clocks balanced to the tiles (group 2 with the fabric mux), global route without overflow, detailed route; ECO stages on the extracted wires with placement estimates for new nets, the tile views derated for hold as flat timing sees them, shift-mode tile views in the shift stage, strong drivers for 34 tile outputs and 83 input buffers, shift hold cells kept off functional setup paths, every net routed again, five shift-mode delay rounds, threshold swaps for setup to a 15 ps margin (138 SLVT cells); a shift-mode hold patch on the final wires (100 delay cells on free sites, their 179 nets routed alone around the other nets held as they are, the router's check on the merged database and keep-outs, three rounds to 0 markers); fill, GDS merged with the tile's, 188 chain definitions; 141,338 instances with fill | g1 run, flow at 8ab3bd6 (runs/top_layout.rst) |
+| top sign-off | open: `SIGNOFF OPEN elbaite_tq (not signed off): 26 passed; open: placement, macros, constrained`; passed lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, grid, routing, power (171.3 mW), ir, drc (258 rules), lvs, corners, parasitics, sdc, exceptions, electrical, slack (setup +15.6 ps at SS, hold +2.5 ps at FF; shift setup +237.8 ps at SS, hold +6.8 ps at FF), clocks, levels, goals; open constrained (shift mode into the tiles, a limit of one view a corner), macros and placement (limits of the check for an L-shaped block) | g1 run, whole sign-off run with `--record` |
 | RTL | bench passes all 12 runs at both levels; coverage 100% of lines and branches at both levels; mutants caught: tile 29 of 30 and 19 of 20 in control logic, top 30 of 30 and 20 of 20 | signoff --only lock,design,bench,coverage,mutants on 6b4c49c |
 | RTL freeze | declared at cdc147e | |
-| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; top: SLVT (138 of 43,693 cells, 0.3%), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um), notch overlap (0 on the tiles' L bodies, 59,510 instances in the notches), chains (28 own and 160 tile chains, longest 314, shortest 286, 91.1% of it), shift simulation (188 chains), four-state reset simulation and shift-mode IR (VDD 0.329%, VSS 0.338%) pass on the f2 top; flat timing passes in functional mode (setup +8.2 ps at SS, hold +3.6 ps at SS and +4.1 ps at FF) and fails shift-mode hold (-12.5 ps at SS, -10.0 ps at FF), see Known weaknesses | flow/signoff/README.rst, sim/README.rst; f2 run |
+| own checks | tile: hold buffers, SLVT, utilization, shift phases, shift simulation, four-state reset simulation and shift-mode IR pass on the sixth layout; top: SLVT (138 of 43,793 cells, 0.3%), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um), notch overlap (0 on the tiles' L bodies, 59,545 instances in the notches), chains (28 own and 160 tile chains, longest 314, shortest 286, 91.1% of it), shift simulation (188 chains), four-state reset simulation and shift-mode IR (VDD 0.329%, VSS 0.338%) pass on the g1 top; flat timing passes in both modes at both corners (functional setup +9.0 ps at SS, hold +8.5 ps at SS and +6.8 ps at FF; shift setup +248.0 ps at SS, hold +16.4 ps at SS and +6.8 ps at FF, boundary items judged in both modes) | flow/signoff/README.rst, sim/README.rst; g1 run |
 
 The open items are listed in `signoff/pending`.
 
@@ -61,18 +61,19 @@ The open items are listed in `signoff/pending`.
   picosecond, so those repairs ran without margin. The tile's ECO stages
   use picoseconds and close it. Correcting them rebuilds and signs off the
   tile again, which was not run. The top's margins are in picoseconds.
-- Flat timing of both netlists (`own-flat-timing`) on the f2 top fails in
-  shift mode: hold misses by 12.5 ps on 21 endpoints at SS, the D pins of
-  shard 2's release-port spare register and notch write-data register,
-  which lost their margin on the last reroute, and by 10.0 ps on 10 scan
-  inputs inside shards 3 and 7 at FF (-62.4 ps on 197 endpoints on the e3
-  top). Shift setup passes (+248.0 ps). The shift sessions' boundary items
-  were not judged: their search ran 40 minutes and more without an end,
-  so the f2 figures come from a copy of the script that lists the worst
-  endpoints instead (runs/top_layout.rst). Functional mode passes flat at
-  both corners (on the e3 top hold missed by 9.0 ps at SS and 4.7 ps at
-  FF, and setup by 5.7 ps on `time_tick`, whose port budget a flat session
-  counts over the tiles' registers too; the setup ECO now keeps 15 ps).
+- Flat timing's boundary items (`own-flat-timing`) read the worst path of
+  each endpoint within 50 ps of slack and keep those that cross a tile
+  pin; a crossing path that is not its endpoint's worst is not seen there
+  (its endpoint's worst path is judged over the whole design). A search
+  through every tile pin had not ended after 40 minutes in shift mode.
+- The top's patch stage (`flow/top/patch.tcl`, `flow/top/patch_route.tcl`)
+  routes its changed nets around the other nets held as special wiring.
+  The router does not keep corner spacing to special wiring, so the stage
+  checks the merged database with the router's own check and routes again
+  with keep-outs (three rounds on the g1 run); sign-off's routing and drc
+  checks failed on six corner spacings before that check was added. The
+  stage's delay cells stand up to 60 um from their pins, placed by the
+  flow's own site search, since the legalizer takes the tiles out.
 - The tile's Liberty views give each arc the tile's latest arrival without
   derates, so the top on its own reads hold across the boundary up to
   36 ps better than flat timing of both netlists (runs/top_layout.rst, f1
@@ -94,13 +95,16 @@ The open items are listed in `signoff/pending`.
   -190 ps, and on the f2 run 236 RVT-to-LVT and 128 LVT-to-SLVT swaps
   brought it to +15.6 ps (runs/top_layout.rst). Hold keeps 2.5 ps at FF,
   little margin for a route that changes.
-- Every top ECO reroutes every net, clock nets included, so shift-mode
-  hold that the shift stage leaves at 8 ps or more can come out negative
-  on the final wires (shard 2's registers on the f2 run).
-- Every top ECO that adds cells routes every net again, and on each
-  reroute a long net's coupling can change by a third; incremental
-  detailed routing of the new nets alone was tried once and took every net
-  again (`flow/top/eco_clock.tcl`, a prototype outside the flow).
+- The shift ECO stage still routes every net again, clock nets included,
+  and on such a reroute a long net's coupling can change by a third; on
+  the f2 run shift-mode hold fell from +8.3 to -29.8 ps on the derated
+  views. The patch stage after it mends that on the final wires (100 delay
+  cells on the g1 run, shift hold +6.8 ps on the derated views), and
+  shift-mode hold at FF keeps only 6.8 ps at sign-off and in flat timing,
+  on `wd_in[37]` of shard 3's SRAM, a pin that takes no delay cell.
+  Incremental detailed routing of new nets on the whole database was tried
+  once and took every net again (`flow/top/eco_clock.tcl`, a prototype
+  outside the flow).
 - The top's global router copies the tiles' M6 obstruction onto its top
   layer, so it runs up to M8 with no capacity there, and it still halves M7
   over the tiles. The AHB and scan pins therefore stand at the spine's
@@ -125,20 +129,20 @@ The open items are listed in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +6.5 ps, hold +8.2 ps (worst corner) after extraction; top: setup +15.6 ps (SS), hold +2.5 ps (FF) | tile sixth layout; f2 run |
-| shift clock | 10 ns, 200 ps | tile: setup +913 ps, hold +10.7 ps; top: setup +237.8 ps (SS), hold +4.1 ps (FF) (the tiles' scan pins not judged at the top); flat timing fails hold by 12.5 ps at SS | tile sixth layout; f2 run |
+| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +6.5 ps, hold +8.2 ps (worst corner) after extraction; top: setup +15.6 ps (SS), hold +2.5 ps (FF); flat: setup +9.0 ps (SS), hold +6.8 ps (FF) | tile sixth layout; g1 run |
+| shift clock | 10 ns, 200 ps | tile: setup +913 ps, hold +10.7 ps; top: setup +237.8 ps (SS), hold +6.8 ps (FF) (the tiles' scan pins not judged at the top); flat: setup +248.0 ps (SS), hold +16.4 ps (SS) and +6.8 ps (FF), the tiles' scan pins included | tile sixth layout; g1 run |
 | insert throughput, peak workload | at least 990 per 1,000 cycles | 994 (bench, with the push register), 995.4 (model) | bench on 6b4c49c, runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 (7 or 8 when a release delays the merge) | tile's own directed test, edb044e |
 | tile cells | planned 24,000, ceiling 48,000 | 38,325 synthesized | tile sign-off, sixth layout |
 | top's own cells | planned 15,000, ceiling 30,000 | 32,654 synthesized (limit for a synthesized netlist 45,000) | top synthesis on cdc147e |
 | tile utilization | 58% of the L at the end | 57.1% (5,454 um2 of 9,546 um2) | tile sixth layout, own check |
-| SLVT share | at most 35% per level | tile 16.8%, top 0.3% (138 cells) | tile sixth layout, own check; f2 run, own check |
+| SLVT share | at most 35% per level | tile 16.8%, top 0.3% (138 cells) | tile sixth layout, own check; g1 run, own check |
 | shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile sixth layout, top placement |
-| static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.50 mW); top VSS 0.95%, VDD 0.85% at 171.3 mW, each tile counted with its own run's 15.5 mW | tile sixth layout; f2 run |
-| static IR drop, shift | tile 0.4%, top 2.0% | tile 0.046% VDD, 0.043% VSS at 3.55 mW; top 0.329% VDD, 0.338% VSS at 36.9 mW (own check) | tile sixth layout; f2 run |
+| static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.50 mW); top VSS 0.95%, VDD 0.85% at 171.3 mW, each tile counted with its own run's 15.5 mW | tile sixth layout; g1 run |
+| static IR drop, shift | tile 0.4%, top 2.0% | tile 0.046% VDD, 0.043% VSS at 3.55 mW; top 0.329% VDD, 0.338% VSS at 36.9 mW (own check) | tile sixth layout; g1 run |
 | hold buffers | under 8% of tile cell area | 2.17% (1,621 buffers, both modes) | tile sixth layout, own check |
 | chains | at most 320 flops, within 10% | tile 20 chains, longest 293; top 28 own chains of 304 to 314, traced on the final database with the 160 tile chains | tile sixth layout shift simulation, top stitching and final chain file |
-| top clock tree | port registers near the mean | port skew at most 39.4 ps in func mode at SS (limit 55.6), 412 port registers; shift scan_clk2 261 ps (limit 500); clock-pin slew at most 44.9 ps at TT (limit 60) | f2 run, sign-off of clocks |
+| top clock tree | port registers near the mean | port skew at most 39.4 ps in func mode at SS (limit 55.6), 412 port registers; shift scan_clk2 261 ps (limit 500); clock-pin slew at most 44.9 ps at TT (limit 60) | g1 run, sign-off of clocks |
 | tile clock tree | four subtrees balanced | phase means within 10.1 ps (SS) and 6.2 ps (FF), insertion 290 to 300 ps (SS), skew in a phase at most 32.5 ps, at the tree stage | tile sixth layout (reports/7_cts_clock.rpt) |
 
 ## Tools
@@ -165,7 +169,9 @@ parasitics and chain definitions, about two and a half hours on 8 threads
 (detailed routing twice, once after the hold ECO). `make top-gds top-views
 top-image` then takes the top from its RTL to its merged GDS, netlist, chain
 definitions and routed picture, about three hours on 8 to 12 threads
-(detailed routing twice, 40 minutes each). `make signoff` rebuilds both
+(detailed routing twice, 40 minutes each, and the shift-mode hold patch,
+which routes its own nets alone, about 16 minutes on the g1 run).
+`make signoff` rebuilds both
 levels and runs `signoff` on each, then the project's own checks
 (`own-checks`) and simulations (`shift-sim`, `xcheck-sim`); it fails while
 the top's open items stand. `make model` runs the Murphi models and the
