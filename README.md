@@ -30,7 +30,7 @@ open as limits of `signoff` for this design, each with an own check
 standing in. The project's own flat timing of both netlists passes in both
 modes at both corners (functional setup +9.0 ps and hold +8.5 ps at SS,
 hold +6.8 ps at FF; shift setup +248.0 ps and hold +16.4 ps at SS, hold
-+6.8 ps at FF), since the top's last stage mends shift-mode hold on the
++6.8 ps at FF), since the top's patch stage, after the setup ECO, mends shift-mode hold on the
 final wires and routes only the nets that it changes.
 RTL freeze is declared at commit cdc147e (the steering's push register):
 from then on an RTL change needs a reason from a report, a review or a
