@@ -30,6 +30,7 @@ tile_clock_report $tile_build/reports/7_cts_clock.rpt
 
 # Repair setup, then hold at both corners
 unset_case_analysis [get_ports scan_en]
+tile_margin_line "clock tree" $tile_setup_margin $tile_hold_margin
 repair_timing -setup -setup_margin $tile_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $tile_hold_margin
 detailed_placement

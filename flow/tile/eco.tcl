@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
 set tile_eco_hold_margin 15
 if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
 if {$hold < 0} {
+  tile_margin_line "$mode mode ECO" $tile_setup_margin $tile_eco_hold_margin
   repair_timing -hold -hold_margin $tile_eco_hold_margin -setup_margin $tile_setup_margin
   detailed_placement
 }

@@ -26,6 +26,7 @@ global_route -end_incremental -congestion_report_file $tile_build/reports/8_grou
 
 # Repair setup, then hold at both corners
 estimate_parasitics -global_routing
+tile_margin_line "global route" $tile_route_setup_margin $tile_hold_margin
 repair_timing -setup -setup_margin $tile_route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $tile_hold_margin
 global_route -start_incremental

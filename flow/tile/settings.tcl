@@ -56,13 +56,22 @@ set tile_clock_root BUFx12f_ASAP7_75t_L
 # slew limit after extraction, on nets that the estimates had passed
 set tile_slew_margin 25
 set tile_cap_margin 20
-set tile_setup_margin 0.010
+# repair_timing reads its margins in the libraries' time unit, the
+# picosecond. Until the seventh layout they were written here as 0.010,
+# 0.060 and 0.030, meant as nanoseconds, so these repairs ran without margin.
+set tile_setup_margin 10
 # At global routing the second layout read 0.0 ps and its extraction -53 ps,
 # so repair there keeps a wider setup margin
-set tile_route_setup_margin 0.060
+set tile_route_setup_margin 60
 # The first routed tile missed hold by up to 5 ps after extraction, with
 # 15 ps of margin at global routing
-set tile_hold_margin 0.030
+set tile_hold_margin 30
+
+# Prints the margins as repair_timing takes them, in ps
+proc tile_margin_line {stage setup hold} {
+  puts [format "tile: %s repair margins: setup %.1f ps, hold %.1f ps" $stage \
+    [expr {1e12 * [sta::time_ui_sta $setup]}] [expr {1e12 * [sta::time_ui_sta $hold]}]]
+}
 
 # Routing
 # Each flavour's rows take fill of their own flavour

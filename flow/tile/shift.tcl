@@ -13,6 +13,7 @@ puts "tile: shift mode, worst slack [sta::format_time [sta::worst_slack_cmd max]
 
 # Repair hold on the chains and the phase crossings. Setup has a whole
 # quarter period in this mode and is left alone.
+tile_margin_line "shift mode" 0 $tile_hold_margin
 repair_timing -hold -hold_margin $tile_hold_margin
 detailed_placement
 check_placement -verbose
