@@ -103,8 +103,8 @@ The open items are listed in `signoff/pending`.
   shift-mode hold at FF keeps only 6.8 ps at sign-off and in flat timing,
   on `wd_in[37]` of shard 3's SRAM, a pin that takes no delay cell.
   Incremental detailed routing of new nets on the whole database was tried
-  once and took every net again (`flow/top/eco_clock.tcl`, a prototype
-  outside the flow).
+  once and took every net again (a clock ECO prototype outside the flow,
+  since removed; runs/top_layout.rst).
 - The top's global router copies the tiles' M6 obstruction onto its top
   layer, so it runs up to M8 with no capacity there, and it still halves M7
   over the tiles. The AHB and scan pins therefore stand at the spine's
