@@ -403,13 +403,24 @@ area at the end of the flow. The plan's figures were a bounding box of about
 80 x 112 um and a notch of 40 x 56 um, which holds the 33.25 x 46.8 um SRAM
 with 6.75 um beside its pin edge and 9.2 um above it.
 
-The synthesis at depth 48 gives 38,775 cells and 4,860 um2, with 5,794
-flops. Counted at the size of their scan twins, the cells take 5,283 um2. A
-first layout sized with 15% of growth for the clock tree, hold buffers and
-repair grew only 3.3% by global routing and ended near 51% of its L, so the
-outline is sized with 4% of growth: 5,494 um2 at the end, which needs an L of
-9,472 um2 at 58%. With widths on the 0.432 um site grid and heights on the
-2.16 um row pair, the outline is:
+The plan estimated 24,000 cells for the tile and 15,000 for the top's own
+logic. The first synthesis at depth 48 showed both to be low, and the planned
+sizes are now those of the synthesized netlists that were signed off: 38,325
+tile cells (sign-off of the sixth tile layout, RTL at 6b4c49c) and 32,654 of
+the top's own (sign-off of the g1 top, synthesized from cdc147e). A sorter
+cell costs about 509 cells, so 24,000 tile cells would need a depth of about
+20, below the accepted range of 32 to 64. Depth 32 synthesizes to 29,997
+tile cells, but in the peak workload the reference model then takes only 539
+inserts per 1,000 cycles (high mark 17, low mark 1), against the 990
+required, so the depth stays 48.
+
+The outline was sized from a synthesis at depth 48 of 38,775 cells and 4,860
+um2, with 5,794 flops. Counted at the size of their scan twins, the cells
+take 5,283 um2. A first layout sized with 15% of growth for the clock tree,
+hold buffers and repair grew only 3.3% by global routing and ended near 51%
+of its L, so the outline is sized with 4% of growth: 5,494 um2 at the end,
+which needs an L of 9,472 um2 at 58%. With widths on the 0.432 um site grid
+and heights on the 2.16 um row pair, the outline is:
 
 =======================  ==========================================
 item                     size
@@ -427,10 +438,89 @@ registers are wider than the plan's 6.75 and 9.2 um.
 Spill-store pins stand on the notch's two inner edges: read data on the
 vertical edge that faces the SRAM's pins, and write data and control on the
 horizontal edge. Insert, release, time, configuration and scan pins stand on
-the part of the spine-facing edge beside the notch. The sorter runs as a
-snake of cells from the spine edge, with the head next to the insert and
-release pins and the tail next to the notch. The tracker and refill logic sit
-at the notch corner. The tile routes M1 to M6.
+the part of the spine-facing edge beside the notch. The tile routes M1 to
+M6.
+
+The insert and release skid buffers stand beside their pins, so every stream
+port is registered close to its pin. The placer lays the sorter out by itself
+as a snake of cells across the upper part of the L. The head (cell 0) stands
+above the stream pins, near the notch corner and beside the refill buffer
+that feeds ``T[0]``, and the tail (cell 47) stands at the upper right. The
+tracker fills the right arm and the spill buffer stands above the notch. On
+the signed-off sixth layout the registers of each unit are centred at:
+
+======================  ================  =========
+unit                    centre (um)       registers
+======================  ================  =========
+insert skid buffer      65.0, 6.2         67
+release skid buffer     68.8, 14.4        69
+sorter cell 0 (head)    63.6, 52.9        66
+sorter cell 1           58.3, 62.4        66
+sorter cell 2           38.9, 76.4        66
+sorter cell 47 (tail)   80.4, 101.1       66
+refill buffer           54.7, 29.2        563
+tracker                 82.9, 41.0        1,306
+spill buffer            41.0, 84.5        519
+======================  ================  =========
+
+The insert pins stand at x 63.0 to 71.0 um and the release pins at x 73.1 to
+81.3 um on the bottom edge, so the head stands about 53 um above the insert
+pins and about 65 um from the release pins. That distance lies between two
+registers of the tile and enters no port path. Every port path starts or
+ends at a skid buffer, the time register (``now_q``) or an event register
+beside the pins. Timed on the sixth layout with sign-off's extracted
+parasitics and the tile's functional constraints, the worst slack of each
+is:
+
+=====================  ========  ========  ========  ===================
+path                   setup SS  hold SS   hold FF   worst setup path
+=====================  ========  ========  ========  ===================
+from ``ins_valid``     +60.2 ps  +66.9 ps  +19.6 ps  34 um, 8 cells
+from ``ins_entry``     +109.6    +44.7     +15.8     29 um, 8 cells
+from ``rel_ready``     +6.5      +76.3     +23.6     37 um, 10 cells
+from ``now``           +146.2    +77.8     +14.1     25 um, 8 cells
+to ``ins_ready``       +237.9    +135.6    +63.6     7 um, 3 cells
+to ``rel_valid``       +230.5    +136.7    +76.8     18 um, 3 cells
+to ``rel_entry``       +210.2    +112.6    +65.1     34 um, 3 cells
+head to release skid   +170.0    +69.7     +15.1     88 um, 15 cells
+=====================  ========  ========  ========  ===================
+
+The lengths are measured along the path, pin to pin, and the cell counts
+include the registers. From the insert skid buffer into the head, hold is
++138.4 ps at SS and +63.1 ps at FF, and the setup path is not among the
+2,000 worst paths into any of the head's travelling-entry registers. The
+tightest port path, ``rel_ready`` into the release skid buffer's spare
+register, is the tile's worst setup path. It runs through two hold buffers
+and the skid buffer's own enable fan-out (21 and then 39 loads) and does not
+reach the sorter.
+
+The planned arrangement was tried in a scratch placement from the sixth
+layout's power-grid database (flow at d63e33f with an uncommitted hold
+margin that these stages do not read). The head's registers were held in
+four rows just above the skid buffers (y 18.9 to 20.0 um) during global
+placement, and then freed for stitching and detailed placement. The sorter
+then ran up the L from the pins (cell 1 stood 25 um from cell 0). Against
+the sixth layout's own placement (made in the fifth layout's run, flow at
+b3eac4d), at placement with ideal clocks:
+
+==============================  ===============  ================
+worst setup slack               placer's choice  head at the pins
+==============================  ===============  ================
+whole tile                      +72.6 ps         +6.0 ps
+from ``rel_ready``              +78.1            +67.3
+to ``rel_entry``                +208.8           +268.6
+head to release skid            +186.7           +364.5
+into the head                   +119.9           +24.7
+==============================  ===============  ================
+
+The output paths gained, but none of them is near its budget, and the
+tightest input path lost 10.8 ps. The copy and release decisions, which run
+from the control registers (``over_room`` first) into the selects of the
+front cells, lengthened with the stretched front of the sorter and took the
+tile's worst slack from +72.6 to +6.0 ps. Each arrangement was placed once,
+so the placer's spread from run to run is not part of these figures. The
+flow therefore keeps the placer's arrangement, with the head near the notch
+corner.
 
 Top
 ~~~
@@ -442,10 +532,42 @@ between tiles are at most 12 um. Each SRAM is turned so that its pin edge
 faces its own tile. The read and address registers stand in the strip beside
 the SRAM's pin edge, and the write registers and the SRAM's input hold
 buffers in the band along the tile's horizontal inner edge. The spine holds
-the insert steering, release ports, time base and AHB slave, with insert and
-time pins at one end, release pins at the other, and AHB and scan pins along
-the die edges. The top routes M1 to M7, and M7 is its only signal layer over
-the tiles.
+the insert steering, release ports, time base and AHB slave. The top routes
+M1 to M7, and M7 is its only signal layer over the tiles.
+
+Every pin of the top stands at one of the spine's two ends, on the die's left
+or right edge between the two rows of tiles. A tile's chains stand at the end
+nearer the tile:
+
+==============================================================  =====
+pins                                                            end
+==============================================================  =====
+``core_clk``, ``core_rst_n``, insert and time                   left
+``hclk``, ``hresetn`` and the AHB-Lite slave                    left
+``scan_clk0`` to ``scan_clk3``, ``scan_mode`` and ``scan_en``   left
+chains of shards 0, 1, 4 and 5, and the top's own (160 to 187)  left
+release streams                                                 right
+chains of shards 2, 3, 6 and 7                                  right
+==============================================================  =====
+
+The AHB and scan pins were first placed along the die's top and bottom
+edges, which lie over the tiles. The global router halves M7 over a block
+that obstructs M6, because of the wide V6 and V7 vias, and its 10%
+adjustment takes one more track, so M7 over a tile keeps about 3 of its 9
+tracks a gcell. A net from such a pin to its port buffer in the spine then
+steps across the tile, where M2, M4 and M6 have no capacity. With the pins
+on the die edges (the 05:58 top run, RTL at cdc147e with the flow changes of
+that session uncommitted), global routing left 1,420 overflow after 30 extra
+iterations in 1,389 gcells, nearly all over the tiles beside the die's top
+and bottom edges, with ``scan_out`` nets in 712 of them and ``scan_in`` nets
+in 513. The same placement with those pins moved to the spine's ends kept
+144 after 8 iterations, and the next full run with the pins at the ends
+(06:47) left 11, all on M6 in the notches.
+
+The CI check ``flow/top/check_pins.py`` holds these sides. It runs the
+flow's pin stage on a stand-in of the floorplan, or on the placed database
+that you name in ``TOP_CHECK_DB``, and fails when any port would stand at
+the other end or beside the tiles.
 
 Power
 ~~~~~
@@ -471,7 +593,11 @@ refill latency                   6 cycles, limit 8
 static IR drop                   3% per rail at 1.25 times the peak workload,
                                  tile 0.5% and top 2.5%, which is 0.4% and
                                  2.0% at the 1.0 times that signoff measures
-cells                            24,000 in the tile, 15,000 of the top's own
+cells                            38,325 in the tile and 32,654 of the top's
+                                 own at depth 48 (first estimate 24,000 and
+                                 15,000). The locked ceilings are 48,000 and
+                                 30,000, and a synthesized netlist may hold
+                                 1.5 times its ceiling.
 tile utilization                 58% of the L area at the end of the flow
 hold buffers                     under 8% of tile cell area, both modes
 SLVT                             at most 35% of cells at each level

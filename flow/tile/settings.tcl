@@ -63,9 +63,11 @@ set tile_setup_margin 10
 # At global routing the second layout read 0.0 ps and its extraction -53 ps,
 # so repair there keeps a wider setup margin
 set tile_route_setup_margin 60
-# The first routed tile missed hold by up to 5 ps after extraction, with
-# 15 ps of margin at global routing
-set tile_hold_margin 30
+# Hold moved by up to 3.8 ps from the global routes to the extracted wires
+# on the sixth layout, and the ECO on the extracted wires keeps 15 ps. A
+# margin of 30 ps here put 8,077 hold buffers in the tile (9.9% of its cell
+# area) and took it to 62.1% of the L.
+set tile_hold_margin 10
 
 # Prints the margins as repair_timing takes them, in ps
 proc tile_margin_line {stage setup hold} {
