@@ -62,11 +62,16 @@ error bit. It is stored and released like any other entry.
 A tile raises its late event when its head entry, or the earliest deadline
 of its stored blocks, has a lateness of 2^18 - 2 ticks or more by the tile's
 time base, which trails ``time_now`` by two cycles. The event is a one-cycle
-pulse when the condition starts, and one stall gives one event: the
-condition counts as still present while the sorter's head is empty, so the
-gaps between refilled entries that merge during the stall raise no new
-event. It ends when a head that is not late is seen. The top counts the
-events per shard and sets that shard's sticky late error bit.
+pulse when the condition starts. The condition counts as still present
+while the sorter's head is empty, so the gaps between refilled entries raise
+no new event, and it ends when a head that is not late is seen. A stall
+therefore gives one event while the late entries leave back to back, and one
+more each time a late entry becomes the head again after one that is not
+late. When the entries of a late refilled block interleave with later ones
+already in the sorter, as in the tile testbench's ``sweep`` run, one stall
+gave 13 to 17 events. The top counts the events per shard and sets that
+shard's sticky late error bit, so the count is an upper bound on the
+stalls.
 
 Shard tile
 ----------

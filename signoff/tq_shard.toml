@@ -22,6 +22,14 @@ sdc = ["constraints/tq_shard.shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The late event is a tile output that reaches the top's ports only as a
+# counter, so this bench drives the tile alone, with the top's spill store,
+# and judges the event in the cycle it must rise
+[[extra_bench]]
+top = "tq_shard_late_tb"
+files = ["rtl/tq_spill_ram.sv", "tb/tq_shard_late_tb.sv"]
+plusargs = ["+test=sweep +seed=1", "+test=random +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
