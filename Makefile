@@ -4,13 +4,14 @@ BUILD ?= build
 NUM_CORES ?= 8
 export BUILD NUM_CORES
 
-.PHONY: all bench model ci ci-function ci-flow ci-early signoff signoff-tile signoff-top clean
+.PHONY: all bench model ci ci-function ci-flow ci-early signoff signoff-tile signoff-top clean handoff
 all: ci
 
 include flow/tile.mk
 include flow/top.mk
 -include flow/signoff.mk
 -include sim/sim.mk
+-include flow/handoff.mk
 
 # Bench, coverage and mutants on the RTL at both levels
 bench:

@@ -1,0 +1,171 @@
+Hand-off views of the g1 run
+============================
+
+``make handoff`` was run on the g1 top (flow at 8ab3bd6) with the sixth
+tile layout, 4 threads, into ``/var/cache/elbaite/h3/build/handoff``. The
+runs below that decided something read the checkout at d63e33f, and the
+last, clean run read c1bf054, each with the hand-off scripts uncommitted.
+The sources were read in place and nothing was written into them::
+
+    make handoff BUILD=/var/cache/elbaite/h3/build HANDOFF_TILE=/var/cache/elbaite/tile6 \
+      HANDOFF_TOP=/var/cache/elbaite/build/elbaite_tq HANDOFF_TILE_SIGNOFF=/var/cache/elbaite/so_tile6 \
+      HANDOFF_TOP_SIGNOFF=/var/cache/elbaite/build/signoff/elbaite_tq \
+      HANDOFF_TOP_SHIFT_IR=/var/cache/elbaite/own_g1/shift_ir/elbaite_tq \
+      HANDOFF_TILE_SHIFT_IR=/var/cache/elbaite/own_t6/shift_ir/tq_shard \
+      HANDOFF_TOP_SHIFT_VCD=/var/cache/elbaite/sim_ir_g1/shift/top/shift.vcd \
+      HANDOFF_TILE_SHIFT_VCD=/var/cache/elbaite/sim_t6/shift/tile/shift.vcd \
+      HANDOFF_RUN="g1 top (flow at 8ab3bd6) on the sixth tile layout"
+
+The clean run took six minutes. Each Liberty session took about
+30 seconds and 1.1 GB. The GDS, netlists, chain files, databases, SPEF and
+IR voltages are copies, and the SPEF files are sign-off's own.
+
+Timing views
+------------
+
+Each view is written from the mode's SDC without ``set_driving_cell``. The
+driver on ``core_clk`` had added about 24 ps to the clock's mean arrival
+(871.5 ps at SS without it, 895.3 ps in sign-off's figure). A scratch view
+written at SS from an SDC without any ``set_timing_derate`` gave the same
+arcs as the real one (setup ``-816.6`` ps and clock to output ``290.2`` ps
+on the first arcs), so the views carry no OCV derate, and the integration
+notes say so.
+
+Each session prints its own slack, which has no input driver:
+
+=============  ==========  =========
+view           setup (ps)  hold (ps)
+=============  ==========  =========
+func, SS       +15.6       -16.2
+func, FF       +213.1      -7.4
+func, TT       +155.3      -5.9
+shift, SS      +266.9      +17.2
+shift, FF      +667.7      +6.8
+=============  ==========  =========
+
+The functional hold misses are input paths (at SS ``release_ready[4]`` into
+``g_shard[4].u_release_port.release_data[12]``), which sign-off, with its
+``BUFx4`` drivers, reads at +9.2 ps (SS) and +2.5 ps (FF) worst over the
+block. The views' hold arcs state what a driver must add.
+
+Ports-only constraints
+----------------------
+
+The first ports-only SDC added the mean clock arrival to every port delay.
+OpenSTA takes a reference pin's late arrival in a setup check and its early
+one in a hold check, and at SS these lie 61.7 ps either side of the mean
+(809.8 and 933.1 ps around 871.5 ps), so the mean left that much out. The
+second form used the reference register's own arrivals but took the early
+one in an output's maximum, and its setup came out at -100.5 ps at SS, on
+``release_data[230]``, where the view session reads +15.6 ps. With the late
+arrival in every maximum and the early one in every minimum, each
+ports-only SDC, read on the same database and SPEF in a scratch session,
+gives the view session's slack:
+
+=============  ======================  =====================
+view           view session (ps)       ports-only SDC (ps)
+=============  ======================  =====================
+func, SS       +15.6 / -16.2           +15.6 / -16.2
+func, FF       +213.1 / -7.4           +213.1 / -7.4
+func, TT       +155.3 / -5.9           +155.3 / -5.9
+shift, SS      +266.9 / +17.2          +266.8 / +17.2
+shift, FF      +667.7 / +6.8           +667.7 / +6.8
+=============  ======================  =====================
+
+The arrivals at SS::
+
+    handoff: core_clk reaches its reference register g_shard[3].u_spill_ram.mem_rdata[198]$_DFF_P_/CLK at 809.8 to 933.1 ps
+    handoff: hclk reaches its reference register u_ahb.water_high[5]$_SDFFCE_PN1P_/CLK at 90.4 to 109.9 ps
+
+Activity
+--------
+
+The first toggle-rate session annotated only part of the top::
+
+    toggles: FAIL elbaite_tq func: only 90.9% of 150807 pins have activity
+
+The 13,710 pins without activity that were looked at, such as
+``_27660_/B`` on ``g_shard[2].u_shard/occupancy[5]``, are driven by tile
+outputs. OpenSTA takes a macro output with arcs as the end of a path and
+never as a source of activity, so it drops what the file gives for the pins
+behind it. The sessions now read copies of the tile and SRAM views without
+their timing groups (``flow/handoff/power_view.py``), and every session
+annotates all its pins:
+
+=================  ==========  =========
+session            before      after
+=================  ==========  =========
+func, top          90.9%       100.0%
+func, tile         100.0%      100.0%
+shift, top         99.3%       100.0%
+shift, tile        100.0%      100.0%
+=================  ==========  =========
+
+The shift top's 0.7% were clock pins, which the VCD annotates through the
+SDC's clocks and which the first session did not count.
+
+Read-back
+---------
+
+Every view loaded, in a session of its own::
+
+    readback: PASS elbaite_tq.lef ports: 810 of 810 netlist ports, 0 missing, 0 extra
+    readback: PASS elbaite_tq.lef directions: 0 ports with another direction
+    readback: PASS elbaite_tq_slow.lib ports: 810 of 810 netlist ports, 0 missing, 0 extra
+    readback: PASS elbaite_tq_shift_fast.lib directions: 0 ports with another direction
+    readback: PASS elbaite_tq_slow.spef with elbaite_tq: 48466 nets, 0 loaded drivers unannotated, 0 partially, 375 without a load
+    readback: PASS tq_shard_slow.spef with tq_shard: 39554 nets, 0 loaded drivers unannotated, 0 partially, 343 without a load
+
+The drivers without a load are the tree's dummy loads and unused outputs,
+which extraction has nothing for. Sign-off's parasitics check also counts
+only loaded nets.
+
+Each kind of read-back was seen to fail once, through the make targets, in
+a scratch hand-off folder holding a LEF without ``insert_data[7]``, a slow
+Liberty view with ``time_tick`` turned into an output, and a tile SPEF
+without one ``*D_NET``. The targets stopped and ``make handoff`` was not
+remade::
+
+    readback: FAIL elbaite_tq.lef ports: 809 of 810 netlist ports, 1 missing (insert_data[7]), 0 extra
+    readback: FAIL elbaite_tq_slow.lib directions: 1 ports with another direction (time_tick (output, netlist input))
+    readback: FAIL tq_shard_slow.spef with tq_shard: 39554 nets, 1 loaded drivers unannotated, 0 partially, 343 without a load, as u_tracker.u_tree.stage_a\[63\]$_DFF_P_/QN
+
+The extraction that stands in for a missing sign-off SPEF
+(``flow/handoff/extract.tcl``) was run once on the tile with the sign-off
+folder pointed elsewhere. Its SPEF equals sign-off's but for the date line.
+A missing shift IR result stops the target with
+``handoff: .../summary.txt is missing; make own-shift-ir writes it``.
+
+Manifest
+--------
+
+The manifest of the clean run lists 51 files, 1,122 MB. Its head and a few
+rows, checksums cut short::
+
+    # run: g1 top (flow at 8ab3bd6) on the sixth tile layout
+    # checkout: c1bf054ca8053569e9c5f96108b46d0330913bc6
+    # uncommitted work in the checkout (git status --short):
+    #    M Makefile
+    #   ?? flow/handoff.mk
+    #   ?? flow/handoff/
+    path	bytes	sha256	from
+    db/elbaite_tq.odb	152247313	37a56bbf...	copy of /var/cache/elbaite/build/elbaite_tq/final/6_final.odb dated 2026-12-26T10:41Z
+    gds/elbaite_tq.gds	130912846	1f0ef0cc...	copy of /var/cache/elbaite/build/elbaite_tq/final/6_final.gds dated 2026-12-26T10:41Z
+    lef/elbaite_tq.lef	155736	fd21a5af...	written by flow/handoff/abstract.py from /var/cache/elbaite/build/elbaite_tq/final/6_final.odb and /var/cache/elbaite/build/elbaite_tq/bumps.tsv
+    spef/elbaite_tq_slow.spef	77261909	159bed7e...	copy of /var/cache/elbaite/build/signoff/elbaite_tq/parasitics/SS.spef dated 2026-12-26T10:42Z
+
+The GDS and database checksums equal those that the g1 sign-off run
+recorded for its inputs, so the hand-off carries the layout that sign-off
+judged. The clean run's 18 read-back items all passed, its sessions
+printed the same arrivals and slack as the runs before it, and its maps are
+the pictures in the integration notes, byte for byte.
+
+What was not run
+----------------
+
+- The views were read back in OpenROAD and OpenSTA alone. No other tool
+  read the LEF, the Liberty views or the ports-only SDC.
+- The GDS was not streamed again and not checked here. The fallback that
+  calls ``make top-gds`` when the top's folder has no GDS did not run.
+- No typical shift-mode view was written, since the tile has none.
+- The LEF's obstructions and pin access were not tried by a router.
