@@ -20,6 +20,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Scan inputs reach only scan data pins, which scan_en at 0 deselects, so they are held rather than timed.
 set_case_analysis 0 [get_ports scan_in*]
 
+# The shift clocks are stopped in functional mode. Holding them low keeps the tiles' shift clock pins, which the tile view clocks only in shift mode, out of this mode.
+set_case_analysis 0 [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

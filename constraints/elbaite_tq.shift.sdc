@@ -15,6 +15,9 @@ foreach phase {0 1 2 3} {
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The core clock is stopped in shift mode. Holding it low keeps the tiles' clk pins, which the tile view clocks only in functional mode, out of this mode.
+set_case_analysis 0 [get_ports core_clk]
+
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -32,10 +35,6 @@ set shift_outside [at_mean_arrival scan_clk0]
 # Ports
 # Shift takes 10 ns, so every data port is timed against the first phase with a tenth of the period outside.
 set shift_in [get_ports {scan_in[*] insert_valid insert_data[*] release_ready[*] time_tick hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-# The core clock reaches no top register while the muxes hold the shift
-# clocks, and only the tiles' clock pins beyond them. It takes the data
-# budget so that every input of the mode is constrained.
-lappend shift_in [get_ports core_clk]
 set_input_delay {*}$shift_outside -max 1000 $shift_in
 set_input_delay {*}$shift_outside -min 0 $shift_in
 set_output_delay {*}$shift_outside -max 1000 [all_outputs]
