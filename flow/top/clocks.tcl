@@ -1,7 +1,6 @@
-# Elbaite-TQ clock tree procedures
+# Elbaite-TQ top clock tree procedures
 
-# Net that roots the subtree of a clock pin: the output of the first cell
-# upstream that is neither a buffer nor an inverter (a clock mux), or the port
+# Find the subtree root above a clock pin (a mux output or the port)
 proc clock_root_net {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -15,7 +14,7 @@ proc clock_root_net {iterm} {
     error "no clock root above [[$iterm getInst] getName]"
 }
 
-# Nets of a subtree below its root that drive register clock pins
+# List the leaf nets below a subtree root
 proc clock_leaf_nets {root} {
     set leaves {}
     set pending [list $root]
@@ -38,7 +37,7 @@ proc clock_leaf_nets {root} {
     return $leaves
 }
 
-# Distance in um between the driver of a net and a pin
+# Measure from a net's driver to a pin, in um
 proc driver_distance {net iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { return 1e9 }
@@ -47,15 +46,74 @@ proc driver_distance {net iterm} {
     ord::dbu_to_microns [expr {abs($dx - $px) + abs($dy - $py)}]
 }
 
-# Put the leaf buffers of the notch registers into their notch region, at
-# the middle of their registers. The tree builder keeps its buffers off every
-# macro's bounding box, and a tile's box covers its notch, so it set the
-# strips' leaf buffers on the spine's edge, up to 47 um from their registers
-# (100.5 ps of clock slew at TT on the c1 top). A leaf whose registers all
-# stand in one region moves there whole, with the builder's dummy loads on
-# it. A leaf that mixes registers of one region with others gives that
-# region's registers a copy of its buffer, driven from the same net, when
-# they are at least two. Returns the number of buffers moved or added.
+# Read a clock's mean rise arrival at a pin as {corner seconds}
+proc pin_arrival {pin_name clock} {
+    set pin [get_pins $pin_name]
+    if {![llength $pin]} { error "no pin $pin_name" }
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals $clock]} { error "$clock does not reach $pin_name" }
+    dict get $arrivals $clock
+}
+
+# Put one delay buffer in front of a pin, beside it
+proc delay_pin {iterm name} {
+    lassign [$iterm getAvgXY] found x y
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin] -buffer_name $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Disconnect the SRAM clock pins, recording their nets
+proc unhang_srams {} {
+    global sram_master
+    set records {}
+    foreach cell [get_cells -filter "ref_name == $sram_master" *] {
+        set inst [sta::sta_to_db_inst $cell]
+        set iterm [$inst findITerm clk]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+        lappend records [list [$inst getName] [$net getName]]
+        $iterm disconnect
+    }
+    return $records
+}
+
+# Clock each SRAM from a copy of its nearest leaf buffer
+# The copy shares that buffer's input and is placed at the pin, so the SRAM
+# sees about the latency of the leaf's registers.
+proc hang_srams {records} {
+    set block [ord::get_db_block]
+    foreach record $records {
+        lassign $record name net_name
+        set iterm [[$block findInst $name] findITerm clk]
+
+        # Find the nearest leaf
+        set best ""
+        set best_distance 1e9
+        foreach net [clock_leaf_nets [$block findNet $net_name]] {
+            set distance [driver_distance $net $iterm]
+            if {$distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        if {$best eq ""} { error "no leaf of $net_name for $name" }
+
+        # Copy its buffer to the pin
+        set leaf [[$best getFirstOutput] getInst]
+        set input [lindex [lmap pin [$leaf getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
+        set suffix [regsub -all {\W} $name _]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$suffix]
+        set output_net [odb::dbNet_create $block clknet_sram_$suffix]
+        $output_net setSigType CLOCK
+        [$buffer findITerm A] connect [$input getNet]
+        [$buffer findITerm Y] connect $output_net
+        $iterm connect $output_net
+        lassign [$iterm getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "top: %s clocked by a copy of %s, which stood %.1f um from its pin" $name [$leaf getName] $best_distance]
+    }
+}
+
+# Place a leaf buffer among its registers in a notch region
 proc notch_leaf_place {buffer group xs ys} {
     set bound [lindex [[$group getRegion] getBoundaries] 0]
     set xs [lsort -integer $xs]
@@ -73,6 +131,11 @@ proc notch_leaf_place {buffer group xs ys} {
     if {[$buffer getGroup] eq "NULL"} { $group addInst $buffer }
 }
 
+# Bring the notch leaf buffers into their regions
+# The tree builder keeps its buffers off every macro's box, and a tile's box
+# covers its notch, so these buffers were left on the spine's edge up to
+# 47 um from their registers. A leaf that mixes regions gets a copy of its
+# buffer for each region that holds two or more of its registers.
 proc home_notch_leaves {} {
     set block [ord::get_db_block]
     set moved 0
@@ -83,7 +146,8 @@ proc home_notch_leaves {} {
         if {$driver eq "NULL"} continue
         set buffer [$driver getInst]
         if {![regexp {^BUF} [[$buffer getMaster] getName]] || [$buffer isFixed]} continue
-        # Registers by group, and the dummy loads
+
+        # Sort the sinks by region
         set by_group {}
         set loads {}
         set other 0
@@ -99,6 +163,8 @@ proc home_notch_leaves {} {
             dict lappend by_group $key $iterm
         }
         if {![dict size $by_group]} continue
+
+        # Move a leaf of one region whole
         if {!$other && [dict size $by_group] == 1} {
             set group [lindex [dict keys $by_group] 0]
             set xs {}
@@ -113,6 +179,8 @@ proc home_notch_leaves {} {
             incr moved
             continue
         }
+
+        # Split a mixed leaf by region
         set input [lindex [lmap pin [$buffer getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
         set in_pin [[$input getMTerm] getName]
         set out_pin [[$driver getMTerm] getName]
@@ -140,25 +208,26 @@ proc home_notch_leaves {} {
     return [expr {$moved + $split}]
 }
 
-# Move each register that hangs on a trunk net of the tree (one that also
-# drives clock buffers) to the nearest leaf of its own subtree, a net that
-# drives registers alone and fewer than the leaf limit. On the first tree
-# with notch leaves, two notch registers hung 41 and 58 um from a trunk
-# buffer, and four fabric registers about 52 um from theirs. Returns the
-# number of registers moved.
+# Move registers off trunk nets onto leaves
+# A trunk net also drives clock buffers, and its registers hung up to 58 um
+# from their buffer. Each goes to the nearest leaf of its own subtree that
+# drives registers alone and fewer than the limit.
 proc rehang_trunk_registers {limit} {
-    set block [ord::get_db_block]
     set moved 0
     set leaves_of {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isSequential]} continue
-        set iterm [$inst findITerm CLK]
-        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach pin [get_pins */CLK] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential] || [set net [$iterm getNet]] eq "NULL"} continue
+
+        # Skip registers on leaf nets
         set trunk 0
         foreach other [$net getITerms] {
             if {[$other isInputSignal] && ![[[$other getInst] getMaster] isSequential]} { set trunk 1; break }
         }
         if {!$trunk} continue
+
+        # Find the nearest pure leaf
         set root [clock_root_net $iterm]
         if {![dict exists $leaves_of [$root getName]]} { dict set leaves_of [$root getName] [clock_leaf_nets $root] }
         set best ""
@@ -176,6 +245,8 @@ proc rehang_trunk_registers {limit} {
             if {$distance < $best_distance} { set best $leaf; set best_distance $distance }
         }
         if {$best eq ""} continue
+
+        # Move the register
         puts [format "top: %s moved from trunk net %s to leaf %s, %.1f um from its buffer" [$inst getName] [$net getName] [$best getName] $best_distance]
         $iterm disconnect
         $iterm connect $best
@@ -184,64 +255,23 @@ proc rehang_trunk_registers {limit} {
     return $moved
 }
 
-# Take the SRAMs' clock pins off the tree's nets and give back where they were
-proc unhang_srams {} {
-    global sram_master
-    set records {}
-    foreach inst [macros_of $sram_master] {
-        set iterm [$inst findITerm clk]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { error "[$inst getName] has no clock" }
-        lappend records [list [$inst getName] [$net getName]]
-        $iterm disconnect
-    }
-    return $records
-}
-
-# Hang each SRAM on its own subtree: a copy of the leaf buffer that stands
-# nearest its clock pin, driven from that buffer's input and placed at the
-# pin, so that the SRAM sees about the latency of the registers on that leaf
-proc hang_srams {records} {
-    set block [ord::get_db_block]
-    foreach record $records {
-        lassign $record name net_name
-        set iterm [[$block findInst $name] findITerm clk]
-        set best ""
-        set best_distance 1e9
-        foreach net [clock_leaf_nets [$block findNet $net_name]] {
-            set distance [driver_distance $net $iterm]
-            if {$distance < $best_distance} { set best $net; set best_distance $distance }
-        }
-        if {$best eq ""} { error "no leaf of $net_name for $name" }
-        set leaf [[$best getFirstOutput] getInst]
-        set input [lindex [lmap pin [$leaf getITerms] { expr {[$pin isInputSignal] ? $pin : [continue]} }] 0]
-        set suffix [regsub -all {\W} $name _]
-        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_sram_$suffix]
-        set output_net [odb::dbNet_create $block clknet_sram_$suffix]
-        $output_net setSigType CLOCK
-        [$buffer findITerm A] connect [$input getNet]
-        [$buffer findITerm Y] connect $output_net
-        $iterm connect $output_net
-        lassign [$iterm getAvgXY] found x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts [format "top: %s clocked by a copy of %s, which stood %.1f um from its pin" $name [$leaf getName] $best_distance]
-    }
-}
-
-# Mean of the early and late rise latency of the tile's clock port, read
-# from its Liberty view, in seconds
+# Read the tile's internal clock latency from its view
+# It is the mean of the early and late rise values, in seconds.
 proc tile_internal_latency {view} {
     set stream [open $view]
     set text [read $stream]
     close $stream
     if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} { error "$view gives no time unit" }
     set scale [expr {$unit eq "ps" ? 1e-12 : 1e-9}]
+
+    # Cut out the clk pin group
     set start [string first {pin("clk")} $text]
     if {$start < 0} { set start [string first {pin(clk)} $text] }
     if {$start < 0} { error "$view has no pin clk" }
     set next [string first "pin(" $text [expr {$start + 5}]]
     set body [string range $text $start [expr {$next < 0 ? "end" : $next - 1}]]
+
+    # Read both clock tree arcs
     set values {}
     foreach type {min_clock_tree_path max_clock_tree_path} {
         if {![regexp "timing_type : $type;.*?cell_rise\\(scalar\\)\[^v\]*values\\(\"(\[0-9.eE+-\]+)\"\\)" $body -> value]} {
@@ -252,22 +282,13 @@ proc tile_internal_latency {view} {
     expr {$scale * ([lindex $values 0] + [lindex $values 1]) / 2}
 }
 
-# Mean rise arrival of the clock at a pin, {corner seconds}
-proc pin_arrival {pin_name clock} {
-    set pin [get_pins $pin_name]
-    if {![llength $pin]} { error "no pin $pin_name" }
-    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrivals $clock]} { error "$clock does not reach $pin_name" }
-    dict get $arrivals $clock
-}
-
-# Insertion delay and skew of each subtree at every corner, with the
-# SRAMs' and tiles' clock pins. The arrivals are the mean of early and late,
-# as the port budgets take them.
+# Report insertion delay and skew by subtree and corner
+# The arrivals are the mean of early and late, as the port budgets take them.
 proc clock_report {report} {
     global tile_master sram_master tile_lib
-    set block [ord::get_db_block]
     set stream [open $report w]
+
+    # Report the subtrees
     set means {}
     dict for {clock pins} [::clock_arrival::latencies [list $tile_master $sram_master]] {
         set arrivals {}
@@ -286,6 +307,8 @@ proc clock_report {report} {
                 [expr {1e12 * [lindex $times end]}] [expr {1e12 * ([lindex $times end] - [lindex $times 0])}]]
         }
     }
+
+    # Report the subtree spread
     dict for {clock corners} $means {
         dict for {corner roots} $corners {
             set values [dict values $roots]
@@ -294,8 +317,9 @@ proc clock_report {report} {
         }
     }
 
-    # Macro clock pins against their own subtree's registers
-    foreach inst [macros_of $sram_master] {
+    # Compare the SRAM clock pins
+    foreach cell [get_cells -filter "ref_name == $sram_master" *] {
+        set inst [sta::sta_to_db_inst $cell]
         set iterm [$inst findITerm clk]
         set root [[clock_root_net $iterm] getName]
         dict for {corner seconds} [pin_arrival [$inst getName]/clk core_clk] {
@@ -304,94 +328,66 @@ proc clock_report {report} {
                 [string map {\\ {}} [$inst getName]] [expr {1e12 * $seconds}] [expr {1e12 * $own}]]
         }
     }
-    # A black-box tile pin has no timing node, so the tiles are reported only with a view
+
+    # Compare the tile clock pins
+    # A black-box tile pin has no timing node, so the tiles are reported
+    # only when they have a view.
     if {$tile_lib eq ""} {
         puts $stream "tile clock pins not reported: the tiles have no timing view"
-    }
-    foreach inst [expr {$tile_lib eq "" ? {} : [macros_of $tile_master]}] {
-        dict for {corner seconds} [pin_arrival [$inst getName]/clk core_clk] {
-            set registers [expr {[tcl::mathop::+ {*}[dict values [dict get $means core_clk $corner]]] / [dict size [dict get $means core_clk $corner]]}]
-            set view [string map [list CORNER $corner] $tile_lib]
-            if {![file exists $view]} { set view [string map {CORNER slow} $tile_lib] }
-            set inside [tile_internal_latency $view]
-            puts $stream [format "%-8s %-8s %-34s tile clock pin %6.1f ps + internal %6.1f ps = %6.1f ps, top registers %6.1f ps" \
-                core_clk $corner [string map {\\ {}} [$inst getName]] [expr {1e12 * $seconds}] [expr {1e12 * $inside}] \
-                [expr {1e12 * ($seconds + $inside)}] [expr {1e12 * $registers}]]
+    } else {
+        foreach cell [get_cells -filter "ref_name == $tile_master" *] {
+            set inst [sta::sta_to_db_inst $cell]
+            dict for {corner seconds} [pin_arrival [$inst getName]/clk core_clk] {
+                set registers [expr {[tcl::mathop::+ {*}[dict values [dict get $means core_clk $corner]]] / [dict size [dict get $means core_clk $corner]]}]
+                set view [string map [list CORNER $corner] $tile_lib]
+                if {![file exists $view]} { set view [string map {CORNER slow} $tile_lib] }
+                set inside [tile_internal_latency $view]
+                puts $stream [format "%-8s %-8s %-34s tile clock pin %6.1f ps + internal %6.1f ps = %6.1f ps, top registers %6.1f ps" \
+                    core_clk $corner [string map {\\ {}} [$inst getName]] [expr {1e12 * $seconds}] [expr {1e12 * $inside}] \
+                    [expr {1e12 * ($seconds + $inside)}] [expr {1e12 * $registers}]]
+            }
         }
     }
     close $stream
     puts "top: wrote $report"
 }
 
-# Input pins of the clock muxes that the core clock reaches through the
-# tree's buffers, the points ahead of every core subtree of the top
-proc core_mux_inputs {} {
-    global tile_master
-    set block [ord::get_db_block]
-    set found {}
-    set pending [list [[$block findBTerm core_clk] getNet]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master getName] eq $tile_master} continue
-            if {[regexp {^(BUF|INV)} [$master getName]]} {
-                foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend pending [$out getNet] } }
-            } else {
-                lappend found $iterm
-            }
-        }
-    }
-    return $found
-}
-
-# Put one buffer in front of a pin, beside it
-proc delay_pin {iterm name} {
-    lassign [$iterm getAvgXY] found x y
-    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins $pin] -buffer_name $name \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
-# Balance every tile's registers against the top's core registers at the
-# slow corner. The tile's registers stand behind its clock pin by the
-# internal latency that its view gives. While any tile is late beyond the
-# tolerance, every core mux gets one more buffer ahead of it. Then each tile
-# that is early beyond the tolerance gets one buffer at its clock pin, until
-# every tile is within the tolerance on both sides. One buffer step is
-# smaller than twice the tolerance, so a delayed tile never overshoots.
+# Balance the tiles against the top's registers at the slow corner
+# While a tile is late beyond the tolerance, every core mux gets one more
+# buffer. Then each early tile gets one buffer at its clock pin. One buffer
+# step is under twice the tolerance, so a delayed tile never overshoots.
 proc balance_tiles {internal tolerance} {
     global tile_master tile_clock_driver
+    set block [ord::get_db_block]
     set corner slow
+    set tiles [lmap cell [get_cells -filter "ref_name == $tile_master" *] { sta::sta_to_db_inst $cell }]
 
-    # Drive each tile's clock pin from a strong buffer beside it. The pin
-    # carries the tile's own wire to its first gate (16.7 fF in the view),
-    # which a delay buffer drove with 142 ps of slew in the flat timing of the
-    # first routed top. Delay buffers go ahead of this driver. The SRAMs'
-    # clock pins were just joined in the database, so the wires are
-    # estimated again first.
+    # Drive each tile clock pin from a strong buffer
+    # The pin carries the tile's own wire to its first gate (16.7 fF), which
+    # a delay buffer drove with 142 ps of slew. The wires are estimated
+    # again first, because the SRAM clock pins have just been connected.
     estimate_parasitics -placement
     set drivers {}
-    foreach inst [macros_of $tile_master] {
+    foreach inst $tiles {
         set suffix [regsub -all {\W} [$inst getName] _]
         set iterm [$inst findITerm clk]
         lassign [$iterm getAvgXY] found x y
         set name tile_clock_driver_$suffix
         insert_buffer -buffer_cell $tile_clock_driver -load_pins [get_pins "[$inst getName]/clk"] -buffer_name $name \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        # insert_buffer appends a number to the name, so the driver is found on the net
+        # Find the driver by its net, since insert_buffer renames it
         foreach pin [[$iterm getNet] getITerms] {
             if {[$pin isOutputSignal]} { dict set drivers [$inst getName] [$pin getInst] }
         }
     }
+
     for {set step 0} {$step < 24} {incr step} {
+        # Measure each tile against the top
         estimate_parasitics -placement
         lassign [::clock_arrival::measure core_clk] name pins means
         set registers [dict get $means $corner]
         set gaps {}
-        foreach inst [macros_of $tile_master] {
+        foreach inst $tiles {
             set pin "[$inst getName]/clk"
             set gap [expr {$registers - [dict get [pin_arrival $pin core_clk] $corner] - $internal}]
             puts [format "top: %s registers %+.1f ps from the top's (%.1f ps)" [string map {\\ {}} [$inst getName]] \
@@ -399,11 +395,33 @@ proc balance_tiles {internal tolerance} {
             lappend gaps [list $inst $gap]
         }
         set values [lmap entry $gaps { lindex $entry 1 }]
+
+        # Delay the core muxes while a tile is late
+        # Their inputs are found through the tree's buffers from the port,
+        # so each step adds a buffer next to the mux.
         if {[tcl::mathfunc::min {*}$values] < -$tolerance} {
+            set mux_inputs {}
+            set pending [list [[$block findBTerm core_clk] getNet]]
+            while {[llength $pending]} {
+                set pending [lassign $pending net]
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set sink [$iterm getInst]
+                    set master [[$sink getMaster] getName]
+                    if {$master eq $tile_master} continue
+                    if {[regexp {^(BUF|INV)} $master]} {
+                        foreach out [$sink getITerms] { if {[$out isOutputSignal]} { lappend pending [$out getNet] } }
+                    } else {
+                        lappend mux_inputs $iterm
+                    }
+                }
+            }
             set index 0
-            foreach iterm [core_mux_inputs] { delay_pin $iterm "core_clock_delay_${step}_[incr index]" }
+            foreach iterm $mux_inputs { delay_pin $iterm "core_clock_delay_${step}_[incr index]" }
             continue
         }
+
+        # Delay the early tiles
         set early [lmap entry $gaps { expr {[lindex $entry 1] > $tolerance ? [lindex $entry 0] : [continue]} }]
         if {![llength $early]} { return $step }
         foreach inst $early {
@@ -414,16 +432,21 @@ proc balance_tiles {internal tolerance} {
     error "the tiles' and the top's clocks are still apart after 24 buffers"
 }
 
-# Registers that start or end a path at a data port: those whose data input
-# a port reaches through logic, and those whose output reaches a port. The
-# search follows the netlist and stops at registers, tiles and SRAMs; clock
-# ports are left out. (find_timing_paths here left the next
-# estimate_parasitics with EST-0104.)
-proc port_registers {} {
+# Bring the port registers to their clock's mean arrival
+# The port budgets count from the mean at both corners. A register off it
+# moves to the leaf in reach whose registers arrive nearest the mean, or
+# gets a delay buffer when it stays early.
+proc balance_port_registers {tolerance reach} {
     set block [ord::get_db_block]
+
+    # Collect the port registers
+    # Registers whose D a data input reaches through logic, and those whose
+    # output reaches a data output. The walk stops at registers and macros.
+    # It follows the netlist because find_timing_paths here left the next
+    # estimate_parasitics failing with EST-0104.
     set sources {}
     foreach clock [all_clocks] { foreach pin [get_property $clock sources] { lappend sources [get_full_name $pin] } }
-    set found {}
+    set port_ends {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getName] in $sources || [$bterm getSigType] in {POWER GROUND}} continue
         set net [$bterm getNet]
@@ -440,7 +463,7 @@ proc port_registers {} {
                 set master [$inst getMaster]
                 if {[$master isBlock]} continue
                 if {[$master isSequential]} {
-                    if {!$forward || [[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] 1 }
+                    if {!$forward || [[$iterm getMTerm] getName] eq "D"} { dict set port_ends [$inst getName] 1 }
                     continue
                 }
                 foreach other [$inst getITerms] {
@@ -454,21 +477,12 @@ proc port_registers {} {
             }
         }
     }
-    return [dict keys $found]
-}
+    set registers [dict keys $port_ends]
 
-# Bring the registers on port paths within a tolerance of their clock's mean
-# arrival at both corners, since the port budgets count from that mean. A
-# register off the mean moves to the leaf of its own subtree, within reach,
-# whose registers arrive nearest the mean; one that stays early gets a delay
-# buffer in front of its clock pin. The leaf estimate is the mean arrival of
-# the leaf's registers, so a moved register's own wire is not counted.
-proc balance_port_registers {tolerance reach} {
-    set block [ord::get_db_block]
-    set registers [port_registers]
-    # A register moves once, to a leaf below the leaf limit: without these
-    # bounds, registers went back and forth between rounds and one leaf
-    # took 44 registers
+    # Move and delay in rounds
+    # A register moves only once, and only to a leaf under the leaf limit.
+    # Without these bounds, registers went back and forth between rounds and
+    # one leaf took 44.
     set done {}
     for {set round 0} {$round < 4} {incr round} {
         set taken {}
@@ -481,8 +495,8 @@ proc balance_port_registers {tolerance reach} {
         foreach clock [lmap clock [all_clocks] { get_name $clock }] {
             lassign [::clock_arrival::measure $clock] name pins means
             if {![dict size $means]} continue
-            set names $registers
-            # Arrivals of each leaf net's registers and each register's offsets
+
+            # Average each leaf's arrivals
             set leaves {}
             set offsets {}
             dict for {pin corners} $pins {
@@ -497,8 +511,10 @@ proc balance_port_registers {tolerance reach} {
                 foreach {corner seconds} $list { dict incr counts $corner; dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $seconds : $seconds}] }
                 dict map {corner sum} $sums { expr {$sum / [dict get $counts $corner] - [dict get $means $corner]} }
             }]
+
+            # Choose a leaf or a delay
             set subtrees {}
-            foreach name $names {
+            foreach name $registers {
                 if {![dict exists $offsets $name]} continue
                 set worst [tcl::mathfunc::max {*}[lmap value [dict values [dict get $offsets $name]] { expr {abs($value)} }]]
                 if {$worst <= $tolerance} continue
@@ -531,17 +547,20 @@ proc balance_port_registers {tolerance reach} {
                 }
             }
         }
-        # Move the registers through the timer's own netlist edits, which
-        # keep the estimated parasitics in step, then delay the early ones:
-        # one buffer for the early registers of each leaf
+
+        # Move the registers
+        # The moves go through the timer's own netlist edits, which keep the
+        # estimated parasitics in step.
         foreach {iterm net} $moves {
             set pin [get_pins "[[$iterm getInst] getName]/CLK"]
             disconnect_pin [get_nets -of_objects $pin] $pin
             set driver [$net getFirstOutput]
             connect_pin [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]] $pin
         }
-        # insert_buffer stops with EST-0104 after the moves until the
-        # parasitics are estimated again
+
+        # Delay the early registers, one buffer a leaf
+        # insert_buffer stops with EST-0104 after the moves unless the
+        # parasitics are estimated again.
         if {[llength $moves]} { estimate_parasitics -placement }
         dict for {net iterms} $early {
             set pins_list [lmap iterm $iterms { get_pins "[[$iterm getInst] getName]/CLK" }]
@@ -556,15 +575,11 @@ proc balance_port_registers {tolerance reach} {
     return [llength $left]
 }
 
-# Narrow the spread of a clock's register arrivals at the slow corner. The
-# tree builder balances each subtree by itself, but long branches that
-# -repair_clock_nets buffers later, and the shared AND gate ahead of three
-# groups, leave whole branches up to 150 ps apart, and the port budgets count
-# from the mean of all of them. Each round delays, by one buffer in front of
-# its input, every tree buffer whose registers all arrive early and stay no
-# later than the latest register after one step; a branch whose registers
-# straddle that bound is searched below. The rounds end when every register
-# arrives within the window below the latest.
+# Narrow a clock's register arrivals at the slow corner
+# The builder balances each subtree alone, but the branches that
+# -repair_clock_nets buffers later, and the AND gate shared by three groups,
+# leave whole branches up to 150 ps apart. Each round delays every early
+# branch by one buffer unless that makes it later than the latest register.
 proc compress_tree {clock window step} {
     set block [ord::get_db_block]
     set corner slow
@@ -572,7 +587,8 @@ proc compress_tree {clock window step} {
     for {set round 0} {$round < 16} {incr round} {
         estimate_parasitics -placement
         lassign [::clock_arrival::measure $clock] name pins means
-        # Earliest and latest register below each net of the tree
+
+        # Span the registers below each tree net
         set spans {}
         dict for {pin corners} $pins {
             set inst [sta::sta_to_db_inst [$pin instance]]
@@ -596,7 +612,8 @@ proc compress_tree {clock window step} {
         set floor [expr {$latest - $window}]
         puts [format "top: %s round %d, registers from %.1f to %.1f ps at the slow corner" $clock $round [expr {1e12 * $earliest}] [expr {1e12 * $latest}]]
         if {$earliest >= $floor} break
-        # Search from the nets that no tree buffer drives
+
+        # Search down from the nets that no tree buffer drives
         set pending [lmap name [dict keys $spans] {
             set driver [[$block findNet $name] getFirstOutput]
             expr {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]] ? $name : [continue]}

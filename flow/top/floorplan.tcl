@@ -13,7 +13,7 @@ proc um {value} { ord::dbu_to_microns $value }
 proc dbu {value} { ord::microns_to_dbu $value }
 proc plain {name} { string map {\\ {}} $name }
 
-# Extent of the pins of a master whose names match a pattern
+# Bound the pins of a master whose names match a pattern, in um
 proc pin_extent {master pattern} {
     set extent {}
     foreach mterm [$master getMTerms] {
@@ -28,11 +28,77 @@ proc pin_extent {master pattern} {
     return [lmap value $extent { um $value }]
 }
 
-# Move a placed macro by less than a track, and not out of the core, so that
-# the pins on its busiest layer of each direction stand on the top's tracks
+# Tile outline
+# The read data pins span the notch's vertical inner edge and the write
+# data pins its horizontal one, so the two buses give the notch's corner
+# and size.
+set tile [$db findMaster $tile_master]
+set tile_width [um [$tile getWidth]]
+set tile_height [um [$tile getHeight]]
+lassign [pin_extent $tile mem_rdata*] read_x0 read_y0 read_x1 read_y1
+lassign [pin_extent $tile mem_wdata*] write_x0 write_y0 write_x1 write_y1
+set notch_left [expr {$write_x0 + $write_x1 < $tile_width}]
+set notch_low [expr {$read_y0 + $read_y1 < $tile_height}]
+set notch_edge_x [expr {$notch_left ? $read_x0 : $read_x1}]
+set notch_edge_y [expr {$notch_low ? $write_y0 : $write_y1}]
+set notch_width [expr {$notch_left ? $notch_edge_x : $tile_width - $notch_edge_x}]
+set notch_height [expr {$notch_low ? $notch_edge_y : $tile_height - $notch_edge_y}]
+puts [format "tile %.3f x %.3f um, notch %.3f x %.3f um at the %s %s corner" $tile_width $tile_height \
+    $notch_width $notch_height [expr {$notch_low ? "lower" : "upper"}] [expr {$notch_left ? "left" : "right"}]]
+
+# Check the SRAM fits the notch
+set sram [$db findMaster $sram_master]
+set sram_width [um [$sram getWidth]]
+set sram_height [um [$sram getHeight]]
+if {$sram_width > $notch_width || $sram_height > $notch_height} {
+    error "the SRAM ($sram_width x $sram_height um) does not fit the notch ($notch_width x $notch_height um)"
+}
+
+# Die outline
+foreach lib [$db getLibs] { if {[set found [$lib findSite $site]] ne "NULL"} { set site_object $found } }
+set row_height [um [$site_object getHeight]]
+set site_width [um [$site_object getWidth]]
+set die_width [expr {4 * $tile_width + 2 * $notch_channel + $body_channel}]
+set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
+set die_height [expr {2 * $tile_height + $spine_height + 2 * $row_height}]
+set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
+set spine_low [expr {$row_height + $tile_height}]
+set spine_high [expr {$die_height - $row_height - $tile_height}]
+
+# Initialize the floorplan
+# The core stops one row short of the die's top and bottom edges, so that
+# no rail runs along them.
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+source $platform/openRoad/make_tracks.tcl
+puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+
+# Read the track step of a pin layer
+proc pin_track_step {master pattern axis} {
+    set block [ord::get_db_block]
+    foreach mterm [$master getMTerms] {
+        if {![string match $pattern [$mterm getName]]} continue
+        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+        return [um $step]
+    }
+    error "$pattern matches no pin of [$master getName]"
+}
+
+# Tile track steps
+# A tile moves only by whole steps of its notch pins' layers, so that those
+# pins stay on the top's tracks.
+set track_step_x [pin_track_step $tile mem_wdata* x]
+set track_step_y [pin_track_step $tile mem_rdata* y]
+
+# Shift a placed macro by less than a track, within the core, so that the
+# pins on its busiest layer of each direction stand on the top's tracks
 proc snap_to_tracks {inst} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
+
+    # Count pin shapes per layer
     set counts {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -44,6 +110,8 @@ proc snap_to_tracks {inst} {
             }
         }
     }
+
+    # Pick the busiest layer of each direction
     set best {}
     dict for {name count} $counts {
         set direction [[$tech findLayer $name] getDirection]
@@ -51,6 +119,8 @@ proc snap_to_tracks {inst} {
             dict set best $direction [list $name $count]
         }
     }
+
+    # Measure the offset of its first pin from the track grid
     set shift {0 0}
     dict for {direction entry} $best {
         set layer [$tech findLayer [lindex $entry 0]]
@@ -76,15 +146,26 @@ proc snap_to_tracks {inst} {
             break
         }
     }
+
+    # Move the macro
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + [lindex $shift 0]}] [expr {$y + [lindex $shift 1]}]
     return $shift
 }
 
-# Slide a tile by whole tracks until the gcells under its notch-edge pins
-# reach into the notch. The global router puts a block pin in the gcell under
-# the pin's centre, and these pins reach 0.2 um into the tile's obstruction,
-# so a gcell that ends at the notch edge gives the pin no capacity on any layer.
+# Place a macro's lower left corner, then snap it to the tracks
+proc place_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    set box [$inst getBBox]
+    if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} { error "[$inst getName] did not land at ($x, $y)" }
+    snap_to_tracks $inst
+}
+
+# Find the whole-track shift of a tile that makes the router's gcell under
+# a notch-edge pin reach into the notch. These pins reach 0.2 um into the
+# tile's obstruction, and a gcell that ends at the notch edge leaves the pin
+# no capacity on any layer.
 proc notch_pin_shift {inst pattern axis edge notch_side step} {
     global gcell_size gcell_margin
     set block [ord::get_db_block]
@@ -96,6 +177,8 @@ proc notch_pin_shift {inst pattern axis edge notch_side step} {
     set centre [um [expr {$axis eq "x" ? [$pin xCenter] : [$pin yCenter]}]]
     set low_room [um [expr {$axis eq "x" ? [$box xMin] - [$core xMin] : [$box yMin] - [$core yMin]}]]
     set high_room [um [expr {$axis eq "x" ? [$core xMax] - [$box xMax] : [$core yMax] - [$box yMax]}]]
+
+    # Try 0, 1, -1, 2, -2 and so on up to 12 steps
     set tries [list 0]
     for {set count 1} {$count <= 12} {incr count} { lappend tries $count [expr {-$count}] }
     foreach count $tries {
@@ -109,79 +192,11 @@ proc notch_pin_shift {inst pattern axis edge notch_side step} {
     error "no shift of [$inst getName] puts the gcells under $pattern into the notch"
 }
 
-# Place a macro's lower left corner, then snap it to the tracks
-proc place_at {inst x y orient} {
-    $inst setOrient $orient
-    $inst setLocation [dbu $x] [dbu $y]
-    set box [$inst getBBox]
-    if {[$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]} { error "[$inst getName] did not land at ($x, $y)" }
-    snap_to_tracks $inst
-}
-
-# Tile outline
-# The read data pins stand on the notch's vertical inner edge and span its
-# height, and the write data pins on its horizontal inner edge and span its
-# width, so the two buses give the notch's corner and size.
-set tile [$db findMaster $tile_master]
-set tile_width [um [$tile getWidth]]
-set tile_height [um [$tile getHeight]]
-lassign [pin_extent $tile mem_rdata*] read_x0 read_y0 read_x1 read_y1
-lassign [pin_extent $tile mem_wdata*] write_x0 write_y0 write_x1 write_y1
-set notch_left [expr {$write_x0 + $write_x1 < $tile_width}]
-set notch_low [expr {$read_y0 + $read_y1 < $tile_height}]
-set notch_edge_x [expr {$notch_left ? $read_x0 : $read_x1}]
-set notch_edge_y [expr {$notch_low ? $write_y0 : $write_y1}]
-set notch_width [expr {$notch_left ? $notch_edge_x : $tile_width - $notch_edge_x}]
-set notch_height [expr {$notch_low ? $notch_edge_y : $tile_height - $notch_edge_y}]
-puts [format "tile %.3f x %.3f um, notch %.3f x %.3f um at the %s %s corner" $tile_width $tile_height \
-    $notch_width $notch_height [expr {$notch_low ? "lower" : "upper"}] [expr {$notch_left ? "left" : "right"}]]
-
-set sram [$db findMaster $sram_master]
-set sram_width [um [$sram getWidth]]
-set sram_height [um [$sram getHeight]]
-if {$sram_width > $notch_width || $sram_height > $notch_height} {
-    error "the SRAM ($sram_width x $sram_height um) does not fit the notch ($notch_width x $notch_height um)"
-}
-
-# Die outline
-foreach lib [$db getLibs] { if {[set found [$lib findSite $site]] ne "NULL"} { set site_object $found } }
-set row_height [um [$site_object getHeight]]
-set site_width [um [$site_object getWidth]]
-set die_width [expr {4 * $tile_width + 2 * $notch_channel + $body_channel}]
-set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
-set die_height [expr {2 * $tile_height + $spine_height + 2 * $row_height}]
-set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
-set spine_low [expr {$row_height + $tile_height}]
-set spine_high [expr {$die_height - $row_height - $tile_height}]
-
-# The core stops a row short of the die's top and bottom, so that no rail
-# runs along the die's edge, and the tiles stand inside it.
-initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
-source $platform/openRoad/make_tracks.tcl
-puts [format "die %.3f x %.3f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
-
-# Track steps of the notch pins' layers. A tile moves only by whole steps,
-# so that its pins stay on the top's tracks.
-proc pin_track_step {master pattern axis} {
-    set block [ord::get_db_block]
-    foreach mterm [$master getMTerms] {
-        if {![string match $pattern [$mterm getName]]} continue
-        set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
-        set grid [$block findTrackGrid $layer]
-        lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
-        return [um $step]
-    }
-    error "$pattern matches no pin of [$master getName]"
-}
-set track_step_x [pin_track_step $tile mem_wdata* x]
-set track_step_y [pin_track_step $tile mem_rdata* y]
-
-# Tile and SRAM places
-# Shards 0 to 3 stand left to right above the spine and 4 to 7 below it.
-# Each pair of neighbours faces its notches together, so even columns have
-# the notch on their right and odd columns on their left, and both rows have
-# it on the spine side.
+# Tiles and SRAMs
+# Shards 0 to 3 are placed left to right above the spine and 4 to 7 below
+# it. Neighbours face their notches together, so even columns have the
+# notch on the right and odd columns on the left. Both rows have it on the
+# spine side.
 set column_x [list 0.0 [expr {$tile_width + $notch_channel}] \
     [expr {2 * $tile_width + $notch_channel + $body_channel}] \
     [expr {3 * $tile_width + 2 * $notch_channel + $body_channel}]]
@@ -190,20 +205,22 @@ set keepouts {}
 set bodies {}
 set notches {}
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tile_master} continue
+foreach cell [get_cells -filter "ref_name == $tile_master" *] {
+    set inst [sta::sta_to_db_inst $cell]
     if {![regexp {g_shard\\?\[(\d+)\\?\]} [$inst getName] -> shard]} { error "no shard index in [$inst getName]" }
     set upper [expr {$shard < 4}]
     set column [expr {$shard % 4}]
     set want_right [expr {$column % 2 == 0}]
     set want_low $upper
+
+    # Place the tile
     set flip_x [expr {$want_right == $notch_left}]
     set flip_y [expr {$want_low != $notch_low}]
     set x [lindex $column_x $column]
     set y [expr {$upper ? $spine_high : $row_height}]
     place_at $inst $x $y [dict get $orient_of [list $flip_x $flip_y]]
 
-    # Align the notch-edge pins with the router's gcells
+    # Align the notch-edge pins with the gcells
     set placed [$inst getBBox]
     set edge_x [expr {$want_right ? [um [$placed xMax]] - $notch_width : [um [$placed xMin]] + $notch_width}]
     set edge_y [expr {$want_low ? [um [$placed yMin]] + $notch_height : [um [$placed yMax]] - $notch_height}]
@@ -213,7 +230,7 @@ foreach inst [$block getInsts] {
     $inst setLocation [expr {$location_x + [dbu $shift_x]}] [expr {$location_y + [dbu $shift_y]}]
     $inst setPlacementStatus FIRM
 
-    # Notch and body in die coordinates
+    # Record notch, body and keep-outs
     set placed [$inst getBBox]
     set left [um [$placed xMin]]
     set low [um [$placed yMin]]
@@ -231,8 +248,9 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {$left - $tile_halo}] [expr {$arm_y0 - $tile_halo}] [expr {$right + $tile_halo}] [expr {$arm_y1 + $tile_halo}]]
     lappend bodies [list $body_x0 $low $body_x1 $high] [list $left $arm_y0 $right $arm_y1]
 
-    # The SRAM stands in the notch's outer corner with its pin edge toward the
-    # tile, and its control pins toward the band along the inner edge.
+    # Place the SRAM
+    # It is placed in the notch's outer corner with its pin edge toward the
+    # tile and its control pins toward the band along the inner edge.
     set ram [$block findInst "g_shard\\\[$shard\\\].u_spill_ram.u_sram"]
     if {$ram eq "NULL"} { error "no SRAM for shard $shard" }
     set ram_x [expr {$want_right ? $notch_x1 - $sram_width : $notch_x0}]
@@ -251,7 +269,7 @@ foreach inst [$block getInsts] {
         [expr {$want_right ? $ram_x1 : $ram_x1 + $sram_pin_halo}] \
         [expr {$want_low ? $ram_y1 + $sram_top_halo : $ram_y1 + $sram_spine_halo}]]
 
-    # Strip beside the pin edge, and the band between the SRAM and the tile
+    # Record the strip beside the pin edge and the band above the SRAM
     set strip [list \
         [expr {$want_right ? $notch_x0 : $ram_x1 + $sram_pin_halo}] \
         [expr {$want_low ? $ram_y0 : $ram_y0 - $sram_top_halo}] \
@@ -266,7 +284,7 @@ foreach inst [$block getInsts] {
 if {[dict size $notches] != 8} { error "found [dict size $notches] tiles, not 8" }
 
 # Channels
-# The channels between tiles carry no cells, so their rows go too.
+# The channels between tiles carry no cells, so they get no rows.
 foreach x [lrange $column_x 0 end-1] next [lrange $column_x 1 end] {
     set x0 [expr {$x + $tile_width - $tile_halo}]
     set x1 [expr {$next + $tile_halo}]
@@ -274,52 +292,51 @@ foreach x [lrange $column_x 0 end-1] next [lrange $column_x 1 end] {
 }
 
 # Rows
-# The tiles are L-shaped, so the rows are cut around each arm of a tile and
-# around each SRAM by their own boxes rather than by instance outlines.
-proc cut_rows_around {boxes minimum} {
-    set block [ord::get_db_block]
-    set kept 0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set y0 [um [$box yMin]]
-        set y1 [um [$box yMax]]
-        set spans [list [list [um [$box xMin]] [um [$box xMax]]]]
-        foreach keepout $boxes {
-            lassign $keepout kx0 ky0 kx1 ky1
-            if {$ky1 <= $y0 || $ky0 >= $y1} continue
-            set cut {}
-            foreach span $spans {
-                lassign $span sx0 sx1
-                if {$kx1 <= $sx0 || $kx0 >= $sx1} { lappend cut $span; continue }
-                if {$kx0 > $sx0} { lappend cut [list $sx0 $kx0] }
-                if {$kx1 < $sx1} { lappend cut [list $kx1 $sx1] }
-            }
-            set spans $cut
-        }
-        set site [$row getSite]
-        set site_width [$site getWidth]
-        set name [$row getName]
-        set orient [$row getOrient]
-        set origin_x [lindex [$row getOrigin] 0]
-        set origin_y [lindex [$row getOrigin] 1]
-        odb::dbRow_destroy $row
-        set part 0
-        foreach span $spans {
-            set first [expr {int(ceil(([dbu [lindex $span 0]] - $origin_x) / double($site_width)))}]
-            set last [expr {int(floor(([dbu [lindex $span 1]] - $origin_x) / double($site_width)))}]
-            if {($last - $first) * $site_width < [dbu $minimum]} continue
-            odb::dbRow_create $block ${name}_$part $site [expr {$origin_x + $first * $site_width}] $origin_y \
-                $orient HORIZONTAL [expr {$last - $first}] $site_width
-            incr part
-            incr kept
-        }
-    }
-    return $kept
-}
-puts "rows: [cut_rows_around $keepouts 2.16] left after cutting"
+# The rows are cut around each keep-out box rather than around instance
+# outlines, because a tile's outline covers its notch.
+set shortest_row 2.16
+set rows_kept 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y0 [um [$row_box yMin]]
+    set row_y1 [um [$row_box yMax]]
 
-# Buffers
-# The synthesis buffers go, and repair after placement buffers what needs it.
+    # Cut the row's span by every keep-out it meets
+    set spans [list [list [um [$row_box xMin]] [um [$row_box xMax]]]]
+    foreach keepout $keepouts {
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$ky1 <= $row_y0 || $ky0 >= $row_y1} continue
+        set cut {}
+        foreach span $spans {
+            lassign $span sx0 sx1
+            if {$kx1 <= $sx0 || $kx0 >= $sx1} { lappend cut $span; continue }
+            if {$kx0 > $sx0} { lappend cut [list $sx0 $kx0] }
+            if {$kx1 < $sx1} { lappend cut [list $kx1 $sx1] }
+        }
+        set spans $cut
+    }
+
+    # Replace the row by one row a span
+    set row_site [$row getSite]
+    set row_site_width [$row_site getWidth]
+    set row_name [$row getName]
+    set row_orient [$row getOrient]
+    lassign [$row getOrigin] origin_x origin_y
+    odb::dbRow_destroy $row
+    set part 0
+    foreach span $spans {
+        set first [expr {int(ceil(([dbu [lindex $span 0]] - $origin_x) / double($row_site_width)))}]
+        set last [expr {int(floor(([dbu [lindex $span 1]] - $origin_x) / double($row_site_width)))}]
+        if {($last - $first) * $row_site_width < [dbu $shortest_row]} continue
+        odb::dbRow_create $block ${row_name}_$part $row_site [expr {$origin_x + $first * $row_site_width}] $origin_y \
+            $row_orient HORIZONTAL [expr {$last - $first}] $row_site_width
+        incr part
+        incr rows_kept
+    }
+}
+puts "rows: $rows_kept left after cutting"
+
+# Remove synthesis buffers
 remove_buffers
 
 # Taps
@@ -327,11 +344,8 @@ place_tapcells -master $tap_master -distance $tap_distance
 source $root/flow/top/taps.tcl
 puts "top: [tap_bare_rows 20] taps put in the notch rows"
 
-# Notch regions
-# The read data and address registers stand in the strip beside the SRAM's
-# pin edge, the write data and control registers in the band. The regions
-# are inclusive, so hold buffers can still join them.
-proc notch_region {name box patterns} {
+# Make an inclusive region and group of the cells that match a pattern
+proc notch_region {name box pattern} {
     set block [ord::get_db_block]
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
@@ -339,105 +353,96 @@ proc notch_region {name box patterns} {
     odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     set group [odb::dbGroup_create $region $name]
     set count 0
-    foreach inst [$block getInsts] {
-        set plain_name [plain [$inst getName]]
-        foreach pattern $patterns {
-            if {[string match $pattern $plain_name]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
+    foreach cell [get_cells -regexp $pattern] {
+        $group addInst [sta::sta_to_db_inst $cell]
+        incr count
     }
     if {!$count} { error "region $name holds no instance" }
     puts [format "region %s: %d instances in %.1f um2" $name $count [expr {($x1 - $x0) * ($y1 - $y0)}]]
 }
 
+# Notch regions
+# The read data and address registers go in the strip beside the SRAM's pin
+# edge, the write data and control registers in the band. The regions are
+# inclusive, so that hold buffers can join them later.
 dict for {shard boxes} $notches {
-    set ram "g_shard\\\[$shard\\\].u_spill_ram"
-    notch_region strip_$shard [lindex $boxes 0] [list "$ram.mem_rdata*" "$ram.addr_q*"]
-    notch_region band_$shard [lindex $boxes 1] [list "$ram.wdata_q*" "$ram.ce_q*" "$ram.we_q*"]
+    set ram "g_shard\\\[$shard\\\]\\.u_spill_ram\\."
+    notch_region strip_$shard [lindex $boxes 0] "${ram}(mem_rdata|addr_q).*"
+    notch_region band_$shard [lindex $boxes 1] "${ram}(wdata_q|ce_q|we_q).*"
 }
 
-# The inverters that synthesis puts after the QN of a notch register, or
-# between an SRAM output and a register, join that register's region. Left in
-# the spine, the one after each write-data register took its net from the
-# band up into the spine and back down to the SRAM's pin (70 fF, 1.1 ns of
-# slew on the global routes). A cell joins when it has one input and every
-# other pin on its nets belongs to one notch group, that group's SRAM or a
-# tile, and at least one belongs to the group.
-proc notch_companions {} {
-    global sram_master tile_master
-    set block [ord::get_db_block]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        if {[[$inst getMaster] isSequential]} continue
-        set inputs 0
-        set home ""
-        set fits 1
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
-            if {[$iterm isInputSignal]} { incr inputs }
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            if {[llength [$net getBTerms]]} { set fits 0; break }
-            foreach other [$net getITerms] {
-                if {$other eq $iterm} continue
-                set peer [$other getInst]
-                set master [[$peer getMaster] getName]
-                if {$master eq $tile_master || $master eq $sram_master} continue
-                set group [$peer getGroup]
-                if {$group eq "NULL" || ![string match {strip_*} [$group getName]] && ![string match {band_*} [$group getName]]} { set fits 0; break }
-                if {$home eq ""} { set home $group } elseif {$home ne $group} { set fits 0; break }
-            }
-            if {!$fits} break
+# Notch companions
+# A single-input cell joins a notch group when every other pin on its nets
+# belongs to that group, its SRAM or a tile, and at least one belongs to the
+# group. These are the inverters after a notch register's QN or between an
+# SRAM output and a register. Left in the spine, each one after a write data
+# register took its net up into the spine and back (70 fF, 1.1 ns of slew).
+set joined 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isSequential]} continue
+    set inputs 0
+    set home ""
+    set fits 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm isInputSignal]} { incr inputs }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { set fits 0; break }
+        foreach other [$net getITerms] {
+            if {$other eq $iterm} continue
+            set peer [$other getInst]
+            set peer_master [[$peer getMaster] getName]
+            if {$peer_master eq $tile_master || $peer_master eq $sram_master} continue
+            set group [$peer getGroup]
+            if {$group eq "NULL" || ![string match {strip_*} [$group getName]] && ![string match {band_*} [$group getName]]} { set fits 0; break }
+            if {$home eq ""} { set home $group } elseif {$home ne $group} { set fits 0; break }
         }
-        if {$fits && $inputs == 1 && $home ne ""} {
-            $home addInst $inst
-            incr joined
-        }
+        if {!$fits} break
     }
-    return $joined
+    if {$fits && $inputs == 1 && $home ne ""} {
+        $home addInst $inst
+        incr joined
+    }
 }
-puts "notch: [notch_companions] inverters and buffers joined their register's region"
+puts "notch: $joined inverters and buffers joined their register's region"
 
 # Spine region
-# The rest of the top's logic stands in the spine. Left free, the placer
-# pulls the AHB and scan registers over the tiles toward their pins on the die
-# edges, where no row stands.
+# Every other cell of the top is placed in the spine. Left free, the placer
+# pulls the AHB and scan registers over the tiles toward their pins on the
+# die edges, where no row stands.
 set spine [odb::dbRegion_create $block spine]
 $spine setRegionType INCLUSIVE
 odb::dbBox_create $spine 0 [dbu $spine_low] [dbu $die_width] [dbu $spine_high]
 set spine_group [odb::dbGroup_create $spine spine]
 set count 0
 foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} continue
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed]} continue
     $spine_group addInst $inst
     incr count
 }
 puts [format "region spine: %d instances in %.1f um2" $count [expr {$die_width * ($spine_high - $spine_low)}]]
 
-# Outline record
+# Write the outline record
 set outline [open $build/die_outline.txt w]
 puts $outline [format "die %.3f x %.3f um\narea %.1f um2\ntile %.3f x %.3f um\nnotch %.3f x %.3f um\nspine %.3f um from y %.3f to %.3f" \
     $die_width $die_height [expr {$die_width * $die_height}] $tile_width $tile_height $notch_width $notch_height \
     [expr {$spine_high - $spine_low}] $spine_low $spine_high]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+foreach cell [get_cells -filter "ref_name == $tile_master || ref_name == $sram_master" *] {
+    set inst [sta::sta_to_db_inst $cell]
     set box [$inst getBBox]
     puts $outline [format "%-40s %-16s %-5s %9.3f %9.3f" [plain [$inst getName]] [[$inst getMaster] getName] [$inst getOrient] \
         [um [$box xMin]] [um [$box yMin]]]
 }
 close $outline
 
-# Tile body record for the power grid
+# Write the tile bodies for the power grid
 set table [open $build/tile_bodies.tsv w]
 foreach body $bodies { puts $table [join $body \t] }
 close $table
 
-# Notch record for the placement check
+# Write the notches for the placement check
 set table [open $build/notches.tsv w]
 dict for {shard boxes} $notches {
     lassign [lindex $boxes 0] x0 y0 x1 y1

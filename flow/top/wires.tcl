@@ -1,73 +1,77 @@
-# Elbaite-TQ top: a net's routed wire as a Tcl list, and back
-#
-# The patch stage routes its changed nets in a copy of the database whose
-# other nets stand as special wiring, and carries the new wires over to the
-# database that keeps every other wire as it was. A record holds an opcode,
-# the decoder's position of it (which a later junction names), and its
-# arguments; instances, terminals, layers, vias and rules go by name.
+# Elbaite-TQ top routed wires as records
 
+# Name the decoder's opcodes
+set wire_opcodes [dict create \
+    $::odb::dbWireDecoder_PATH PATH \
+    $::odb::dbWireDecoder_JUNCTION JUNCTION \
+    $::odb::dbWireDecoder_SHORT SHORT \
+    $::odb::dbWireDecoder_VWIRE VWIRE \
+    $::odb::dbWireDecoder_POINT POINT \
+    $::odb::dbWireDecoder_POINT_EXT POINT_EXT \
+    $::odb::dbWireDecoder_VIA VIA \
+    $::odb::dbWireDecoder_TECH_VIA TECH_VIA \
+    $::odb::dbWireDecoder_RECT RECT \
+    $::odb::dbWireDecoder_ITERM ITERM \
+    $::odb::dbWireDecoder_BTERM BTERM \
+    $::odb::dbWireDecoder_RULE RULE]
+
+# Read a net's wire as records {opcode id args}
+# The id is the decoder's position, which a later junction refers to.
+# Objects go by name, so that the records can be written to another database.
 proc wire_records {net} {
+    global wire_opcodes
     set wire [$net getWire]
     if {$wire eq "NULL"} { return {} }
     set decoder [odb::new_dbWireDecoder]
     $decoder begin $wire
     set records {}
-    while {1} {
-        set op [$decoder next]
-        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
         set id [$decoder getJunctionId]
-        switch -- $op \
-            $::odb::dbWireDecoder_PATH {
+        if {![dict exists $wire_opcodes $op]} { error "net [$net getName]: wire opcode $op has no record" }
+        set name [dict get $wire_opcodes $op]
+        switch -- $name {
+            PATH {
                 lappend records [list PATH $id [[$decoder getLayer] getName] [$decoder getWireType]]
-            } \
-            $::odb::dbWireDecoder_JUNCTION {
-                lappend records [list JUNCTION $id [$decoder getJunctionValue] [[$decoder getLayer] getName] \
-                    [$decoder getWireType]]
-            } \
-            $::odb::dbWireDecoder_SHORT {
-                lappend records [list SHORT $id [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-            } \
-            $::odb::dbWireDecoder_VWIRE {
-                lappend records [list VWIRE $id [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-            } \
-            $::odb::dbWireDecoder_POINT {
+            }
+            JUNCTION - SHORT - VWIRE {
+                lappend records [list $name $id [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+            }
+            POINT {
                 lappend records [list POINT $id {*}[$decoder getPoint]]
-            } \
-            $::odb::dbWireDecoder_POINT_EXT {
+            }
+            POINT_EXT {
                 lappend records [list POINT_EXT $id {*}[$decoder getPoint_ext]]
-            } \
-            $::odb::dbWireDecoder_VIA {
+            }
+            VIA {
                 lappend records [list VIA $id [[$decoder getVia] getName]]
-            } \
-            $::odb::dbWireDecoder_TECH_VIA {
+            }
+            TECH_VIA {
                 lappend records [list TECH_VIA $id [[$decoder getTechVia] getName]]
-            } \
-            $::odb::dbWireDecoder_RECT {
-                # The decoder gives a patch only through output arguments;
-                # the wire holds its four offsets from the last point at the
-                # opcode's position and the three after it
+            }
+            RECT {
+                # The decoder returns a patch only through output arguments,
+                # so its four offsets are read from the wire data directly.
                 lappend records [list RECT $id [$wire getData $id] [$wire getData [expr {$id + 1}]] \
                     [$wire getData [expr {$id + 2}]] [$wire getData [expr {$id + 3}]]]
-            } \
-            $::odb::dbWireDecoder_ITERM {
+            }
+            ITERM {
                 set iterm [$decoder getITerm]
                 lappend records [list ITERM $id [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-            } \
-            $::odb::dbWireDecoder_BTERM {
+            }
+            BTERM {
                 lappend records [list BTERM $id [[$decoder getBTerm] getName]]
-            } \
-            $::odb::dbWireDecoder_RULE {
-                # The net's own rule is given to every path when the wire is
-                # written again (the decoder's getRule fails on a path
-                # without one)
-            } \
-            default { error "net [$net getName]: wire opcode $op has no record" }
+            }
+            RULE {
+                # Skip the rule record. getRule fails on a path without a
+                # rule, and the net's own rule is given to every path again
+                # when the wire is written.
+            }
+        }
     }
     return $records
 }
 
-# Write a net's wire from its records, in the current block. A path that
-# starts from a junction takes the encoder's id of the junction's record.
+# Write a net's wire from its records in the current block
 proc wire_from_records {net records} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -75,8 +79,10 @@ proc wire_from_records {net records} {
     set wire [odb::dbWire_create $net]
     set encoder [odb::new_dbWireEncoder]
     $encoder begin $wire
-    set ids {}
     set ndr [$net getNonDefaultRule]
+
+    # Map decoder ids to encoder ids
+    set ids {}
     foreach record $records {
         set args [lassign $record op id]
         set new ""
@@ -102,22 +108,29 @@ proc wire_from_records {net records} {
                 lassign $args junction layer type
                 $encoder newPathVirtualWire [dict get $ids $junction] [$tech findLayer $layer] $type
             }
-            POINT { set new [$encoder addPoint {*}$args] }
-            POINT_EXT { set new [$encoder addPoint {*}$args] }
+            POINT - POINT_EXT {
+                set new [$encoder addPoint {*}$args]
+            }
             VIA {
                 set via [$block findVia [lindex $args 0]]
                 if {$via eq "NULL"} { error "net [$net getName]: no block via [lindex $args 0]" }
                 set new [$encoder addVia $via]
             }
-            TECH_VIA { set new [$encoder addTechVia [$tech findVia [lindex $args 0]]] }
-            RECT { $encoder addRect {*}$args }
+            TECH_VIA {
+                set new [$encoder addTechVia [$tech findVia [lindex $args 0]]]
+            }
+            RECT {
+                $encoder addRect {*}$args
+            }
             ITERM {
                 lassign $args inst mterm
                 set iterm [[$block findInst $inst] findITerm $mterm]
                 if {$iterm eq "NULL"} { error "net [$net getName]: no pin $inst/$mterm" }
                 $encoder addITerm $iterm
             }
-            BTERM { $encoder addBTerm [$block findBTerm [lindex $args 0]] }
+            BTERM {
+                $encoder addBTerm [$block findBTerm [lindex $args 0]]
+            }
             RULE { }
             default { error "net [$net getName]: unknown wire record $op" }
         }
@@ -126,10 +139,8 @@ proc wire_from_records {net records} {
     $encoder end
 }
 
-# The routing copy: every routed net but the changed ones becomes special
-# wiring with its segments, vias and patches as they stand, so that the
-# router takes them as fixed shapes and routes the changed nets alone.
-# Gives the number of nets so held.
+# Hold every other routed net as special wiring
+# The router then keeps off their shapes and routes the changed nets alone.
 proc hold_as_special {changed} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -141,6 +152,8 @@ proc hold_as_special {changed} {
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
         set swire [odb::dbSWire_create $net ROUTED]
+
+        # Copy segments and vias
         set iterator [odb::new_dbWirePathItr]
         $iterator begin $wire
         while {[$iterator getNextPath $path]} {
@@ -156,8 +169,10 @@ proc hold_as_special {changed} {
                 }
             }
         }
-        # The path iterator leaves out the patches: each one stands on the
-        # layer of the path that holds it, off that path's last point
+
+        # Copy patches
+        # The path iterator skips patches. Each one is on the layer of its
+        # path, offset from that path's last point.
         set layer ""
         foreach record [wire_records $net] {
             set args [lassign $record op id]
@@ -173,9 +188,11 @@ proc hold_as_special {changed} {
                 }
             }
         }
+
+        # Drop the wire and its guides
+        # The router reads a special net's guide as one that reaches no pin
+        # (DRT-0218).
         odb::dbWire_destroy $wire
-        # Its global-route guides go too: the router takes a guide of a
-        # special net as one not connected to the design (DRT-0218)
         $net clearGuides
         $net setSpecial
         incr held
@@ -183,9 +200,9 @@ proc hold_as_special {changed} {
     return $held
 }
 
-# The router's stored pin access, taken out before each route of the
-# routing copy: with it, the router crashed writing its new access points
-# back (dbITerm::setAccessPoint)
+# Clear the stored pin access
+# With it left in, the router crashed writing its new access points back
+# (dbITerm::setAccessPoint).
 proc clear_access_points {} {
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
@@ -194,10 +211,11 @@ proc clear_access_points {} {
     foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 }
 
-# The ground that a set of nets' wires cover, as boxes around their points
-# margin dbu wide, joined where they overlap
+# Box the ground of a set of nets' wires
 proc wire_boxes {names margin} {
     set block [ord::get_db_block]
+
+    # Bound each net's points, margin dbu out
     set boxes {}
     foreach name $names {
         set xs {}
@@ -212,7 +230,8 @@ proc wire_boxes {names margin} {
         lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
             [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
     }
-    # Join overlapping boxes until none overlap
+
+    # Join overlaps until none is left
     set joined 1
     while {$joined} {
         set joined 0
@@ -236,10 +255,10 @@ proc wire_boxes {names margin} {
     return $boxes
 }
 
-# The router's check (drt::check_drc) over the ground of the changed nets:
-# each marker that names a changed net, as {type layer nets box}, the box in
-# um. The reports go
-# to PREFIX.N.rpt, one for each box.
+# Check the ground of the changed nets
+# Returns each marker of drt::check_drc that names a changed net, as
+# {type layer nets box} with the box in um. Each box gets its own report
+# (PREFIX.N.rpt).
 proc changed_net_markers {changed prefix} {
     set found {}
     set index 0
@@ -252,10 +271,11 @@ proc changed_net_markers {changed prefix} {
         set text [read $stream]
         close $stream
         foreach {all type nets x0 y0 x1 y1 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-            # Split on spaces, not as a list, since the names keep their backslashes
+            # Split the sources on spaces rather than as a list, because
+            # the net names keep their backslashes
             set names {}
-            foreach src [split [string trim $nets] " "] {
-                if {[string match net:* $src]} { lappend names [string range $src 4 end] }
+            foreach source [split [string trim $nets] " "] {
+                if {[string match net:* $source]} { lappend names [string range $source 4 end] }
             }
             set mine 0
             foreach name $names { if {[dict exists $changed $name]} { set mine 1 } }
