@@ -14,15 +14,15 @@ elbaite_tq,synth_cells,32654
 elbaite_tq,timed_endpoints,39998
 elbaite_tq,wire_length_um,560255
 tq_shard,bench_inserts_per_kcycle,994
-tq_shard,cell_area_um2,5453.65
+tq_shard,cell_area_um2,5405.86
 tq_shard,core_area_um2,12481.6
 tq_shard,die_area_um2,12727.8
 tq_shard,excepted_endpoints,0
 tq_shard,exceptions,4
-tq_shard,hold_slack_ns,0.008211
+tq_shard,hold_slack_ns,0.002213
 tq_shard,period_ns,1.111
-tq_shard,power_mw,15.4991
-tq_shard,setup_slack_ns,0.006493
+tq_shard,power_mw,15.472
+tq_shard,setup_slack_ns,0.020655
 tq_shard,synth_cells,38325
 tq_shard,timed_endpoints,23848
-tq_shard,wire_length_um,253473
+tq_shard,wire_length_um,252250
