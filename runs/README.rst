@@ -328,3 +328,58 @@ commit is the one whose sources the run read.
      - 141,338 instances with the notch fill, 171.3 mW
      - 8ab3bd6
      - top_layout.rst
+   * - tile seventh layout, hold margin 30 ps before routing (stopped at detailed routing)
+     - tq_shard
+     - global route
+     - +31.6
+     - 0
+     - +25.5
+     - 0
+     - -
+     - 5,926 um2, 62.1% of the L, 8,077 hold buffers (9.9%)
+     - 759d290
+     - tile_layout.rst
+   * - tile seventh layout, repair margins in ps, whole sign-off
+     - tq_shard
+     - GDS, views, whole sign-off (PASS)
+     - +20.7
+     - 0
+     - +2.2 (SS)
+     - 0
+     - 0
+     - 5,406 um2, 56.6% of the L, 15.47 mW, IR 0.19%
+     - 4a0d789
+     - tile_layout.rst
+   * - tile views of both modes on the g1 top, sign-off timing checks (runs A and B)
+     - elbaite_tq
+     - sign-off timing checks only
+     - +15.6
+     - 0
+     - +2.7 (FF)
+     - -
+     - -
+     - constrained 19 of 19 with the stopped clocks held low (run B)
+     - d63e33f with the views change
+     - tile_views.rst
+   * - top scripts rewritten, stages rerun from the g1 inputs
+     - elbaite_tq
+     - floorplan, clock tree, patch
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DEF identical to g1 at every stage
+     - d63e33f with the rewrite
+     - top_scripts.rst
+   * - hand-off views of the g1 top (make handoff)
+     - elbaite_tq
+     - hand-off folder, 51 files, 18 read-backs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - read-back passed
+     - c1bf054 with the hand-off scripts
+     - handoff.rst

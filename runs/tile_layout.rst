@@ -284,3 +284,114 @@ gave::
 
 Its figures are the tile's row in ``runs/signoff.csv``. DRC ran on the 36
 windows that signoff draws by default, not on all 140.
+
+Seventh layout, repair margins in picoseconds
+---------------------------------------------
+
+The seventh layout rebuilt the tile from synthesis with the repair margins
+before routing written in picoseconds, the unit repair_timing reads on this
+platform. Each repair stage now prints the margins as repair_timing takes
+them (``sta::time_ui_sta``)::
+
+    tile: clock tree repair margins: setup 10.0 ps, hold 10.0 ps
+    tile: shift mode repair margins: setup 0.0 ps, hold 10.0 ps
+    tile: global route repair margins: setup 60.0 ps, hold 10.0 ps
+
+The ECO stage prints its own line (setup 10 ps, hold 15 ps) only when it
+repairs, and it did not repair in this layout.
+
+Every margin of both flows was read for the same mistake: the tile's
+``repair_design`` margins (percent), ``repair_timing`` in place, clock tree,
+shift and global-route stages, the ECO's hold and setup margins, the swap
+stage's margin and ``-slack_max``, and the top's ``setup_margin`` and
+``hold_margin``, ``repair_design`` margins, the ECO rounds' targets, the
+setup guards of the ECO and patch stages and the swap stage's margins. The
+tile's three margins before routing were the only ones in the wrong unit.
+The tile ECO's hold repair also took ``tile_setup_margin`` as its setup
+margin, so it too had run with 0.01 ps and now keeps 10 ps.
+
+A first attempt with a hold margin of 30 ps was stopped at the start of
+detailed routing. The clock tree stage found 6,298 hold endpoints and
+inserted 6,566 hold buffers, and the global-route stage ended at
++31.6 ps of setup with 8,077 hold buffers in all::
+
+    hold_buffers: FAIL hold_buffers: 8077 hold buffers of 588.8 um2, 9.94% of the cell area (under 8%)
+    utilization: FAIL utilization: 46015 cells, 5926.4 um2, 62.1% of the L (target 58% within 2 points)
+
+On the sixth layout hold had moved by 3.8 ps from the global routes to the
+extracted wires (+0.1 to -3.7 ps), and the ECO on the extracted wires keeps
+its own 15 ps, so the hold margin before routing is 10 ps. The setup
+margins are 10 ps after the tree and 60 ps on the global routes.
+
+With these margins the functional ECO found hold at +2.3 ps on the
+extracted wires, so neither ECO stage inserted a buffer or routed again,
+and the swap stage found nothing under its 3 ps::
+
+    tile: func mode on 9_route, worst slack 20.7 ps, hold 2.3 ps
+    tile: shift mode on 9_eco_func, worst slack 999.7 ps, hold 7.4 ps
+    tile: setup ECO swapped 0 cells, worst slack 20.7 ps, total 0.0 ps
+
+Repairs at each stage (counts from the stage logs):
+
+==================================  ==========================  ==========================
+stage                               sixth layout                seventh layout
+==================================  ==========================  ==========================
+placement                           782 buffers                 782 buffers
+clock tree                          428 hold buffers            893 hold buffers
+shift mode                          0                           0
+global route                        17 buffers, 3 hold buffers  25 buffers, 50 hold buffers
+functional ECO (extracted wires)    1,190 hold buffers          none needed
+shift ECO                           full reroute                none needed
+setup ECO                           12 SLVT swaps               none needed
+detailed routes                     2                           1
+==================================  ==========================  ==========================
+
+The whole sign-off run (``signoff run signoff/tq_shard.toml -j 8
+--record``, flow at 4a0d789, RTL at 6b4c49c, with the tile's late-event
+testbench) gave::
+
+    PASS  slack        30 of 30 items passed, 260 s
+    PASS  routing      ...
+    PASS  drc          ...
+            note: the deck ran on 36 of the die's 140 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 837 s
+            note: survivor 106 (control): rtl/tq_sorter.sv:74: '!(copy && zone[i-1])' stuck at 1, in the logic of u_sorter.feed_valid
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS tq_shard: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+==============================  ==============  ==============
+figure                          sixth layout    seventh layout
+==============================  ==============  ==============
+setup, func, SS                 +6.5 ps         +20.7 ps
+setup TNS, func                 0               0
+hold, func, SS                  +8.2 ps         +2.2 ps
+hold, func, FF                  +10.7 ps        +5.5 ps
+setup, shift, SS                +913 ps         +1,001 ps
+hold, shift, SS                 +33.0 ps        +15.1 ps
+hold, shift, FF                 +10.7 ps        +7.4 ps
+router violations, DRC          0, 0            0, 0
+IR drop, worst rail             0.19%           0.19%
+power, peak workload            15.50 mW        15.47 mW
+placed cells                    39,547          38,877
+hold buffers, cell area share   1,621, 2.17%    943, 1.27%
+SLVT share                      16.8%           17.2%
+cell area                       5,454 um2       5,406 um2
+utilization of the L            57.1%           56.6%
+die area                        12,727.8 um2    12,727.8 um2
+==============================  ==============  ==============
+
+The functional hold minimum at SS and FF now lies on ``scan_in`` into the
+scan inputs of sorter and spill buffer flops, whose budget counts from the
+mean clock arrival with 0 ps outside. At the top those pins are driven from
+the top's ``scan_in`` ports, which functional mode holds at 0, so these
+paths are timed only in shift mode there. The worst register-to-register
+hold in functional mode is +7.4 ps at FF (from the tracker's
+``slot_deadline[11]``).
+
+The own checks on the seventh layout: hold buffers 943 (1.27%, under 8%),
+SLVT 6,670 of 38,877 cells (17.2%), utilization 56.6% of the L, shift
+phases 24.7 to 25.2% and all 5,795 flops behind a shift-clock mux, and 20
+chains of 286 to 293 flops covering all 5,795 scan flops pass. The tile's
+views were written afterwards with the views of both modes (see the record
+of the tile timing views). DRC ran on the 36 windows that signoff draws by
+default, not on all 140.
