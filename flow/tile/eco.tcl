@@ -39,6 +39,8 @@ puts "tile: $unrouted nets without wires, reroute [expr {$reroute ? "yes" : "no"
 # loses the router's patches, which then miss from the DEF and the GDS.
 if {$hold >= 0 && !$reroute} {
   file copy -force $tile_build/$source.odb $tile_build/$target.odb
+  # Date the copy now, since make compares it with the stage's stamp
+  file mtime $tile_build/$target.odb [clock seconds]
   puts "tile: copied $tile_build/$source.odb to $target.odb"
   exit
 }
