@@ -44,7 +44,7 @@ signoff-top: signoff-tile top-gds top-views
 
 signoff:
 	@failed=""; \
-	for target in signoff-tile signoff-top own-checks shift-sim xcheck-sim; do \
+	for target in signoff-tile signoff-top own-checks shift-sim xcheck-sim assert-sim; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

@@ -23,7 +23,7 @@ XCHECK_TILE_NETLIST ?= $(SIM_TILE_VIEWS)/tq_shard.v
 XCHECK_TOP_NETLIST ?= $(SIM_TOP_VIEWS)/elbaite_tq.v
 XCHECK_TOP_TILE_NETLIST ?= $(XCHECK_TILE_NETLIST)
 
-.PHONY: shift-sim shift-sim-tile shift-sim-top xcheck-sim xcheck-sim-tile xcheck-sim-top xcheck-sim-synth sim-cells
+.PHONY: shift-sim shift-sim-tile shift-sim-top xcheck-sim xcheck-sim-tile xcheck-sim-top xcheck-sim-synth sim-cells assert-sim
 
 shift-sim: shift-sim-tile shift-sim-top
 xcheck-sim: xcheck-sim-tile xcheck-sim-top
@@ -91,3 +91,16 @@ xcheck-sim-top: $(SIM_CELLS)
 xcheck-sim-synth: $(SIM_CELLS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) xcheck-sim SIM_BUILD=$(SIM_BUILD)/synth SIM_CELLS=$(SIM_CELLS) SIM_CELL_SUMMARY=$(SIM_CELL_SUMMARY) \
 		XCHECK_TILE_NETLIST=$(BUILD)/tq_shard/synth/1_synth.v XCHECK_TOP_NETLIST=$(BUILD)/elbaite_tq/synth/1_synth.v
+
+# Every run of the top bench, with the sorter assertion bound in
+ASSERT_DESIGN ?= designs/elbaite_tq.json
+ASSERT_BUILD ?= $(SIM_BUILD)/assert
+ASSERT_JOBS ?= 3
+ASSERT_RUN_TIMEOUT ?= 600
+ASSERT_BINDS := sim/assert/tq_sorter_assert.sv
+ASSERT_CASE ?=
+
+assert-sim:
+	PYTHONDONTWRITEBYTECODE=1 $(SIM_PYTHON) sim/assert/bench_runs.py --design $(ASSERT_DESIGN) --model $(SIM_SRAM_MODEL) \
+		$(addprefix --bind ,$(ASSERT_BINDS) $(ASSERT_CASE)) --jobs $(ASSERT_JOBS) --timeout $(ASSERT_RUN_TIMEOUT) \
+		--out $(ASSERT_BUILD)
