@@ -31,6 +31,13 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x256]
 
+# Slew limit
+# The tile views carry no transition limit on their inputs, so the cells'
+# 320 ps is set on the whole design. Flat timing of the g1 top read 874 ps at
+# the first cell behind high_water[5] of shard 7, whose net feeds all eight
+# tiles from one inverter.
+set_max_transition 320 [current_design]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
