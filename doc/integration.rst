@@ -122,6 +122,11 @@ clock                   period      rising edge                   setup unc.  ho
 ``scan_clk0`` to ``3``  10 ns       0, 2.5, 5 and 7.5 ns, 50%     200 ps      8 ps        shift
 ======================  ==========  ============================  ==========  ==========  ======
 
+In functional mode you hold ``scan_mode``, ``scan_en`` and the four shift
+clocks at 0. The block's constraints hold the stopped clocks low in each
+mode (the shift clocks in functional mode and ``core_clk`` in shift mode),
+because each tile's clock pins pass both kinds of clock to its registers.
+
 Every port budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin, and the block's constraints take the
 register whose arrival is nearest the mean. The block has a long internal
