@@ -18,7 +18,9 @@ TOP_TILE_CHAINS ?= $(TOP_TILE_VIEWS)/tq_shard.chains.json
 # empty to time the top with the tiles as black boxes.
 TOP_TILE_LIB ?= $(TOP_TILE_VIEWS)/tq_shard_CORNER.lib
 TOP_TILE_LIBS = $(if $(TOP_TILE_LIB),$(foreach corner,slow fast typical,$(subst CORNER,$(corner),$(TOP_TILE_LIB))))
-# Shift-mode views, for the shift-mode hold ECO alone
+# Shift-mode views, which every session that times shift mode reads
+# (settings.tcl, use_shift_views). A view that serves both modes goes here
+# under the functional views' name.
 TOP_TILE_SHIFT_LIB ?= $(if $(TOP_TILE_LIB),$(TOP_TILE_VIEWS)/tq_shard_shift_CORNER.lib)
 TOP_TILE_SHIFT_LIBS = $(if $(TOP_TILE_SHIFT_LIB),$(foreach corner,slow fast,$(subst CORNER,$(corner),$(TOP_TILE_SHIFT_LIB))))
 
@@ -62,7 +64,8 @@ define top_stage
 endef
 
 .PHONY: top-synth top-floorplan top-scan top-pdn top-pins top-bumps top-ir top-ir-placed top-ir-routed top-image top-floorplan-image \
-  top-global top-stitch top-place top-cts top-repair top-shift top-groute top-groute-shift top-route top-eco top-patch top-final top-gds top-chains \
+  top-global top-stitch top-place top-cts top-repair top-shift top-groute top-groute-shift top-route top-eco top-patch top-patch-placed \
+  top-final top-gds top-chains \
   top-views top-power-sources top-clean FORCE
 FORCE:
 
@@ -204,16 +207,17 @@ $(TOP_BUILD)/7_shift.odb: $(TOP_BUILD)/stamps/7_shift.sum
 	$(call top_stage,shift)
 
 # Global routing and repair
-$(TOP_BUILD)/stamps/8_groute.sum: $(TOP_BUILD)/7_shift.odb $(TOP_ROOT)/flow/top/groute.tcl $(TOP_MACROS) $(TOP_SETUP) \
-  $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) FORCE
+$(TOP_BUILD)/stamps/8_groute.sum: $(TOP_BUILD)/7_shift.odb $(TOP_ROOT)/flow/top/groute.tcl $(TOP_ROOT)/flow/top/boundary.tcl \
+  $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 
 $(TOP_BUILD)/8_groute.odb: $(TOP_BUILD)/stamps/8_groute.sum
 	$(call top_stage,groute)
 
-# Hold repair in shift mode on the global routes
-$(TOP_BUILD)/stamps/8_groute_shift.sum: $(TOP_BUILD)/8_groute.odb $(TOP_ROOT)/flow/top/groute_shift.tcl $(TOP_MACROS) $(TOP_SETUP) \
-  $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) FORCE
+# Hold repair in shift mode on the global routes, with the tiles' shift-mode
+# views and the functional setup slack that the functional stage wrote
+$(TOP_BUILD)/stamps/8_groute_shift.sum: $(TOP_BUILD)/8_groute.odb $(TOP_ROOT)/flow/top/groute_shift.tcl \
+  $(TOP_ROOT)/flow/top/boundary.tcl $(TOP_MACROS) $(TOP_SETUP) $(TOP_SHIFT_SDC) $(TOP_TILE_SHIFT_LIBS) FORCE
 	$(call top_stamp)
 
 $(TOP_BUILD)/8_groute_shift.odb: $(TOP_BUILD)/stamps/8_groute_shift.sum
@@ -226,59 +230,32 @@ $(TOP_BUILD)/stamps/9_route.sum: $(TOP_BUILD)/8_groute_shift.odb $(TOP_ROOT)/flo
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/stamps/9_route.sum
 	$(call top_stage,route)
 
-# Hold ECO on the extracted routes: functional mode, then shift mode, whose
-# stage routes every net again when either added buffers
-define top_eco
-	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	@echo "top: eco $(1) started"
-	@start=$$(date +%s); TOP_ECO_MODE=$(1) TOP_ECO_SOURCE=$(2) TOP_ECO_TARGET=$(3) TOP_ECO_REROUTE=$(4) \
-	  $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco.tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/$(3).log; echo "top: $(3) failed, see $(TOP_BUILD)/logs/$(3).log"; exit 1; }; \
-	  grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/$(3).log; \
-	  echo "top: $(3) took $$(( $$(date +%s) - start )) s"
-endef
-
-$(TOP_BUILD)/stamps/9_eco_func.sum: $(TOP_BUILD)/9_route.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/taps.tcl \
-  $(TOP_ROOT)/flow/top/boundary.tcl $(TOP_MACROS) $(TOP_SETUP) \
-  $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
-	$(call top_stamp)
-
-$(TOP_BUILD)/9_eco_func.odb: $(TOP_BUILD)/stamps/9_eco_func.sum
-	$(call top_eco,func,9_route,9_eco_func,0)
-
-$(TOP_BUILD)/stamps/9_eco_shift.sum: $(TOP_BUILD)/9_eco_func.odb $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/top/taps.tcl \
-  $(TOP_ROOT)/flow/top/boundary.tcl $(TOP_MACROS) $(TOP_SETUP) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_TILE_SHIFT_LIBS) FORCE
-	$(call top_stamp)
-
-$(TOP_BUILD)/9_eco_shift.odb: $(TOP_BUILD)/stamps/9_eco_shift.sum
-	$(call top_eco,shift,9_eco_func,9_eco_shift,1)
-
-# Setup ECO by threshold swaps, chosen on the extracted routes and applied
+# Setup ECO by threshold swaps, chosen on the extracted route and applied
 # in a session without extraction
-$(TOP_BUILD)/stamps/9_eco_setup.sum: $(TOP_BUILD)/9_eco_shift.odb $(TOP_ROOT)/flow/top/eco_setup.tcl $(TOP_ROOT)/flow/top/eco_apply.tcl \
+$(TOP_BUILD)/stamps/9_eco_setup.sum: $(TOP_BUILD)/9_route.odb $(TOP_ROOT)/flow/top/eco_setup.tcl $(TOP_ROOT)/flow/top/eco_apply.tcl \
   $(TOP_ROOT)/flow/top/slvt.tcl $(TOP_ROOT)/flow/top/boundary.tcl \
   $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 
 $(TOP_BUILD)/9_eco_setup.odb: $(TOP_BUILD)/stamps/9_eco_setup.sum
 	@mkdir -p $(TOP_BUILD)/logs
-	@TOP_ECO_SOURCE=9_eco_shift TOP_ECO_TARGET=9_eco_setup $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco_setup.tcl \
+	@TOP_ECO_SOURCE=9_route TOP_ECO_TARGET=9_eco_setup $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco_setup.tcl \
 	  > $(TOP_BUILD)/logs/9_eco_setup.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_eco_setup.log; exit 1; }
 	@grep -h "^top: setup ECO" $(TOP_BUILD)/logs/9_eco_setup.log
-	@TOP_ECO_SOURCE=9_eco_shift TOP_ECO_TARGET=9_eco_setup $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco_apply.tcl \
+	@TOP_ECO_SOURCE=9_route TOP_ECO_TARGET=9_eco_setup $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/eco_apply.tcl \
 	  > $(TOP_BUILD)/logs/9_eco_apply.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/9_eco_apply.log; exit 1; }
 	@grep -h "^top:" $(TOP_BUILD)/logs/9_eco_apply.log
 
-# Shift-mode hold patch on the final wires: delay cells in front of the
-# endpoints under target, and a route of the changed nets alone, the other
-# nets held as they are (flow/top/patch.tcl, flow/top/patch_route.tcl)
+# Hold patch on the route's own wires: the functional setup guard, then
+# delay cells in functional mode and in shift mode (flow/top/eco.tcl), each
+# session a log of its own
 define top_patch
-	@TOP_PATCH_STEP=$(1) $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/patch.tcl > $(TOP_BUILD)/logs/9_eco_patch_$(1).log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/9_eco_patch_$(1).log; echo "top: patch $(1) failed, see $(TOP_BUILD)/logs/9_eco_patch_$(1).log"; exit 1; }
-	@grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/9_eco_patch_$(1).log
+	@$(2) $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(3).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/$(3).log; echo "top: $(3) failed, see $(TOP_BUILD)/logs/$(3).log"; exit 1; }
+	@grep -h "^top:\|^STATUS:" $(TOP_BUILD)/logs/$(3).log
 endef
 
-$(TOP_BUILD)/stamps/9_eco_patch_placed.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_ROOT)/flow/top/patch.tcl \
+$(TOP_BUILD)/stamps/9_eco_patch_placed.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_ROOT)/flow/top/patch.tcl $(TOP_ROOT)/flow/top/eco.tcl \
   $(TOP_ROOT)/flow/top/patch_common.tcl $(TOP_ROOT)/flow/top/wires.tcl \
   $(TOP_ROOT)/flow/top/sites.tcl $(TOP_ROOT)/flow/top/slvt.tcl $(TOP_ROOT)/flow/top/boundary.tcl \
   $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_TILE_LIBS) $(TOP_TILE_SHIFT_LIBS) FORCE
@@ -286,10 +263,11 @@ $(TOP_BUILD)/stamps/9_eco_patch_placed.sum: $(TOP_BUILD)/9_eco_setup.odb $(TOP_R
 
 $(TOP_BUILD)/9_eco_patch_placed.odb: $(TOP_BUILD)/stamps/9_eco_patch_placed.sum
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	@echo "top: shift-mode hold patch started"
+	@echo "top: hold patch started"
 	@test -s $(TOP_BUILD)/reports/9_eco_setup.spef || { echo "top: no extraction of the setup ECO's wires"; exit 1; }
-	$(call top_patch,guard)
-	$(call top_patch,insert)
+	$(call top_patch,patch,TOP_PATCH_STEP=guard,9_eco_patch_guard)
+	$(call top_patch,eco,TOP_ECO_MODE=func TOP_ECO_SOURCE=9_eco_setup TOP_ECO_TARGET=9_eco_patch_func,9_eco_patch_func)
+	$(call top_patch,eco,TOP_ECO_MODE=shift TOP_ECO_SOURCE=9_eco_patch_func TOP_ECO_TARGET=9_eco_patch_placed,9_eco_patch_shift)
 
 # The changed nets' route and its check, in rounds until the check is clean
 $(TOP_BUILD)/stamps/9_eco_patch.sum: $(TOP_BUILD)/9_eco_patch_placed.odb $(TOP_ROOT)/flow/top/patch_route.tcl \

@@ -383,3 +383,14 @@ commit is the one whose sources the run read.
      - read-back passed
      - c1bf054 with the hand-off scripts
      - handoff.rst
+   * - top, hold of both modes repaired on the global routes, post-route stages that only patch (h1, on the g1 databases)
+     - elbaite_tq
+     - detailed route, setup swaps, patch sessions; patch route stopped on 3 M2 shorts
+     - +15.8
+     - 0
+     - +0.4 (FF, after the functional patch)
+     - 0
+     - 1 router marker on the route; 3 shorts in the patch route
+     - 2,753 and 1,343 hold cells on the global routes
+     - d63e33f with the hold changes
+     - top_hold.rst

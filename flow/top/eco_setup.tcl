@@ -126,10 +126,12 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 puts "top: setup ECO swapped $swapped cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
   total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 
-# The last reroute comes after the functional ECO's repair_design, so a few
-# long nets come out over the libraries' 320 ps slew limit at SS (35 pins on
-# the c1 top). Each such net's RVT driver goes to LVT, whose stronger output
-# keeps the same footprint and wires. Pins are taken from 300 ps up.
+# A few long nets come out of the route over the libraries' 320 ps slew
+# limit at SS, since repair on the global routes sees no coupling (164 pins
+# on the first routed top, 35 on the c1 top after the extracted repair).
+# Each such net's RVT driver goes to LVT, whose stronger output keeps the
+# same footprint and wires. Pins are taken from 300 ps up, and the hold
+# patch buffers any that stay there.
 set slew_swaps 0
 set slow_pins 0
 foreach pin [get_pins *] {
@@ -148,20 +150,28 @@ foreach pin [get_pins *] {
 puts "top: $slow_pins input pins at 300 ps of slew or more, $slew_swaps drivers swapped to LVT,\
   worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 
-# Hold at FF after the last reroute: the functional stage leaves hold a few
-# picoseconds positive on its estimates, and the reroute moved one
-# release-port endpoint of the e2 run to -2.1 ps. Each failing hold path
-# takes one of its data cells one flavour slower, the cell whose paths keep
-# the most setup slack first, and a swap that takes the worst setup slack
-# below the smaller of its value before and the margin is undone.
-set hold_margin_ps 1
+# Hold after the swaps: they speed up data paths, which moved one
+# release-port endpoint of the e2 run to -2.1 ps. Each path under the hold
+# patch's target takes one of its data cells one flavour slower, the cell
+# whose paths keep the most setup slack first, and a swap that takes the
+# worst setup slack below the smaller of its value before and the margin is
+# undone. The target is the patch's, because a swap costs less setup than a
+# delay cell: on the g1 top the release ports' registers, clocked 85 ps
+# after the mean arrival that the release_ready budget counts from, kept
+# +2.5 ps at FF when this loop aimed at 1 ps.
+set hold_margin_ps 10
 set hold_swaps 0
 for {set round 1} {$round <= 20 && [sta::worst_slack_cmd min] < $hold_margin_ps * 1e-12} {incr round} {
     set fixed 0
+    # Take each path's end and cells first: a path end is stale once a cell is swapped
+    set paths {}
     foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
-        set end [get_full_name [get_property $path_end endpoint]]
+        lappend paths [list [get_full_name [get_property $path_end endpoint]] [path_cells $path_end]]
+    }
+    foreach path $paths {
+        lassign $path end cells
         set ranked {}
-        foreach inst [path_cells $path_end] {
+        foreach inst $cells {
             if {[slower [[$inst getMaster] getName]] eq ""} continue
             set room 1e9
             foreach iterm [$inst getITerms] {

@@ -74,6 +74,9 @@ estimate_parasitics -global_routing
 read_sdc $root/constraints/elbaite_tq.func.sdc
 set_propagated_clock [all_clocks]
 puts "top: routed globally, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+source $root/flow/top/boundary.tcl
+tile_view_hold_margins
+report_hold "routed globally"
 
 # Report the worst paths on the routes as they came from the router
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $build/reports/8_groute_timing_routed.rpt
@@ -90,12 +93,15 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_design.rpt
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners, with the route's margin at the tiles' clock pins
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+tile_route_margins func
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
+proc setup_slack {name} { return [get_property [get_pins $name] slack_max] }
 global_route -start_incremental
+set added [hold_cells_at_endpoints func_hold $hold_margin 6 setup_slack $hold_setup_guard 0]
+puts "top: [llength $added] functional hold cells on the global routes"
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_timing.rpt
 
@@ -105,6 +111,22 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -for
 report_checks -path_delay min -group_path_count 3 >> $build/reports/8_groute_timing.rpt
 report_tns >> $build/reports/8_groute_timing.rpt
 puts "top: repaired on global routes, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+report_hold "repaired on global routes"
+
+# Write the functional setup slack of the input pins that a hold cell could
+# take below the guard, for the shift-mode repair on these routes
+set stream [open $build/reports/8_groute.setup_slack.txt w]
+puts $stream "# Functional setup slack at SS in ps of every input pin under $guard_reach ps, on the repaired global routes"
+set count 0
+foreach pin [get_pins *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack >= $guard_reach} continue
+    puts $stream [format "%s %.1f" [get_full_name $pin] $slack]
+    incr count
+}
+close $stream
+puts "top: $count input pins under $guard_reach ps of functional setup slack written to 8_groute.setup_slack.txt"
 
 # Count the overflow in the last congestion report that the router wrote.
 # An earlier report stands in when a later route wrote none, so the count

@@ -3,6 +3,7 @@
 source $::env(TOP_ROOT)/flow/top/settings.tcl
 source $::env(TOP_ROOT)/flow/top/macros.tcl
 
+use_shift_views
 read_views {SS FF}
 read_db $build/8_groute.odb
 set ::clock_tree_built 1
@@ -18,7 +19,10 @@ estimate_parasitics -global_routing
 # reference register by the clock arrivals that the timer has when it is read
 read_sdc $root/constraints/elbaite_tq.shift.sdc
 set_propagated_clock [all_clocks]
+source $root/flow/top/boundary.tcl
+tile_view_hold_margins
 puts "top: shift mode on global routes, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+report_hold "shift mode on global routes"
 
 # Balance the tiles' shift clocks on the repaired nets
 # Each tile takes its four shift clocks straight from the ports, while the
@@ -159,13 +163,45 @@ puts "top: [balance_tile_shift] delay buffers for the tiles' shift clocks on the
 estimate_parasitics -global_routing
 set_propagated_clock [all_clocks]
 
-# Repair hold on the chains, which the functional repair moved
+# Functional setup guard
+# A hold cell goes only where the functional setup slack at SS of every pin
+# that it delays, less the delay of the hold cells in front of that pin,
+# stays at the guard or more. On the f2 run the 60 ps guard was set against
+# the setup paths of the functional stage and repair picked HB4xp67 cells
+# of 189 to 202 ps at SS on the event outputs of shards 6 and 7, whose
+# functional slack was 71 to 118 ps, and functional setup fell to -189.3 ps.
+set setup_slack {}
+set stream [open $build/reports/8_groute.setup_slack.txt]
+foreach line [split [read $stream] \n] {
+    if {$line eq "" || [string match #* $line]} continue
+    dict set setup_slack {*}$line
+}
+close $stream
+puts "top: functional setup slack of [dict size $setup_slack] pins read"
+
+proc functional_slack {name} {
+    global setup_slack guard_reach
+    return [expr {[dict exists $setup_slack $name] ? [dict get $setup_slack $name] : $guard_reach}]
+}
+
+# Repair hold on the chains and the tile pins, with the route's margin at the tiles' clock pins
+tile_route_margins shift
 set_routing_layers -signal $router_layers -clock $clock_layers
 set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M8 1.0
 unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+set added [hold_cells_at_endpoints shift_hold $hold_margin 6 functional_slack $hold_setup_guard 1]
+puts "top: [llength $added] shift-mode hold cells on the global routes"
+set left 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    if {[incr left] <= 20} {
+        puts [format "top: %s left at %.1f ps of shift hold with the route margin, %.1f ps of functional setup" $name \
+            [get_property $path_end slack] [functional_slack $name]]
+    }
+}
+puts "top: $left endpoints left under 0 ps of shift hold with the route margin"
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_shift.rpt
 
@@ -175,6 +211,9 @@ report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -for
 report_checks -path_delay min -group_path_count 3 >> $build/reports/8_groute_shift_timing.rpt
 report_tns >> $build/reports/8_groute_shift_timing.rpt
 puts "top: shift mode repaired, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+report_hold "shift mode repaired, with the route margin"
+set_clock_uncertainty -hold 8 [get_pins {g_shard[*].u_shard/scan_clk*}]
+report_hold "shift mode repaired"
 
 # Add any overflow of the incremental route to the count
 set stream [open $build/reports/8_groute_overflow.txt]

@@ -1,5 +1,4 @@
-# Elbaite-TQ top shift-mode hold patch: settings and procedures that its
-# sessions share (flow/top/patch.tcl, flow/top/patch_route.tcl)
+# Elbaite-TQ top hold patch: settings and procedures that its sessions share
 
 source $::env(TOP_ROOT)/flow/top/settings.tcl
 source $::env(TOP_ROOT)/flow/top/macros.tcl
@@ -7,14 +6,16 @@ source $::env(TOP_ROOT)/flow/top/slvt.tcl
 source $::env(TOP_ROOT)/flow/top/wires.tcl
 source $::env(TOP_ROOT)/flow/top/sites.tcl
 
-set step $::env(TOP_PATCH_STEP)
-set source 9_eco_setup
-set target 9_eco_patch
-# The setup ECO extracted the shift stage's wires, which its swaps left as
-# they were
-set source_spef $build/reports/$source.spef
+set step [expr {[info exists ::env(TOP_PATCH_STEP)] ? $::env(TOP_PATCH_STEP) : ""}]
+set patch_source 9_eco_setup
+set patch_target 9_eco_patch
+set source $patch_source
+set target $patch_target
+# The setup ECO extracted the route's wires, which its swaps left as they
+# were, so every hold session reads that extraction
+set source_spef $build/reports/$patch_source.spef
 
-# Hold target in shift mode on the derated tile views (boundary.tcl), in ps
+# Hold target in both modes on the derated tile views (boundary.tcl), in ps
 set patch_hold_target 10
 # Functional setup slack at SS, and shift-mode setup slack, that an
 # endpoint must have for a delay cell, in ps. An HB1xp67 with its wire
@@ -23,6 +24,10 @@ set patch_setup_guard 50
 set patch_shift_setup_guard 40
 set patch_rounds 4
 set patch_cell HB1xp67_ASAP7_75t_R
+# Slew at SS from which a functional load's net gets a buffer at its
+# driver, in ps, the setup stage's threshold for its driver swaps
+set patch_slew_limit 300
+set patch_slew_buffer BUFx6f_ASAP7_75t_L
 # How far from its pin a delay cell may stand, in um: a tile's scan input
 # lies on the tile's edge, and the nearest rows may be in the next notch or
 # the spine

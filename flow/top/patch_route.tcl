@@ -1,5 +1,4 @@
-# Elbaite-TQ top shift-mode hold patch: the route of the changed nets and
-# its merge into the patched database (see flow/top/patch.tcl)
+# Elbaite-TQ top hold patch, route of the changed nets
 
 source $::env(TOP_ROOT)/flow/top/patch_common.tcl
 
@@ -56,8 +55,7 @@ if {$step eq "route"} {
 }
 
 if {$step eq "merge"} {
-    if {![info exists ::env(TOP_TILE_SHIFT_LIB)] || $::env(TOP_TILE_SHIFT_LIB) eq ""} { error "the patch stage needs the tiles' shift-mode views" }
-    set tile_lib $::env(TOP_TILE_SHIFT_LIB)
+    use_shift_views
     read_database $build/${target}_placed.odb shift
     set block [ord::get_db_block]
     set stream [open $build/reports/$target.wires.tcl]
@@ -127,7 +125,7 @@ if {$step eq "merge"} {
     tile_view_hold_margins
     patch_report "shift mode on $target"
     patch_corner_report
-    status "patch: [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] eco_patch_*]] delay cells"
+    status "patch: [llength [lsearch -all -regexp [lmap inst [$block getInsts] { $inst getName }] {^eco_(func|shift|slew)_}]] new cells"
     exit
 }
 

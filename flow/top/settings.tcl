@@ -75,6 +75,17 @@ set top_first_chain [expr {$shards * $tile_chains}]
 set tile_lib [expr {[info exists ::env(TOP_TILE_LIB)] ? $::env(TOP_TILE_LIB) : ""}]
 set corner_names {SS slow FF fast TT typical}
 
+# Take the tiles' shift-mode views for this session. The functional views
+# time the tiles' scan pins against no clock, so every session that repairs
+# or reports shift-mode hold calls this before read_views. The flow names
+# the views in TOP_TILE_SHIFT_LIB alone.
+proc use_shift_views {} {
+    global tile_lib
+    if {![info exists ::env(TOP_TILE_SHIFT_LIB)] || $::env(TOP_TILE_SHIFT_LIB) eq ""} { error "no shift-mode tile views are named" }
+    set tile_lib $::env(TOP_TILE_SHIFT_LIB)
+    puts "top: tiles timed by their shift-mode views"
+}
+
 # Read the LEFs, then the Liberty of one corner, or of several as named corners
 proc read_views {corners} {
     global tech_lef cell_lefs sram_lef sram_lib tile_lef tile_lib platform corner_names
@@ -165,6 +176,14 @@ set tile_clock_driver BUFx12f_ASAP7_75t_L
 # Repair margins in ps, the libraries' time unit, which repair_timing reads
 set setup_margin 10
 set hold_margin 15
+
+# Functional setup slack at SS that must be left at a pin once the hold
+# cells in front of it are counted, in ps. Setup read 20 ps worse on the
+# extracted route than on the global routes in the g1 run (-12.2 to -32.7 ps).
+set hold_setup_guard 30
+# The functional stage on global routes lists every pin under this slack,
+# and a pin that it leaves out counts as having this much
+set guard_reach 400
 
 # Slew and capacitance margins of repair_design, in percent
 set slew_margin 20

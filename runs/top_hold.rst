@@ -1,0 +1,227 @@
+The h1 trial: hold repaired ahead of detailed routing
+=====================================================
+
+Until the g1 run the top's post-route stages did most of the hold work.
+The shift ECO stage put in about 960 hold cells on the extracted wires and
+then routed every net again, and the patch stage after it needed 100 delay
+cells on the final wires. This trial moves the bulk of both modes' hold
+repair onto the global routes and leaves the post-route stages to patch.
+It was judged at global route only, on copies of the g1 run's own
+databases in a scratch build (8 threads, ``nice -n 10``). Every figure
+below names the session that made it. The flow was the worktree at
+d63e33f with the uncommitted changes listed under Fixes.
+
+Causes read on the g1 top
+-------------------------
+
+**Functional hold, +2.5 ps at FF.** The five worst endpoints in
+sign-off's ``func/FF/hold.rpt`` are release-port data registers that
+``release_ready[4]`` and ``release_ready[7]`` reach through a wire buffer,
+a NOR2 and an AOI21::
+
+    Startpoint: release_ready[4] (input port clocked by core_clk)
+    Endpoint: g_shard[4].u_release_port.release_data[3]$_DFFE_PP_
+     0.4755   input external delay (mean arrival)
+     0.5600 ^ g_shard[4].u_release_port.release_data[3]$_DFFE_PP_/CLK
+     0.0025   slack (MET)
+
+The capture register stands on group 2's tree, 85 ps after the mean arrival
+that the port budget counts from, and the endpoint has 284.7 ps of setup
+slack at SS, so a delay cell was free to go there. No stage aimed at it
+after the last full reroute. The functional ECO's rounds stop at 2 ps, the
+shift ECO then routed every net again, and the setup ECO's hold swaps aim
+at 1 ps after its threshold swaps (``top: 0 cells swapped one flavour
+slower for hold, worst hold 1.5 ps``). The patch stage timed shift mode
+alone.
+
+**Shift-mode hold, +6.8 ps at FF on wd_in[37] of shard 3's SRAM.** The pin
+is fed from ``wdata_q[37]`` through an INVx2 and a wire buffer, with the
+SRAM's 50 ps hold time and its clock 73 ps after the register's. The patch
+stage refused every SRAM pin (``wd_in[37] ... left at 6.7 ps ... an SRAM
+pin``), since a cell put at the pin lands on the SRAM, which has no rows.
+
+**Functional setup, -189.3 ps after the shift ECO.** The shift ECO's
+``repair_timing -hold`` put HB4xp67 cells on the long nets from four tile
+event outputs into the counters: ``hold11643`` on shard 6's ``ev_insert``,
+``hold11670`` (behind ``hold11603``) on its ``ev_late``, ``hold11678`` on
+its ``ev_release`` and ``hold11591`` on shard 7's ``ev_spill``. Each drives
+8 to 10 fF with 205 to 255 ps of output slew and costs 188 to 202 ps at SS.
+On the functional ECO's database these pins had 71.2 to 118.4 ps of
+setup slack, above the 60 ps guard, so none was listed, and the guard took
+out only the five cells whose loads were listed. The guard compared a
+slack with a fixed margin and never with the delay of the cell that the
+repair picked, and ``repair_timing`` times shift setup alone (248 ps of
+slack). The setup ECO then swapped the four cells to SLVT.
+
+**Shift-mode hold on the global routes.** ``groute_shift.tcl`` timed the
+tiles by their functional views, which leave the scan pins unchecked, and
+without the boundary derates, so it read -3.6 ps where the same database
+reads -72.0 ps at SS and -31.5 ps at FF with the shift-mode views and the
+derates. Its ``repair_timing -hold``, like the functional one in
+``groute.tcl``, put in no cell at all (``Buffers 0`` in both logs, then
+RSZ-0064). In this OpenROAD build a hold repair on global routes that
+does insert cells runs the legalizer on its own, which takes each tile's
+outline as taken, so it stopped the first trial here with ``[ERROR
+DPL-0017] cannot place instance g_shard\[0\].u_spill_ram.mem_rdata\[250\]``.
+
+**From estimates to extracted wires.** Between the g1 global routes
+(``8_groute_shift.odb``) and the extracted route (``9_route.odb``), the
+tiles' shift clock pins arrive 0 to 43 ps later at FF and the top's
+registers 15 to 28 ps earlier, so every tile input loses 2 to 73 ps of
+shift-mode hold. The other endpoints move little:
+
+====================================  ============  ===========  ========
+endpoints under 60 ps, shift mode FF  count         99th (ps)    max (ps)
+====================================  ============  ===========  ========
+top registers, D pins                 3,582         3.7          12.6
+top registers, scan inputs            8,263         9.6          23.1
+SRAM pins                             1,705         15.7         26.3
+tile inputs other than scan           611           62.4         70.0
+tile scan inputs                      39            72.6         72.8
+====================================  ============  ===========  ========
+
+In functional mode the tile inputs lose up to 22.8 ps at FF and the rest
+up to 20.9 ps.
+
+Fixes
+-----
+
+- Every session that times shift mode reads the tiles' shift-mode views
+  through one procedure (``use_shift_views`` in ``flow/top/settings.tcl``),
+  and the flow names them in ``TOP_TILE_SHIFT_LIB`` alone.
+- Hold on both global-route stages is repaired by delay cells in front of
+  the endpoints (``hold_cells_at_endpoints`` in ``flow/top/boundary.tcl``),
+  with the boundary derates. A tile's input takes its cell at the pin, an
+  SRAM pin at the pin's driver.
+- The route margin stands at the tiles' clock pins alone, as extra hold
+  uncertainty: 70 ps in shift mode and 20 ps in functional mode, on top of
+  the 15 ps hold margin.
+- Functional setup guard: ``groute.tcl`` writes the setup slack at SS of
+  every input pin under 400 ps, and a shift-mode cell stays only where the
+  pin's slack less the cells' measured delay at SS is 30 ps or more; a cell
+  over that goes one size down, then out.
+- After detailed routing nothing routes every net again. The setup ECO
+  works on the route's own extraction, and ``eco.tcl`` (rewritten) puts
+  delay cells in front of the endpoints still under 10 ps, first in
+  functional mode and then in shift mode, SRAM pins included, and buffers
+  any net still over 300 ps of slew. The patch route then routes only the
+  nets that these cells change.
+
+Results on the global routes
+----------------------------
+
+From the g1 run's ``7_shift.odb`` (``groute``, 449 s) and its own
+``8_groute.odb`` (``groute_shift``, 368 s), both at 8 threads. The log
+lines::
+
+    top: func_hold round 1, 2535 delay cells, 28 endpoints without setup room
+    top: 2753 functional hold cells on the global routes
+    top: repaired on global routes, worst slack -11.1 ps, hold -7.6 ps
+    top: shift mode on global routes, hold at the slow corner -69.0 ps at g_shard[3].u_spill_ram.wdata_q[37]$_DFF_P_/D
+    top: shift_hold round 1, 960 delay cells, 14 endpoints without setup room
+    top: 1343 shift-mode hold cells on the global routes
+    top: shift mode repaired, hold at the fast corner 8.0 ps at g_shard[4].u_queue.store[2][29]$_DFFE_PP_/SI
+    STATUS: global route, shift mode: overflow 0, WNS 205 ps, hold 8 ps
+
+Both final databases were then timed in sessions of their own on the
+global-route estimates, with the boundary derates and without the route
+margin (shift mode on the shift-mode views):
+
+==========================================  ===============  ===============
+figure on ``8_groute_shift.odb``             g1               this trial
+==========================================  ===============  ===============
+functional setup at SS                      -15.9 ps         -14.7 ps
+functional TNS at SS                        -30.5 ps         -14.7 ps
+functional hold at SS                       -35.8 ps         +13.3 ps
+functional hold at FF                       -14.2 ps         -5.0 ps
+shift setup at SS                           +205.6 ps        +205.5 ps
+shift hold at SS                            -72.0 ps         +19.7 ps
+shift hold at FF                            -31.5 ps         +8.0 ps
+endpoints under 0 ps, func FF / shift FF    363 / 53         3 / 0
+hold cells added on the global routes       0 and 0          2,753 and 1,343
+global-route overflow                       0                0
+==========================================  ===============  ===============
+
+The three functional misses at FF are ``release_data[28]``, ``[29]`` and
+``[30]`` of shard 3's release port (-5.0 ps), which keep 51.6 to 58.9 ps
+of setup slack at SS and so get no delay cell under the 30 ps guard.
+Applying each endpoint's g1 loss from estimates to extraction to these
+figures leaves 15 endpoints under 0 ps in shift mode at FF (worst -9.7 ps
+at ``g_shard[3].u_shard/now[13]``) and 3 in functional mode, against 360
+and 52 on the g1 route before its ECO stages.
+
+Detailed route and the post-route stages
+----------------------------------------
+
+The global-route result was good and 45 GB stood free, so the route ran
+(``route``, 3,102 s, 8 threads, peak about 15.9 GB) and the post-route
+stages after it, each from the scratch build's own databases::
+
+    STATUS: detailed route: 1 router markers
+    top: setup ECO on 9_route, worst slack -43.2 ps, total -214.4 ps, hold -4.9 ps
+    top: setup ECO swapped 130 cells, worst slack 15.8 ps, total 0.0 ps
+    top: 189 input pins at 300 ps of slew or more, 92 drivers swapped to LVT, worst slack 15.8 ps
+    top: 6 cells swapped one flavour slower for hold, worst hold -1.4 ps, setup 15.8 ps
+    top: pin hwdata[13] moved -0.064 um on M6, 0.038 um from a strap
+    top: 75 nets over 300 ps of slew buffered
+    top: func hold round 1, 24 delay cells, worst slack 15.8 ps, hold 0.4 ps
+    top: g_shard[3].u_release_port.release_data[2]$_DFFE_PP_/D left at 0.4 ps of hold: functional setup 47.4 ps
+    top: shift mode on 9_eco_patch_func, hold at the fast corner -3.0 ps at g_shard[7].u_shard/ins_valid
+    top: shift hold round 2, 2 delay cells, worst slack 245.6 ps, hold 10.0 ps
+
+The one router marker is the g1 run's, ``hwdata[13]`` against a VSS
+strap on M6, which the functional hold session now mends by moving the pin
+and routing its net in the patch.
+
+=============================================  ======================  ======================
+figure                                         g1                      this trial
+=============================================  ======================  ======================
+functional setup on the route, before swaps    -32.7 ps                -43.2 ps
+threshold swaps for setup                      364 (on rerouted wires) 130
+functional hold at FF on the route             -7.1 ps                 -4.9 ps
+shift hold on the route, SS / FF               -67.0 / -102.5 ps       +23.1 / -3.0 ps
+post-route hold cells, functional mode         about 1,200 and a       24
+                                               reroute of every net
+post-route hold cells, shift mode              960 + 56, then 100      12
+nets routed after detailed routing             every net, then 179     217
+=============================================  ======================  ======================
+
+The g1 figures on the route are from sessions on its ``9_route.odb`` with
+the functional ECO's extraction of it; the trial's shift figure is after
+the functional patch, on estimates for the patch's new nets.
+
+The patch route did not close. After 64 iterations over the 217 changed
+nets, with 49,514 nets held as special wiring, three shorts on M2 stood,
+each between a new net and a held one, so the route step stopped before
+any merge (``9_eco_patch_drc.rpt``)::
+
+    violation type: Short
+        srcs: net:_06209_ net:net13108
+        bbox = (93.3790, 69.4260) - (93.4160, 69.4440) on Layer M2
+
+The new nets are numbered from the session that put in the 75 slew
+buffers and the 24 functional delay cells. The g1 patch routed 179 short
+nets of delay cells alone and closed, so the slew buffers, whose long nets
+are routed again among held wires, are the first suspect. This was not
+traced to the nets' cells.
+
+Not run
+-------
+
+- The merge, the extraction and timing of the patched database, the
+  final stage, the GDS and any sign-off or flat-timing run on this build.
+  No figure here comes from sign-off.
+- A second patch round with the slew buffers left out or placed clear of
+  the held M2 wires.
+- The functional setup guard of the shift-mode repair was checked against
+  the g1 cause (the four cells above) only by reading; no rerun of the g1
+  ECO stages was made.
+- The route margins (70 ps and 20 ps at the tiles' clock pins) come from
+  one layout, the g1 route. A rebuilt top will move its clock nets, and
+  the margin must be measured again on its first route.
+- The setup check of ``tile_route_margins`` ran in the two stages in a
+  weaker form (worst setup slack of the design), which the later form
+  (every tile input's setup slack) replaced. A session with a wrong setup
+  figure stopped with ``the tiles' clock pin uncertainty moved the setup
+  slack at their inputs (7063.256348 to 7263.256348 ps)``, and one with the
+  right figure passed.
