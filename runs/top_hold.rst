@@ -6,7 +6,7 @@ The shift ECO stage put in about 960 hold cells on the extracted wires and
 then routed every net again, and the patch stage after it needed 100 delay
 cells on the final wires. This trial moves the bulk of both modes' hold
 repair onto the global routes and leaves the post-route stages to patch.
-It was judged at global route only, on copies of the g1 run's own
+It was judged at global route, then routed and patched, on copies of the g1 run's own
 databases in a scratch build (8 threads, ``nice -n 10``). Every figure
 below names the session that made it. The flow was the worktree at
 d63e33f with the uncommitted changes listed under Fixes.

@@ -39,7 +39,10 @@ die is 386.640 x 300.780 um, 116,294 um2, and the tile's 95.040 x 133.920
 um, 12,727.8 um2.
 
 The next whole run rebuilds the top from synthesis on the seventh tile
-layout and runs `signoff` on it, flat timing and every own check.
+layout with the current flow, which repairs hold on the global routes and
+only patches after routing, and runs `signoff` on it, flat timing and every
+own check. That flow's trial on the g1 databases stopped in its patch
+route on three M2 shorts (h1, runs/top_hold.rst), which come first.
 
 ![routed top, tiles and notch SRAMs](doc/images/elbaite_tq_routed.png)
 
@@ -100,22 +103,21 @@ The open items are listed in `signoff/pending`.
   head after one that is not late, so one stall can count many times (13
   to 17 events in the tile testbench's `sweep` run); the specification
   states this, and the late counters are an upper bound on the stalls.
-- The top's last setup fixes are threshold swaps on the routed database:
-  the shift stage's hold cells on four of shard 6's event outputs (whose
-  paths the 60 ps guard does not list) take functional setup to about
-  -190 ps, and on the f2 run 236 RVT-to-LVT and 128 LVT-to-SLVT swaps
-  brought it to +15.6 ps (runs/top_layout.rst). Hold keeps 2.5 ps at FF,
-  little margin for a route that changes.
-- The shift ECO stage still routes every net again, clock nets included,
-  and on such a reroute a long net's coupling can change by a third; on
-  the f2 run shift-mode hold fell from +8.3 to -29.8 ps on the derated
-  views. The patch stage after it mends that on the final wires (100 delay
-  cells on the g1 run, shift hold +6.8 ps on the derated views), and
-  shift-mode hold at FF keeps only 6.8 ps at sign-off and in flat timing,
-  on `wd_in[37]` of shard 3's SRAM, a pin that takes no delay cell.
-  Incremental detailed routing of new nets on the whole database was tried
-  once and took every net again (a clock ECO prototype outside the flow,
-  since removed; runs/top_layout.rst).
+- The top flow now repairs hold in both modes by delay cells on the global
+  routes and only patches after detailed routing (runs/top_hold.rst). Its
+  trial on the g1 run's databases (h1) reached shift hold of +23.1 ps at SS
+  and -3.0 ps at FF on the route, against -67.0 and -102.5 ps on g1's, and
+  functional hold of +0.4 ps at FF after 24 patch cells, but its patch
+  route stopped on three M2 shorts between new nets and held ones, so no
+  top database of this flow exists yet. The g1 top, whose figures this
+  README quotes, was built by the earlier flow, whose shift ECO routed
+  every net again and whose hold cells on four of shard 6's and 7's event
+  outputs cost about 190 ps of functional setup, mended by 364 threshold
+  swaps.
+- The release-port registers of shard 3 reach hold at FF with only 52 to
+  59 ps of setup at SS, because their leaf is late against the
+  `release_ready` budget; the h1 trial's setup guard keeps delay cells off
+  them.
 - The top's global router copies the tiles' M6 obstruction onto its top
   layer, so it runs up to M8 with no capacity there, and it still halves M7
   over the tiles. The AHB and scan pins therefore stand at the spine's
@@ -183,9 +185,9 @@ reads), its netlist, parasitics and chain definitions, about 70 minutes on
 8 threads (one detailed route of 36 minutes on the seventh layout).
 `make top-gds top-views
 top-image` then takes the top from its RTL to its merged GDS, netlist, chain
-definitions and routed picture, about three hours on 8 to 12 threads
-(detailed routing twice, 40 minutes each, and the shift-mode hold patch,
-which routes its own nets alone, about 16 minutes on the g1 run).
+definitions and routed picture. The g1 run took about three hours on 8
+threads with the earlier flow; the current flow routes once (about 52
+minutes on the h1 trial) and then patches.
 `make signoff` rebuilds both
 levels and runs `signoff` on each, then the project's own checks
 (`own-checks`) and simulations (`shift-sim`, `xcheck-sim`, `assert-sim`); it fails while
