@@ -202,8 +202,18 @@ any merge (``9_eco_patch_drc.rpt``)::
 The new nets are numbered from the session that put in the 75 slew
 buffers and the 24 functional delay cells. The g1 patch routed 179 short
 nets of delay cells alone and closed, so the slew buffers, whose long nets
-are routed again among held wires, are the first suspect. This was not
-traced to the nets' cells.
+are routed again among held wires, were the first suspect. A later
+session on ``9_eco_patch_placed.odb`` traced each short to the output net
+of a slew buffer, within 0.3 um of that buffer::
+
+    net13089 driver eco_slew_2513117 BUFx6f_ASAP7_75t_L at 29.646 149.58
+    net13108 driver eco_slew_4413136 BUFx6f_ASAP7_75t_L at 93.15 69.39
+    net13107 driver eco_slew_4313135 BUFx6f_ASAP7_75t_L at 383.994 164.7
+
+Their loads are the ``low_water[0]`` pins of the eight tiles, shard 4's
+SRAM pin ``wd_in[34]`` and shard 2's ``scan_in[5]``, and each short is with
+a held net's M2 wire beside the buffer, so the buffers stand where held M2
+wiring leaves their output pin no access.
 
 Not run
 -------
