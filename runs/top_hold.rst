@@ -235,3 +235,47 @@ Not run
   figure stopped with ``the tiles' clock pin uncertainty moved the setup
   slack at their inputs (7063.256348 to 7263.256348 ps)``, and one with the
   right figure passed.
+
+Second patch trial
+------------------
+
+A second trial ran the functional and shift patch sessions and the patch
+route again from the same databases, with two changes to the flow: the
+slew buffers now take only sites that no held M2 wire crosses (they stood
+up to 12 um from their drivers, against 2.4 um before), and the router's
+check on the merged database runs over 50 um windows that the changed
+wires cross, grown by 1 um, instead of one box around each net. The
+sessions read the top's constraints as they are now (stopped clocks held
+low, 320 ps transition limit) and the sixth tile layout's views.
+
+The functional session put in the same 75 slew buffers and 24 delay cells
+(hold +0.6 ps at FF), and the shift session 12 delay cells (hold +10.0 ps
+at FF). The patch route closed::
+
+    top: 217 nets to route, 49514 held as special wiring, 0 keep-outs
+    top: 217 nets routed with 0 router violations, their wires in 9_eco_patch.wires.tcl
+
+The first merge of this trial was stopped by the kernel when memory ran
+out: the check's one joined box covered the whole die, because the slew
+buffers of ``low_water``, ``high_water`` and others feed all eight tiles,
+and the check took 37 GB beside a 14 GB route. Over 24 windows it took
+7.6 GB and 3.6 minutes, and found 105 distinct markers, each naming a
+routed net:
+
+=============================  =======
+marker                         count
+=============================  =======
+Corner Spacing (M2, M3)        91
+Lef58EolKeepOut                9
+Metal Spacing                  3
+Lef58SpacingEndOfLine          2
+=============================  =======
+
+Fourteen of them lie between two routed nets, which the stage takes as an
+error, so no keep-out round ran and the patched database was not timed or
+signed off. The earlier 179-net patch of the g1 run met 6 markers, all with
+held nets. Most of the new ones lie where the slew buffers' long nets were
+routed again among held wires (for example around x 350 to 380 um, y 140
+to 166 um, beside the right end of the spine), so the next step is to keep
+those nets' wires, which the buffers only shorten at the driver, or to
+mend slew before detailed routing.

@@ -127,8 +127,10 @@ if {$mode eq "func"} {
         foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] { if {[$iterm isOutputSignal]} { set inst [$iterm getInst] } }
         if {$inst eq "" || ![string match eco_slew_* [$inst getName]]} { error "no slew buffer in front of [get_full_name $pin]" }
         dict set done [[[sta::sta_to_db_pin $pin] getNet] getName] 1
+        # Keep the strong buffer clear of every held M2 wire, because a
+        # wire across it left its output pin no access on the h1 trial
         join_regions
-        set moved [place_on_free_sites $inst $patch_reach $wired]
+        set moved [place_on_free_sites $inst $patch_reach $wired 0]
         lappend added [$inst getName]
         puts [format "top: %s buffers %s (%.1f ps at SS), %.2f um from its driver" [$inst getName] [$net getName] $slew $moved]
     }

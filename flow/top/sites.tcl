@@ -46,8 +46,9 @@ set wired_m2_tracks 3
 # Place a cell on the nearest free sites in its region
 # The legalizer is not used on a routed top, because it takes the tiles and
 # SRAMs out and their nets would lose their wires.
-proc place_on_free_sites {inst reach_um {wired {}}} {
+proc place_on_free_sites {inst reach_um {wired {}} {m2_tracks {}}} {
     global wired_m2_tracks tile_master
+    if {$m2_tracks eq ""} { set m2_tracks $wired_m2_tracks }
     set block [ord::get_db_block]
     set width [[$inst getMaster] getWidth]
     lassign [$inst getLocation] x0 y0
@@ -126,7 +127,7 @@ proc place_on_free_sites {inst reach_um {wired {}}} {
                 if {$layer ne "M2"} { set is_clear 0; break }
                 dict set tracks $wy 1
             }
-            if {[dict size $tracks] > $wired_m2_tracks} { set is_clear 0 }
+            if {[dict size $tracks] > $m2_tracks} { set is_clear 0 }
             if {$is_clear} {
                 set clear [list $x $row_y [$row getOrient]]
                 set clear_distance $distance

@@ -212,45 +212,45 @@ proc clear_access_points {} {
 }
 
 # Box the ground of a set of nets' wires
+# The ground is the set of square windows that the wires cross, each grown
+# by the margin. A box around each net, joined where boxes meet, grew to the
+# whole die for the nets of buffers that feed all eight tiles, and the
+# router's check over it ran out of memory (37 GB) on the h1 trial.
+set wire_window 50.0
 proc wire_boxes {names margin} {
+    global wire_window
     set block [ord::get_db_block]
+    set window [ord::microns_to_dbu $wire_window]
 
-    # Bound each net's points, margin dbu out
-    set boxes {}
+    # Collect the windows that each path segment crosses
+    set windows {}
     foreach name $names {
-        set xs {}
-        set ys {}
+        set last ""
         foreach record [wire_records [$block findNet $name]] {
-            if {[lindex $record 0] in {POINT POINT_EXT}} {
-                lappend xs [lindex $record 2]
-                lappend ys [lindex $record 3]
+            set kind [lindex $record 0]
+            if {$kind in {PATH JUNCTION SHORT VWIRE}} { set last ""; continue }
+            if {$kind ni {POINT POINT_EXT}} continue
+            set point [lrange $record 2 3]
+            if {$last eq ""} { set last $point }
+            lassign $last x0 y0
+            lassign $point x1 y1
+            set column_low [expr {int(floor((min($x0, $x1) - $margin) / double($window)))}]
+            set column_high [expr {int(floor((max($x0, $x1) + $margin) / double($window)))}]
+            set row_low [expr {int(floor((min($y0, $y1) - $margin) / double($window)))}]
+            set row_high [expr {int(floor((max($y0, $y1) + $margin) / double($window)))}]
+            for {set column $column_low} {$column <= $column_high} {incr column} {
+                for {set row $row_low} {$row <= $row_high} {incr row} { dict set windows "$column $row" 1 }
             }
+            set last $point
         }
-        if {![llength $xs]} continue
-        lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-            [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
     }
 
-    # Join overlaps until none is left
-    set joined 1
-    while {$joined} {
-        set joined 0
-        set result {}
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            set merged 0
-            for {set i 0} {$i < [llength $result]} {incr i} {
-                lassign [lindex $result $i] a0 b0 a1 b1
-                if {$x0 <= $a1 && $x1 >= $a0 && $y0 <= $b1 && $y1 >= $b0} {
-                    lset result $i [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
-                    set merged 1
-                    set joined 1
-                    break
-                }
-            }
-            if {!$merged} { lappend result $box }
-        }
-        set boxes $result
+    # Grow each window by the margin
+    set boxes {}
+    foreach key [lsort [dict keys $windows]] {
+        lassign $key column row
+        lappend boxes [list [expr {$column * $window - $margin}] [expr {$row * $window - $margin}] \
+            [expr {($column + 1) * $window + $margin}] [expr {($row + 1) * $window + $margin}]]
     }
     return $boxes
 }
