@@ -41,8 +41,9 @@ um, 12,727.8 um2.
 The next whole run rebuilds the top from synthesis on the seventh tile
 layout with the current flow, which repairs hold on the global routes and
 only patches after routing, and runs `signoff` on it, flat timing and every
-own check. That flow's trial on the g1 databases stopped in its patch
-route on three M2 shorts (h1, runs/top_hold.rst), which come first.
+own check. That flow's trial on the g1 databases closed its patch route
+but left 105 markers in the router's check of the merged database (h1,
+runs/top_hold.rst), which come first.
 
 ![routed top, tiles and notch SRAMs](doc/images/elbaite_tq_routed.png)
 
@@ -107,9 +108,13 @@ The open items are listed in `signoff/pending`.
   routes and only patches after detailed routing (runs/top_hold.rst). Its
   trial on the g1 run's databases (h1) reached shift hold of +23.1 ps at SS
   and -3.0 ps at FF on the route, against -67.0 and -102.5 ps on g1's, and
-  functional hold of +0.4 ps at FF after 24 patch cells, but its patch
-  route stopped on three M2 shorts between new nets and held ones, so no
-  top database of this flow exists yet. The g1 top, whose figures this
+  functional hold of +0.4 ps at FF after 24 patch cells. Its first patch
+  route stopped on three M2 shorts at slew buffers placed under held M2
+  wires; with those buffers on fully clear sites the second closed with 0
+  violations, but the router's check on the merged database then found 105
+  markers (91 corner spacings), 14 of them between routed nets, mostly
+  along the slew buffers' long nets. No top database of this flow has been
+  merged, timed or signed off yet. The g1 top, whose figures this
   README quotes, was built by the earlier flow, whose shift ECO routed
   every net again and whose hold cells on four of shard 6's and 7's event
   outputs cost about 190 ps of functional setup, mended by 364 threshold
