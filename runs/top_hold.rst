@@ -279,3 +279,29 @@ routed again among held wires (for example around x 350 to 380 um, y 140
 to 166 um, beside the right end of the spine), so the next step is to keep
 those nets' wires, which the buffers only shorten at the driver, or to
 mend slew before detailed routing.
+
+The ECO script against its earlier form
+---------------------------------------
+
+``flow/top/eco.tcl`` is now the patch session of each mode. Against the
+form that built the g1 top, it:
+
+- runs no ``repair_design`` and no ``repair_timing -hold`` on the extracted
+  wires, deletes no wire, routes no net again and taps no bare row;
+- no longer resizes input buffers to BUFx6f, and instead puts a BUFx6f at
+  the driver of any net still at 300 ps of slew or more, on free sites;
+- never legalizes, so no cell that stands moves (new cells go on free
+  sites by ``place_on_free_sites``);
+- puts HB1xp67 delay cells in front of endpoints under 10 ps in both modes
+  (the earlier targets were 2 ps in functional and 15 ps in shift mode), up
+  to four rounds, SRAM pins included at their drivers;
+- guards setup by the endpoint's own functional slack of at least 50 ps,
+  and 40 ps of shift setup in shift mode, in place of 40 ps in the
+  session's own mode and the list of worst-path pins;
+- hands the shift session the functional session's patched endpoints
+  through the guard file, in place of the ``setup_pins`` file;
+- moves pins away from the supply straps in the functional session, and
+  leaves their nets to the patch route;
+- writes the placed database and the list of nets to route, and leaves the
+  routing to ``patch_route.tcl``. Its insertion step replaces the patch
+  stage's own, and ``patch.tcl`` keeps only the guard session.
