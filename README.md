@@ -157,13 +157,13 @@ The open items are listed in `signoff/pending`.
 | cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 38,325, top's own 32,654 synthesized | tile sign-off, seventh layout; g1 run (synthesis on cdc147e) |
 | tile utilization | 58% of the L at the end | 56.6% (5,406 um2 of 9,546 um2) | tile seventh layout, own check |
 | SLVT share | at most 35% per level | tile 17.2%, top 0.3% (138 cells) | tile seventh layout, own check; g1 run, own check |
-| shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile sixth layout, top placement |
+| shift edge share | at most 30% of the flops | tile 25.2%, top 25.2% largest group | tile seventh layout, top placement |
 | static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.47 mW); top VSS 0.95%, VDD 0.85% at 171.3 mW, each tile counted with its own run's 15.5 mW | tile seventh layout; g1 run |
 | static IR drop, shift | tile 0.4%, top 2.0% | tile 0.053% VDD, 0.047% VSS at 3.53 mW; top 0.329% VDD, 0.338% VSS at 36.9 mW (own check) | tile seventh layout; g1 run |
 | hold buffers | under 8% of tile cell area | 1.27% (943 buffers, both modes) | tile seventh layout, own check |
 | chains | at most 320 flops, within 10% | tile 20 chains of 286 to 293 flops; top 28 own chains of 304 to 314, traced on the final database with the 160 tile chains | tile seventh layout; g1 run final chain file |
 | top clock tree | port registers near the mean | port skew at most 39.4 ps in func mode at SS (limit 55.6), 412 port registers; shift scan_clk2 261 ps (limit 500); clock-pin slew at most 44.9 ps at TT (limit 60) | g1 run, sign-off of clocks |
-| tile clock tree | four subtrees balanced | phase means within 10.1 ps (SS) and 6.2 ps (FF), insertion 290 to 300 ps (SS), skew in a phase at most 32.5 ps, at the tree stage | tile sixth layout (reports/7_cts_clock.rpt) |
+| tile clock tree | four subtrees balanced | phase means within 10.1 ps (SS) and 6.2 ps (FF), insertion 290 to 300 ps (SS), skew in a phase at most 32.5 ps, at the tree stage | tile seventh layout, as on the sixth (reports/7_cts_clock.rpt) |
 | die area | tile at most 12,730 um2, top at most 116,300 um2 | tile 12,727.8 um2 (95.040 x 133.920 um); top 116,294 um2 (386.640 x 300.780 um) | tile seventh layout; g1 run |
 
 ## Tools
