@@ -143,6 +143,41 @@ if {$mode eq "func"} {
 # SRAM's edge has no rows: on the g1 run wd_in[37] of shard 3 kept +6.8 ps
 # of shift-mode hold at FF because this stage refused SRAM pins.
 unset_dont_use [get_lib_cells */$patch_cell]
+
+# The hold path's own branch, behind an endpoint without setup room
+# An endpoint whose setup path and hold path part before it can take its
+# delay cell on a gate input that only the hold path crosses. On the t8 run
+# the release ports' data registers missed hold at FF on the path from
+# release_ready through the NOR2 of the port's ready term into one input of
+# an AOI21, while their setup path came through the AOI21's other inputs;
+# the endpoint's own setup slack kept the cell off. This walks back from the
+# endpoint through the gates that drive it, each time along the input with
+# the worst hold slack, and returns the first input that has the setup guard
+# and the cell's own delay to spare, or "" where a register, a tile, a port
+# or a fourth gate comes first.
+proc hold_side_pin {pin} {
+    global patch_setup_guard patch_hold_target patch_side_cost
+    for {set level 0} {$level < 4} {incr level} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} { return "" }
+        set master [[[sta::sta_to_db_pin [lindex $drivers 0]] getInst] getMaster]
+        if {[$master isBlock] || [$master isSequential]} { return "" }
+        set worst ""
+        set worst_hold 1e30
+        foreach input [get_pins -of_objects [get_cells -of_objects [lindex $drivers 0]] -filter "direction == input"] {
+            set hold [get_property $input slack_min]
+            if {$hold < $worst_hold} {
+                set worst $input
+                set worst_hold $hold
+            }
+        }
+        if {$worst eq "" || $worst_hold >= $patch_hold_target} { return "" }
+        if {[get_property $worst slack_max] >= $patch_setup_guard + $patch_side_cost} { return $worst }
+        set pin $worst
+    }
+    return ""
+}
+
 set left {}
 set patched {}
 for {set round 1} {$round <= $patch_rounds && [sta::worst_slack_cmd min] < $patch_hold_target * 1e-12} {incr round} {
@@ -167,9 +202,16 @@ for {set round 1} {$round <= $patch_rounds && [sta::worst_slack_cmd min] < $patc
             continue
         }
         set func_setup [expr {$mode eq "func" ? $mode_setup : [dict exists $guard $name] ? [dict get $guard $name] : $patch_setup_guard}]
+        set side ""
         if {$func_setup < $patch_setup_guard} {
-            dict set left $name [format "functional setup %.1f ps" $func_setup]
-            continue
+            if {$mode eq "func"} { set side [hold_side_pin $pin] }
+            if {$side eq ""} {
+                dict set left $name [format "functional setup %.1f ps" $func_setup]
+                continue
+            }
+            set side_setup [get_property $side slack_max]
+            set pin $side
+            set iterm [sta::sta_to_db_pin $pin]
         }
         if {$mode eq "shift" && $mode_setup < $patch_shift_setup_guard} {
             dict set left $name [format "shift setup %.1f ps" $mode_setup]
@@ -182,22 +224,29 @@ for {set round 1} {$round <= $patch_rounds && [sta::worst_slack_cmd min] < $patc
         }
         lassign [$spot getAvgXY] found x y
         set cell_name "eco_${mode}_${round}_[incr count]"
+        set load_name [get_full_name $pin]
         insert_buffer -buffer_cell $patch_cell -load_pins $pin -buffer_name $cell_name \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         # Find the new cell by its output, since its name may carry a suffix
         set inst ""
-        foreach driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getITerms] {
+        foreach driver [[[sta::sta_to_db_pin [get_pins $load_name]] getNet] getITerms] {
             if {[$driver isOutputSignal]} { set inst [$driver getInst] }
         }
         if {$inst eq "" || ![string match ${cell_name}* [$inst getName]] || [[$inst getMaster] getName] ne $patch_cell} {
-            error "no delay cell $cell_name in front of $name"
+            error "no delay cell $cell_name in front of $load_name"
         }
         join_regions
         set moved [place_on_free_sites $inst $patch_reach $wired]
         lappend added [$inst getName]
         dict set patched $name 1
-        puts [format "top: %s in front of %s (hold %.1f ps, functional setup %.1f ps), %.2f um from its spot" \
-            [$inst getName] $name $hold $func_setup $moved]
+        if {$side ne ""} {
+            dict set patched $load_name 1
+            puts [format "top: %s in front of %s on the hold path to %s (hold %.1f ps, functional setup %.1f ps there, %.1f ps at the endpoint), %.2f um from its spot" \
+                [$inst getName] $load_name $name $hold $side_setup $func_setup $moved]
+        } else {
+            puts [format "top: %s in front of %s (hold %.1f ps, functional setup %.1f ps), %.2f um from its spot" \
+                [$inst getName] $name $hold $func_setup $moved]
+        }
     }
     patch_report "$mode hold round $round, $count delay cells"
     if {!$count} break

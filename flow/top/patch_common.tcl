@@ -24,6 +24,10 @@ set patch_setup_guard 50
 set patch_shift_setup_guard 40
 set patch_rounds 4
 set patch_cell HB1xp67_ASAP7_75t_R
+# Setup slack at SS beyond the guard that a gate input behind an endpoint
+# must have for a delay cell (eco.tcl, hold_side_pin), in ps: the cell's
+# own delay with its wire
+set patch_side_cost 30
 # Slew at SS from which a functional load's net gets a buffer at its
 # driver, in ps, the setup stage's threshold for its driver swaps
 set patch_slew_limit 300

@@ -90,25 +90,45 @@ if {$step eq "merge"} {
     # wider on each side, on its layer. Giving the held net back to the
     # router instead was tried on the g1 databases: three rounds left 6, 3
     # and 3 markers, each new route meeting other held nets.
+    # A marker between two routed nets, or on one routed net alone, becomes
+    # a keep-out too: the h1 trial's second merge found 14 such markers
+    # (spacing and end-of-line on one net's own M2 and M5 segments, and
+    # corner spacing between two changed nets), which the route session
+    # reported as clean. The next round routes every changed net again, so
+    # the keep-out moves each of them. The rounds end when the check is
+    # clean, and fail when a round finds no fewer markers than the last.
     set routed [read_names $build/reports/$target.nets.txt]
     set found [changed_net_markers $routed $build/reports/${target}_check]
     set keepouts {}
-    set between {}
+    set between 0
     foreach marker $found {
         lassign $marker type layer nets box
         puts "top: check: $type on $layer at [join $box { }] um: [join $nets {, }]"
         set held [lmap name $nets { expr {[dict exists $routed $name] ? [continue] : $name} }]
-        if {![llength $held]} { lappend between $marker }
+        if {![llength $held]} { incr between }
         lassign $box x0 y0 x1 y1
-        lappend keepouts [list $layer [expr {[ord::microns_to_dbu $x0] - 40}] [expr {[ord::microns_to_dbu $y0] - 40}] \
+        set keepout [list $layer [expr {[ord::microns_to_dbu $x0] - 40}] [expr {[ord::microns_to_dbu $y0] - 40}] \
             [expr {[ord::microns_to_dbu $x1] + 40}] [expr {[ord::microns_to_dbu $y1] + 40}]]
+        if {$keepout ni $keepouts} { lappend keepouts $keepout }
     }
-    if {[llength $between]} { error "[llength $between] markers between the routed nets themselves, see ${target}_check.*.rpt" }
     if {[llength $keepouts]} {
+        set counts $build/reports/$target.marker_counts.txt
+        set last ""
+        if {[file exists $counts]} {
+            set stream [open $counts]
+            set last [lindex [split [string trim [read $stream]] \n] end]
+            close $stream
+        }
+        set stream [open $counts a]
+        puts $stream [llength $found]
+        close $stream
+        if {$last ne "" && [llength $found] >= $last} {
+            error "the check found [llength $found] markers, no fewer than the last round's $last, see ${target}_check.*.rpt"
+        }
         set stream [open $build/reports/$target.keepouts.txt a]
         foreach keepout $keepouts { puts $stream $keepout }
         close $stream
-        puts "top: [llength $keepouts] markers with held nets, kept out of the next round's route"
+        puts "top: [llength $found] markers ([expr {[llength $found] - $between}] with held nets, $between between routed nets), [llength $keepouts] boxes kept out of the next round's route"
         exit 3
     }
     puts "top: check: no marker with a routed net, over [llength [wire_boxes [dict keys $routed] 1000]] boxes"
