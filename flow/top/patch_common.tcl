@@ -77,3 +77,22 @@ proc read_names {file} {
     return $names
 }
 
+
+# Whether a box in um lies within reach um of a pin of one of the nets
+proc beside_pins {names box reach} {
+    set block [ord::get_db_block]
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {[ord::microns_to_dbu $x0] - [ord::microns_to_dbu $reach]}]
+    set y0 [expr {[ord::microns_to_dbu $y0] - [ord::microns_to_dbu $reach]}]
+    set x1 [expr {[ord::microns_to_dbu $x1] + [ord::microns_to_dbu $reach]}]
+    set y1 [expr {[ord::microns_to_dbu $y1] + [ord::microns_to_dbu $reach]}]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no net $name" }
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set r [$term getBBox]
+            if {[$r xMin] <= $x1 && [$r xMax] >= $x0 && [$r yMin] <= $y1 && [$r yMax] >= $y0} { return 1 }
+        }
+    }
+    return 0
+}

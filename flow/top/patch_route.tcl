@@ -13,6 +13,15 @@ if {$step eq "route"} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set changed [read_names $build/reports/$target.nets.txt]
+    # Held nets that earlier rounds' checks gave back to the router: their
+    # wires go, and they are routed with the changed nets
+    set freed [read_names $build/reports/$target.freed.txt]
+    foreach name [dict keys $freed] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "no freed net $name in ${target}_placed.odb" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set changed $name 1
+    }
     set stream [open $build/reports/$target.wires.tcl w]
     if {![dict size $changed]} {
         puts $stream "# No net to route: the patch stage added no cell"
@@ -27,7 +36,7 @@ if {$step eq "route"} {
         odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
         incr keepouts
     }
-    puts "top: [dict size $changed] nets to route, $held held as special wiring, $keepouts keep-outs"
+    puts "top: [dict size $changed] nets to route ([dict size $freed] of them freed held nets), $held held as special wiring, $keepouts keep-outs"
     set_routing_layers -signal $router_layers -clock $clock_layers
     set_global_routing_layer_adjustment M2-M7 0.10
     set_global_routing_layer_adjustment M8 1.0
@@ -97,21 +106,34 @@ if {$step eq "merge"} {
     # reported as clean. The next round routes every changed net again, so
     # the keep-out moves each of them. The rounds end when the check is
     # clean, and fail when a round finds no fewer markers than the last.
+    # A marker beside a routed net's pin takes no keep-out, which would
+    # block the pin's access: on the t8 run a keep-out at the A2 pin of an
+    # AOI21, between its net and the held net on the cell's A1 pin, left
+    # the next round's route with a short against it. The held net is given
+    # back to the router instead (freed), and both are routed again.
     set routed [read_names $build/reports/$target.nets.txt]
+    set freed [read_names $build/reports/$target.freed.txt]
+    foreach name [dict keys $freed] { dict set routed $name 1 }
     set found [changed_net_markers $routed $build/reports/${target}_check]
     set keepouts {}
+    set frees {}
     set between 0
     foreach marker $found {
         lassign $marker type layer nets box
         puts "top: check: $type on $layer at [join $box { }] um: [join $nets {, }]"
         set held [lmap name $nets { expr {[dict exists $routed $name] ? [continue] : $name} }]
+        set mine [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
         if {![llength $held]} { incr between }
+        if {[llength $held] && [beside_pins $mine $box 0.3]} {
+            foreach name $held { if {$name ni $frees} { lappend frees $name } }
+            continue
+        }
         lassign $box x0 y0 x1 y1
         set keepout [list $layer [expr {[ord::microns_to_dbu $x0] - 40}] [expr {[ord::microns_to_dbu $y0] - 40}] \
             [expr {[ord::microns_to_dbu $x1] + 40}] [expr {[ord::microns_to_dbu $y1] + 40}]]
         if {$keepout ni $keepouts} { lappend keepouts $keepout }
     }
-    if {[llength $keepouts]} {
+    if {[llength $found]} {
         set counts $build/reports/$target.marker_counts.txt
         set last ""
         if {[file exists $counts]} {
@@ -128,7 +150,10 @@ if {$step eq "merge"} {
         set stream [open $build/reports/$target.keepouts.txt a]
         foreach keepout $keepouts { puts $stream $keepout }
         close $stream
-        puts "top: [llength $found] markers ([expr {[llength $found] - $between}] with held nets, $between between routed nets), [llength $keepouts] boxes kept out of the next round's route"
+        set stream [open $build/reports/$target.freed.txt a]
+        foreach name $frees { puts $stream $name }
+        close $stream
+        puts "top: [llength $found] markers ([expr {[llength $found] - $between}] with held nets, $between between routed nets), [llength $keepouts] boxes kept out of the next round's route, [llength $frees] held nets beside routed pins freed"
         exit 3
     }
     puts "top: check: no marker with a routed net, over [llength [wire_boxes [dict keys $routed] 1000]] boxes"
