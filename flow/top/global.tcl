@@ -20,9 +20,13 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 foreach record $saved { put_back $record }
 
 # Buffering and sizing
-# Case analysis holds the scan enable at 0, and the resizer leaves a
-# constant net unbuffered, although it switches on the tester.
-unset_case_analysis [get_ports scan_en]
+# Case analysis holds the scan enable and the four shift clocks at 0 in
+# functional mode, and the resizer leaves a constant net unbuffered,
+# although each of them switches on the tester. On the t8 top, built with
+# the shift clocks held, each shift clock port drove its 395 um net to the
+# eight tiles unbuffered, and sign-off read 1.15 ns of slew at SS at its
+# far loads (limit 0.32 ns).
+unset_case_analysis [get_ports {scan_en scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 estimate_parasitics -placement
 repair_design
 write_db $build/5_1_global.odb

@@ -85,10 +85,13 @@ report_tns >> $build/reports/8_groute_timing_routed.rpt
 # Repair slew and capacitance on the routed estimates, with margin for the
 # extracted wires. scan_mode is held in both modes, so repair would skip its
 # net, which reached the clock muxes with 781 ps of slew at SS on the first
-# routed top; it is freed for this repair alone.
+# routed top; it is freed for this repair alone, as are the shift clocks.
+set shift_clocks [get_ports {scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 unset_case_analysis [get_ports {scan_en scan_mode scan_in[*]}]
+unset_case_analysis $shift_clocks
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 $shift_clocks
 global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_design.rpt
@@ -104,6 +107,17 @@ set added [hold_cells_at_endpoints func_hold $hold_margin 6 setup_slack $hold_se
 puts "top: [llength $added] functional hold cells on the global routes"
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_timing.rpt
+
+# Repair slew again, over the delay cells. A cell in front of an SRAM pin
+# stands at the pin's driver and drives the wire to the SRAM's edge: on the
+# t8 top 72 such HB1 cells gave 0.32 to 0.41 ns of slew at SS in sign-off.
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis $shift_clocks
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 $shift_clocks
+legalize
+global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_slew.rpt
 
 # Report the worst paths
 estimate_parasitics -global_routing
@@ -132,7 +146,7 @@ puts "top: $count input pins under $guard_reach ps of functional setup slack wri
 # An earlier report stands in when a later route wrote none, so the count
 # errs high rather than low.
 set overflow 0
-set reports [lmap name {8_groute_congestion_timing 8_groute_congestion_design 8_groute_congestion} {
+set reports [lmap name {8_groute_congestion_slew 8_groute_congestion_timing 8_groute_congestion_design 8_groute_congestion} {
     expr {[file exists $build/reports/$name.rpt] ? "$build/reports/$name.rpt" : [continue]}
 }]
 foreach report [lrange $reports 0 0] {

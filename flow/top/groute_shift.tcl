@@ -205,6 +205,14 @@ puts "top: $left endpoints left under 0 ps of shift hold with the route margin"
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_shift.rpt
 
+# Repair slew over the delay cells, which may drive a long wire from an
+# SRAM pin's driver (as in the functional stage)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+legalize
+global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_shift_slew.rpt
+
 # Report the worst paths
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -format full_clock_expanded > $build/reports/8_groute_shift_timing.rpt
@@ -219,8 +227,11 @@ report_hold "shift mode repaired"
 set stream [open $build/reports/8_groute_overflow.txt]
 set overflow [string trim [read $stream]]
 close $stream
-if {[file exists $build/reports/8_groute_congestion_shift.rpt]} {
-    set stream [open $build/reports/8_groute_congestion_shift.rpt]
+set last [lindex [lmap name {8_groute_congestion_shift_slew 8_groute_congestion_shift} {
+    expr {[file exists $build/reports/$name.rpt] ? "$build/reports/$name.rpt" : [continue]}
+}] 0]
+if {$last ne ""} {
+    set stream [open $last]
     set overflow 0
     foreach {-> count} [regexp -all -inline {overflow:(\d+)} [read $stream]] { incr overflow $count }
     close $stream

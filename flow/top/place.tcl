@@ -12,10 +12,10 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # Port buffers and repair
-# Case analysis holds the scan enable and the scan inputs in functional mode,
-# and the resizer leaves constant nets unbuffered, although they switch on
-# the tester.
-unset_case_analysis [get_ports {scan_en scan_in[*]}]
+# Case analysis holds the scan enable, the scan inputs and the shift clocks
+# in functional mode, and the resizer leaves constant nets unbuffered,
+# although they switch on the tester.
+unset_case_analysis [get_ports {scan_en scan_in[*] scan_clk0 scan_clk1 scan_clk2 scan_clk3}]
 buffer_ports
 estimate_parasitics -placement
 repair_design

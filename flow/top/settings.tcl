@@ -185,8 +185,11 @@ set hold_setup_guard 30
 # and a pin that it leaves out counts as having this much
 set guard_reach 400
 
-# Slew and capacitance margins of repair_design, in percent
-set slew_margin 20
+# Slew and capacitance margins of repair_design, in percent. Sign-off read
+# up to 0.333 ns of slew at SS (limit 0.32 ns) on 64 to 68 um write-data
+# nets to the SRAMs of the t8 top, which the global routes' estimate had
+# kept under 0.256 ns, 20% below the limit; 30% leaves 0.224 ns.
+set slew_margin 30
 set cap_margin 20
 
 # Delay cells that hold repair may use. The platform bars every *xp* cell,
