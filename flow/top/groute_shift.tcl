@@ -208,8 +208,8 @@ global_route -end_incremental -congestion_report_file $build/reports/8_groute_co
 # Repair slew over the delay cells, which may drive a long wire from an
 # SRAM pin's driver (as in the functional stage)
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_shift_slew.rpt
 
