@@ -206,8 +206,9 @@ legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_shift.rpt
 
 # Repair slew over the delay cells, which may drive a long wire from an
-# SRAM pin's driver (as in the functional stage)
-estimate_parasitics -global_routing
+# SRAM pin's driver (as in the functional stage), on placement estimates
+# (EST-0104 on the global routes' own)
+estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 legalize
