@@ -111,14 +111,16 @@ global_route -end_incremental -congestion_report_file $build/reports/8_groute_co
 # Repair slew again, over the delay cells. A cell in front of an SRAM pin
 # stands at the pin's driver and drives the wire to the SRAM's edge: on the
 # t8 top 72 such HB1 cells gave 0.32 to 0.41 ns of slew at SS in sign-off.
-# The resizer reads placement estimates here: with the global routes' own,
-# inside the router's incremental mode or after it, it stopped with
-# EST-0104 (inconsistent parasitics state) on the t9 run.
+# The resizer reads placement estimates here, inside the router's
+# incremental mode as the hold cells do: with the global routes' estimates
+# it stopped with EST-0104 (inconsistent parasitics state) on the t9 run,
+# and with the incremental mode started after it, the legalizer crashed in
+# the router's callback on the new nets.
 estimate_parasitics -placement
+global_route -start_incremental
 unset_case_analysis $shift_clocks
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 $shift_clocks
-global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_slew.rpt
 

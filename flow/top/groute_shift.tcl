@@ -209,8 +209,8 @@ global_route -end_incremental -congestion_report_file $build/reports/8_groute_co
 # SRAM pin's driver (as in the functional stage), on placement estimates
 # (EST-0104 on the global routes' own)
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 legalize
 global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_shift_slew.rpt
 
