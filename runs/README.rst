@@ -394,3 +394,25 @@ commit is the one whose sources the run read.
      - 2,753 and 1,343 hold cells on the global routes
      - d63e33f with the hold changes
      - top_hold.rst
+   * - patch keep-out rounds for every marker, and the hold path's own gate input (h6 rounds and h7 session, on the g1 databases)
+     - elbaite_tq
+     - patch route rounds 2 to 4; functional patch session
+     - +16.1
+     - 0
+     - +10.0 (FF, after the functional patch)
+     - 0
+     - check markers 108, 11, 4, 3
+     - 25 delay cells, one on a gate input
+     - e139cb8
+     - top_hold.rst
+   * - top from synthesis on the seventh tile layout, to GDS and sign-off (t8)
+     - elbaite_tq
+     - whole sign-off run: SIGNOFF FAIL, failed electrical (127 pins over 0.32 ns of slew), open placement and macros (tool rows)
+     - +18.3
+     - 0
+     - +4.1 (FF)
+     - 0
+     - drc passed; routing 0 violations; patch check 33, 4, 0 markers
+     - 140,878 instances
+     - b60e12f (stages to global route at 1d20856, same inputs)
+     - top_layout.rst

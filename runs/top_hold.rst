@@ -305,3 +305,43 @@ form that built the g1 top, it:
 - writes the placed database and the list of nets to route, and leaves the
   routing to ``patch_route.tcl``. Its insertion step replaces the patch
   stage's own, and ``patch.tcl`` keeps only the guard session.
+
+Keep-out rounds and the hold path's own input (h6 rounds, h7 session)
+---------------------------------------------------------------------
+
+Two changes to the patch stage were tried on the h1 trial's databases
+(g1 run, sixth tile layout) before the t8 top used them (flow at e139cb8).
+
+The merge now turns every marker of its check into a keep-out for the next
+round, those between two routed nets and those on one routed net alone
+included, and the rounds fail when a round finds no fewer markers than the
+one before. Each round routes every changed net again (217 nets, 4
+threads beside the t8 route)::
+
+    round 1 merge: 108 markers (94 with held nets, 14 between routed nets), 100 boxes kept out
+    round 2 merge: 11 markers (11 with held nets, 0 between routed nets), 11 boxes kept out
+    round 3 merge: 4 markers (4 with held nets, 0 between routed nets), 4 boxes kept out
+
+The 14 markers between routed nets did not come back once they were kept
+out. Each round took about 35 minutes at 4 threads.
+
+An endpoint without the setup room for a delay cell can now take the cell
+on a gate input behind it that only its hold path crosses
+(``hold_side_pin`` in ``flow/top/eco.tcl``). The stage walks back from the
+endpoint through the gates that drive it, along the input with the worst
+hold slack, and takes the first input that keeps the 50 ps guard plus
+30 ps for the cell. The release ports' data registers are such endpoints:
+their hold path at FF runs from ``release_ready`` through the port's NOR2
+into the A2 input of an AOI21, and their setup path at SS comes through
+the AOI21's other inputs (read on the t8 global routes, ``diag`` session:
+setup through an OR2x4 and an OA211 into the AOI21, hold through the
+NOR2). The functional patch session on the h1 databases (h7) then gave:
+
+=====================================  ==========  ==========
+figure                                 h1 trial    h7 session
+=====================================  ==========  ==========
+delay cells                            24          25
+on a gate input behind the endpoint    0           1 (``_33522_/A2``, endpoint setup 47.6 ps)
+functional hold at FF after the patch  +0.6 ps     +10.0 ps
+worst functional setup at SS           +16.1 ps    +16.1 ps
+=====================================  ==========  ==========
