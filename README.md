@@ -39,7 +39,7 @@ both modes at both corners, and every own check passes on the t8 top.
 RTL freeze is declared at commit cdc147e. The top's die is 386.640 x
 300.780 um, 116,294 um2, and the tile's 95.040 x 133.920 um, 12,727.8 um2.
 
-The flow at 88aeff1 frees the shift clocks for the resizer at placement
+The flow at da205bd frees the shift clocks for the resizer at placement
 and global route, repairs slew again after the hold cells of both
 global-route stages, and takes a 30% slew margin. The next top run (t9)
 is built with it; no figure in this README comes from it.
@@ -102,7 +102,7 @@ The open items are listed in `signoff/pending`.
   judged by `signoff` alone, and the t8 top missed it on 127 pins (the
   shift clock nets, which the functional constraints hold at 0 so that the
   resizer skipped them, and delay cells in front of SRAM pins). The flow at
-  88aeff1 and later repairs both; no run of it has reached sign-off yet.
+  da205bd and later repairs both; no run of it has reached sign-off yet.
 - The tile's late event rises again each time a late entry becomes the
   head after one that is not late, so one stall can count many times (13
   to 17 events in the tile testbench's `sweep` run); the specification
