@@ -277,7 +277,7 @@ $(TOP_BUILD)/stamps/9_eco_patch.sum: $(TOP_BUILD)/9_eco_patch_placed.odb $(TOP_R
 	$(call top_stamp)
 
 $(TOP_BUILD)/9_eco_patch.odb: $(TOP_BUILD)/stamps/9_eco_patch.sum
-	@rm -f $(TOP_BUILD)/reports/9_eco_patch.keepouts.txt $(TOP_BUILD)/reports/9_eco_patch.marker_counts.txt $(TOP_BUILD)/reports/9_eco_patch.freed.txt
+	@rm -f $(TOP_BUILD)/reports/9_eco_patch.keepouts.txt $(TOP_BUILD)/reports/9_eco_patch.marker_counts.txt $(TOP_BUILD)/reports/9_eco_patch.freed.txt $(TOP_BUILD)/reports/9_eco_patch.reroute.txt
 	@round=1; while :; do \
 	  echo "top: patch route and check, round $$round"; \
 	  TOP_PATCH_STEP=route $(TOP_OPENROAD) -exit $(TOP_ROOT)/flow/top/patch_route.tcl > $(TOP_BUILD)/logs/9_eco_patch_route_$$round.log 2>&1 \

@@ -13,14 +13,36 @@ if {$step eq "route"} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set changed [read_names $build/reports/$target.nets.txt]
-    # Held nets that earlier rounds' checks gave back to the router: their
-    # wires go, and they are routed with the changed nets
+    # Held nets that earlier rounds' checks gave back to the router are
+    # routed with the changed nets
     set freed [read_names $build/reports/$target.freed.txt]
     foreach name [dict keys $freed] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} { error "no freed net $name in ${target}_placed.odb" }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$block findNet $name] eq "NULL"} { error "no freed net $name in ${target}_placed.odb" }
         dict set changed $name 1
+    }
+    # After the first round, only the nets that the last check named, and
+    # newly freed ones, are routed again. The others keep the last round's
+    # wires and are held with the rest, so that each round changes only
+    # the wires around its markers: on the h1 databases, routing every
+    # changed net again each round left 108, 11, 4 and 3 markers.
+    set reroute [read_names $build/reports/$target.reroute.txt]
+    set kept {}
+    if {[dict size $reroute]} {
+        set stream [open $build/reports/$target.wires.tcl]
+        foreach line [split [read $stream] \n] {
+            if {$line eq "" || [string match #* $line]} continue
+            lassign $line name records
+            if {[dict exists $changed $name] && ![dict exists $reroute $name]} { dict set kept $name $records }
+        }
+        close $stream
+        dict for {name records} $kept { wire_from_records [$block findNet $name] $records }
+    }
+    set routing {}
+    foreach name [dict keys $changed] {
+        if {[dict exists $kept $name]} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        dict set routing $name 1
     }
     set stream [open $build/reports/$target.wires.tcl w]
     if {![dict size $changed]} {
@@ -28,7 +50,7 @@ if {$step eq "route"} {
         close $stream
         exit
     }
-    set held [hold_as_special $changed]
+    set held [hold_as_special $routing]
     clear_access_points
     set keepouts 0
     foreach name [dict keys [read_names $build/reports/$target.keepouts.txt]] {
@@ -36,7 +58,7 @@ if {$step eq "route"} {
         odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
         incr keepouts
     }
-    puts "top: [dict size $changed] nets to route ([dict size $freed] of them freed held nets), $held held as special wiring, $keepouts keep-outs"
+    puts "top: [dict size $routing] nets to route of [dict size $changed] ([dict size $freed] of them freed held nets), $held held as special wiring, $keepouts keep-outs"
     set_routing_layers -signal $router_layers -clock $clock_layers
     set_global_routing_layer_adjustment M2-M7 0.10
     set_global_routing_layer_adjustment M8 1.0
@@ -54,12 +76,16 @@ if {$step eq "route"} {
     if {$markers} { error "the route of the changed nets left $markers violations, see ${target}_drc.rpt" }
     puts $stream "# The changed nets' wires as routed around the held ones, written by the patch stage's route session"
     foreach name [dict keys $changed] {
+        if {[dict exists $kept $name]} {
+            puts $stream [list $name [dict get $kept $name]]
+            continue
+        }
         set net [$block findNet $name]
         if {[$net getWire] eq "NULL"} { error "the router left $name without a wire" }
         puts $stream [list $name [wire_records $net]]
     }
     close $stream
-    puts "top: [dict size $changed] nets routed with 0 router violations, their wires in $target.wires.tcl"
+    puts "top: [dict size $routing] nets routed with 0 router violations, [dict size $kept] kept from the last round, their wires in $target.wires.tcl"
     exit
 }
 
@@ -105,7 +131,7 @@ if {$step eq "merge"} {
     # corner spacing between two changed nets), which the route session
     # reported as clean. The next round routes every changed net again, so
     # the keep-out moves each of them. The rounds end when the check is
-    # clean, and fail when a round finds no fewer markers than the last.
+    # clean.
     # A marker beside a routed net's pin takes no keep-out, which would
     # block the pin's access: on the t8 run a keep-out at the A2 pin of an
     # AOI21, between its net and the held net on the cell's A1 pin, left
@@ -114,9 +140,11 @@ if {$step eq "merge"} {
     set routed [read_names $build/reports/$target.nets.txt]
     set freed [read_names $build/reports/$target.freed.txt]
     foreach name [dict keys $freed] { dict set routed $name 1 }
-    set found [changed_net_markers $routed $build/reports/${target}_check]
+    # A marker in two windows' overlap is reported twice, and counts once
+    set found [lsort -unique [changed_net_markers $routed $build/reports/${target}_check]]
     set keepouts {}
     set frees {}
+    set rerouted {}
     set between 0
     foreach marker $found {
         lassign $marker type layer nets box
@@ -124,6 +152,7 @@ if {$step eq "merge"} {
         set held [lmap name $nets { expr {[dict exists $routed $name] ? [continue] : $name} }]
         set mine [lmap name $nets { expr {[dict exists $routed $name] ? $name : [continue]} }]
         if {![llength $held]} { incr between }
+        foreach name $mine { if {$name ni $rerouted} { lappend rerouted $name } }
         if {[llength $held] && [beside_pins $mine $box 0.3]} {
             foreach name $held { if {$name ni $frees} { lappend frees $name } }
             continue
@@ -134,24 +163,32 @@ if {$step eq "merge"} {
         if {$keepout ni $keepouts} { lappend keepouts $keepout }
     }
     if {[llength $found]} {
+        # The rounds fail when two rounds in a row find no fewer markers than
+        # the round before each: on the t9 run a round that routed freed
+        # nets found 11 markers after 10 and 6, one net alone giving seven
         set counts $build/reports/$target.marker_counts.txt
-        set last ""
+        set earlier {}
         if {[file exists $counts]} {
             set stream [open $counts]
-            set last [lindex [split [string trim [read $stream]] \n] end]
+            set earlier [split [string trim [read $stream]] \n]
             close $stream
         }
         set stream [open $counts a]
         puts $stream [llength $found]
         close $stream
-        if {$last ne "" && [llength $found] >= $last} {
-            error "the check found [llength $found] markers, no fewer than the last round's $last, see ${target}_check.*.rpt"
+        set all [concat $earlier [llength $found]]
+        if {[llength $all] >= 3 && [lindex $all end] >= [lindex $all end-1] && [lindex $all end-1] >= [lindex $all end-2]} {
+            error "the check found [join [lrange $all end-2 end] {, }] markers in the last three rounds, see ${target}_check.*.rpt"
         }
         set stream [open $build/reports/$target.keepouts.txt a]
         foreach keepout $keepouts { puts $stream $keepout }
         close $stream
         set stream [open $build/reports/$target.freed.txt a]
         foreach name $frees { puts $stream $name }
+        close $stream
+        set stream [open $build/reports/$target.reroute.txt w]
+        puts $stream "# Routed nets that the last check named, written by the patch stage's merge session"
+        foreach name $rerouted { puts $stream $name }
         close $stream
         puts "top: [llength $found] markers ([expr {[llength $found] - $between}] with held nets, $between between routed nets), [llength $keepouts] boxes kept out of the next round's route, [llength $frees] held nets beside routed pins freed"
         exit 3
