@@ -416,3 +416,14 @@ commit is the one whose sources the run read.
      - 140,878 instances
      - b60e12f (stages to global route at 1d20856, same inputs)
      - top_layout.rst
+   * - top with the slew repairs and the patch route's narrower later rounds (t9)
+     - elbaite_tq
+     - whole sign-off run: SIGNOFF FAIL, failed electrical (9 pins over 0.32 ns of slew at SS), open placement and macros (tool rows)
+     - +15.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - patch check 9, 3, 12, 2, 1, 0 markers
+     - 140,816 instances
+     - 6e50e83 (the stages before the patch at da205bd, same inputs)
+     - top_layout.rst

@@ -1,18 +1,18 @@
 name,figure,value
 elbaite_tq,bench_inserts_per_kcycle,994
-elbaite_tq,cell_area_um2,6780.02
+elbaite_tq,cell_area_um2,6680.34
 elbaite_tq,core_area_um2,116085
 elbaite_tq,die_area_um2,116294
 elbaite_tq,excepted_endpoints,378
 elbaite_tq,exceptions,18
-elbaite_tq,hold_slack_ns,0.004088
+elbaite_tq,hold_slack_ns,0.009175
 elbaite_tq,max_delays_ns,3.111
 elbaite_tq,period_ns,1.111
-elbaite_tq,power_mw,170.992
-elbaite_tq,setup_slack_ns,0.018304
+elbaite_tq,power_mw,171.005
+elbaite_tq,setup_slack_ns,0.015457
 elbaite_tq,synth_cells,32654
 elbaite_tq,timed_endpoints,44990
-elbaite_tq,wire_length_um,551735
+elbaite_tq,wire_length_um,556833
 tq_shard,bench_inserts_per_kcycle,994
 tq_shard,cell_area_um2,5405.86
 tq_shard,core_area_um2,12481.6

@@ -41,8 +41,14 @@ RTL freeze is declared at commit cdc147e. The top's die is 386.640 x
 
 The flow at da205bd frees the shift clocks for the resizer at placement
 and global route, repairs slew again after the hold cells of both
-global-route stages, and takes a 30% slew margin. The next top run (t9)
-is built with it; no figure in this README comes from it.
+global-route stages, and takes a 30% slew margin; from 6e50e83 the patch
+route's later rounds route again only the nets that the last check
+named. The top built with it (t9 run, flow at 6e50e83) gave
+`SIGNOFF FAIL elbaite_tq (not signed off): 26 passed; failed: electrical; open: placement, macros`: the slew misses fell from 127 pins to 9, at SS only
+(worst 0.426 ns), all on the patch stage's own delay cells in front of
+SRAM write-data pins, which the patch session never checks for slew.
+Timing passes in both modes: functional setup +15.5 ps at SS, hold +17.3 ps at SS and +9.2 ps at FF; shift setup +420.3 ps at SS, hold +10.1 ps at FF; routing 0 violations, drc and lvs passed, IR VDD 0.959%, VSS 0.929%, 171 mW. Flat timing and the own checks were not run on t9;
+the figures in the table below are t8's.
 
 ![routed top, tiles and notch SRAMs](doc/images/elbaite_tq_routed.png)
 
