@@ -50,7 +50,7 @@ SRAM write-data pins, which the patch session never checks for slew.
 Timing passes in both modes: functional setup +15.5 ps at SS, hold +17.3 ps at SS and +9.2 ps at FF; shift setup +420.3 ps at SS, hold +10.1 ps at FF; routing 0 violations, drc and lvs passed, IR VDD 0.959%, VSS 0.929%, 171 mW. Flat timing and the own checks were not run on t9;
 the figures in the table below are t8's.
 
-![routed top, tiles and notch SRAMs](doc/images/elbaite_tq_routed.png)
+![routed top (t9 run), tiles and notch SRAMs](doc/images/elbaite_tq_routed.png)
 
 What is closed and what is open, with the run behind each figure:
 
@@ -59,7 +59,7 @@ What is closed and what is open, with the run behind each figure:
 | tile sign-off | `SIGNOFF PASS tq_shard: 27 passed` on the seventh layout: setup +20.7 ps at SS (TNS 0), hold +2.2 ps at SS and +5.5 ps at FF; shift setup +1,001 ps, hold +7.4 ps at FF; 0 router violations, drc passed, IR 0.19% at 15.47 mW; recorded in runs/signoff.csv | seventh layout, flow at 4a0d789, RTL at 6b4c49c, whole sign-off run with `--record` (runs/tile_layout.rst) |
 | tile layout to GDS | one detailed route with 0 router violations; repair margins before routing in ps (setup 10 ps, 60 ps on the global routes, hold 10 ps), so the ECO stages found nothing to mend on the extracted wires (func hold +2.3 ps, shift hold +7.4 ps); fill, GDS, LEF abstract with the L outline, Liberty views of both modes a corner (each checked for both modes' arcs), netlist, chain file | seventh layout |
 | top layout to GDS | t8 run from synthesis on the seventh tile layout's views of both modes: LVT taps in every row, notch leaf buffers inside their notch regions, port registers balanced at the tree stage, shift clocks balanced to the tiles, hold of both modes repaired by delay cells on the global routes (2,593 functional, 1,157 shift-mode), global route without overflow, one detailed route (1 router marker, moved by the patch), 63 threshold swaps for setup on the extracted route, a hold patch of 86 functional and 1 shift delay cells on free sites (52 on a gate input behind a release-port register whose own setup room was short) and 29 slew buffers, their nets routed alone around the other nets held as they are, three rounds of the router's check with keep-outs and freed nets (33, 4, 0 markers); fill, GDS merged with the tile's, 188 chain definitions; 140,878 instances | t8 run, flow at b60e12f (runs/top_layout.rst) |
-| top sign-off | failed: `SIGNOFF FAIL elbaite_tq (not signed off): 26 passed; failed: electrical; open: placement, macros` on the t8 top; passed lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, grid, routing (0 violations), power (171.0 mW), ir (VDD 0.964%, VSS 0.925%), drc (258 rules), lvs, corners, parasitics, sdc, constrained (19 of 19, shift mode judged into the tiles), exceptions, slack (functional setup +18.3 ps at SS, hold +13.9 ps at SS and +4.1 ps at FF; shift setup +53.0 ps at SS, hold +4.1 ps at FF), clocks (port skew 32.5 ps at SS), levels, goals; electrical failed on slew (127 pins over 0.32 ns at SS, worst 1.152 ns, on the shift clock nets and on delay cells in front of SRAM pins); macros and placement open (limits of the check for an L-shaped block) | t8 run, whole sign-off run with `--record` (runs/signoff.csv) |
+| top sign-off | failed: `SIGNOFF FAIL elbaite_tq (not signed off): 26 passed; failed: electrical; open: placement, macros` on the t8 top; passed lock, design, bench, coverage, mutants, gatesim, size, structure, equiv, rtl, crossings, grid, routing (0 violations), power (171.0 mW), ir (VDD 0.964%, VSS 0.925%), drc (258 rules), lvs, corners, parasitics, sdc, constrained (19 of 19, shift mode judged into the tiles), exceptions, slack (functional setup +18.3 ps at SS, hold +13.9 ps at SS and +4.1 ps at FF; shift setup +53.0 ps at SS, hold +4.1 ps at FF), clocks (port skew 32.5 ps at SS), levels, goals; electrical failed on slew (127 pins over 0.32 ns at SS, worst 1.152 ns, on the shift clock nets and on delay cells in front of SRAM pins); macros and placement open (limits of the check for an L-shaped block) | t8 run, whole sign-off run with `--record` (runs/signoff.csv now holds the later t9 run's figures) |
 | RTL | bench passes all 12 runs at both levels and the tile's late-event testbench its 2 runs; coverage 100% of lines and branches at both levels; mutants caught: tile 30 of 30 and 19 of 20 in control logic (survivor 106, a state that the spill rules exclude, asserted never to occur by `make assert-sim`, 12 of 12 runs pass), top 30 of 30 and 20 of 20 | tile: whole sign-off run, seventh layout; top: whole sign-off run, t8 run (bench, coverage 476 of 476 lines and 244 of 244 branches, mutants); make assert-sim on 614b67f (RTL and benches as at 1a6a689) |
 | RTL freeze | declared at cdc147e | |
 | hand-off views | `make handoff` writes the top's GDS, LEF abstract, Liberty of each corner (functional, and shift at SS and FF), ports-only SDC, netlists and SPEF of both levels, 188 chain definitions, databases and the IR results of both modes with their activity, and reads every view back; built from the g1 top: 51 files, 18 read-backs pass | runs/handoff.rst, doc/integration.rst |
