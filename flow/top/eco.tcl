@@ -141,7 +141,8 @@ if {$mode eq "func"} {
 # A tile's input takes its cell at the pin. An SRAM pin takes it at the
 # pin's driver, among the write-data registers and their buffers, since the
 # SRAM's edge has no rows: on the g1 run wd_in[37] of shard 3 kept +6.8 ps
-# of shift-mode hold at FF because this stage refused SRAM pins.
+# of shift-mode hold at FF because this stage refused SRAM pins. There a
+# strong buffer follows the delay cell and drives the wire to the pin.
 unset_dont_use [get_lib_cells */$patch_cell]
 
 # The hold path's own branch, behind an endpoint without setup room
@@ -176,6 +177,26 @@ proc hold_side_pin {pin} {
         set pin $worst
     }
     return ""
+}
+
+# A strong buffer in front of load pins, at a spot, kept clear of every
+# held M2 wire, since a wire across the buffer left its output pin no
+# access on the h1 trial
+proc drive_buffer {loads name x y} {
+    global patch_drive_buffer patch_reach wired
+    set load_name [get_full_name [lindex $loads 0]]
+    insert_buffer -buffer_cell $patch_drive_buffer -load_pins $loads -buffer_name $name \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set inst ""
+    foreach driver [[[sta::sta_to_db_pin [get_pins $load_name]] getNet] getITerms] {
+        if {[$driver isOutputSignal]} { set inst [$driver getInst] }
+    }
+    if {$inst eq "" || ![string match ${name}* [$inst getName]] || [[$inst getMaster] getName] ne $patch_drive_buffer} {
+        error "no drive buffer $name in front of $load_name"
+    }
+    join_regions
+    place_on_free_sites $inst $patch_reach $wired 0
+    return $inst
 }
 
 set left {}
@@ -221,6 +242,10 @@ for {set round 1} {$round <= $patch_rounds && [sta::worst_slack_cmd min] < $patc
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock] && [$master getName] ne $tile_master} {
             foreach other [[$iterm getNet] getITerms] { if {[$other isOutputSignal]} { set spot $other } }
+            if {$func_setup < $patch_setup_guard + $patch_side_cost} {
+                dict set left $name [format "functional setup %.1f ps, under the guard and the drive buffer's cost" $func_setup]
+                continue
+            }
         }
         lassign [$spot getAvgXY] found x y
         set cell_name "eco_${mode}_${round}_[incr count]"
@@ -239,6 +264,11 @@ for {set round 1} {$round <= $patch_rounds && [sta::worst_slack_cmd min] < $patc
         set moved [place_on_free_sites $inst $patch_reach $wired]
         lappend added [$inst getName]
         dict set patched $name 1
+        if {$spot ne $iterm} {
+            set drive [drive_buffer [get_pins $load_name] "eco_${mode}_drive_${round}_$count" $x $y]
+            lappend added [$drive getName]
+            puts [format "top: %s drives %s behind %s" [$drive getName] $load_name [$inst getName]]
+        }
         if {$side ne ""} {
             dict set patched $load_name 1
             puts [format "top: %s in front of %s on the hold path to %s (hold %.1f ps, functional setup %.1f ps there, %.1f ps at the endpoint), %.2f um from its spot" \
@@ -254,6 +284,28 @@ for {set round 1} {$round <= $patch_rounds && [sta::worst_slack_cmd min] < $patc
 dict for {name why} $left {
     puts [format "top: %s left at %.1f ps of hold: %s" $name [get_property [get_pins $name] slack_min] $why]
 }
+
+# Check the slew of the new cells' own nets at SS
+# On the t9 run the slew check ran only before the delay cells went in, and
+# nine pins of the cells' nets missed the limit in sign-off. A delay cell
+# whose output is still over the slew threshold gets a drive buffer beside
+# it in front of every load.
+set drives 0
+foreach inst_name $added {
+    set inst [$block findInst $inst_name]
+    if {[[$inst getMaster] getName] ne $patch_cell} continue
+    set output [get_pins $inst_name/Y]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    set slew 0
+    foreach load $loads { set slew [expr {max($slew, [get_property $load slew_max])}] }
+    puts [format "top: %s drives %d loads at %.1f ps of slew at SS" $inst_name [llength $loads] $slew]
+    if {$slew < $patch_slew_limit} continue
+    lassign [[sta::sta_to_db_pin $output] getAvgXY] found x y
+    set drive [drive_buffer $loads "eco_${mode}_slew_drive_[incr drives]" $x $y]
+    lappend added [$drive getName]
+    puts [format "top: %s drives the loads of %s (%.1f ps at SS)" [$drive getName] $inst_name $slew]
+}
+puts "top: $drives delay cells over $patch_slew_limit ps of slew took a drive buffer"
 report_hold "$mode mode patched"
 
 # Hand the functional cells' cost on to the shift-mode session

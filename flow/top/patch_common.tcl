@@ -32,6 +32,10 @@ set patch_side_cost 30
 # driver, in ps, the setup stage's threshold for its driver swaps
 set patch_slew_limit 300
 set patch_slew_buffer BUFx6f_ASAP7_75t_L
+# The buffer that drives an SRAM pin's wire behind its delay cell: the
+# delay cell stands at the pin's driver, and an HB1xp67 there drove the 47
+# to 80 um wire to the pin at 0.33 to 0.43 ns at SS on the t9 run
+set patch_drive_buffer BUFx4f_ASAP7_75t_R
 # How far from its pin a delay cell may stand, in um: a tile's scan input
 # lies on the tile's edge, and the nearest rows may be in the next notch or
 # the spine
