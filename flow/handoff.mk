@@ -110,6 +110,12 @@ $(H)/gds/elbaite_tq.gds: $(wildcard $(HANDOFF_TOP)/final/6_final.gds)
 	@mv $@.partial $@
 	$(call handoff_origin,copy of $(abspath $(HANDOFF_TOP))/final/6_final.gds dated $$(date -u -r $(HANDOFF_TOP)/final/6_final.gds +%Y-%m-%dT%H:%MZ))
 
+# Bump feed points: the top flow's own, written when they are missing from the flow's folder
+$(HANDOFF_TOP)/bumps.tsv:
+	@if [ "$(abspath $(HANDOFF_TOP))" != "$(abspath $(BUILD))/elbaite_tq" ]; then \
+	  echo "handoff: $(HANDOFF_TOP) holds no bumps.tsv"; exit 1; fi
+	$(MAKE) --no-print-directory top-bumps
+
 # Parasitics: sign-off's own, extracted here only when a sign-off folder has none
 define handoff_spef
 $(H)/spef/$(1)_$(2).spef: $(wildcard $(3)/parasitics/$(call handoff_tag,$(2)).spef)

@@ -87,7 +87,10 @@ own-shift-ir-tile:
 	  SHIFT_TILE_NETLIST=$(OWN_TILE_NETLIST) SHIFT_TILE_CHAINS=$(OWN_TILE_CHAINS)
 	$(call shift_ir_run,tq_shard,SHIFT_IR_DB=$(OWN_TILE_DB) SHIFT_IR_VCD=$(SIM_BUILD)/shift/tile/shift.vcd)
 
+# The top's bump feed points are written by the top flow from its grid,
+# when the run takes the build folder's own
 own-shift-ir-top:
+	$(if $(filter $(BUILD)/elbaite_tq/bumps.toml,$(OWN_TOP_BUMPS)),$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-bumps)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) shift-sim-top SHIFT_VCD=1 \
 	  SHIFT_TOP_NETLIST=$(OWN_TOP_NETLIST) SHIFT_TOP_CHAINS=$(OWN_TOP_CHAINS) \
 	  SHIFT_TILE_NETLIST=$(OWN_TILE_NETLIST) SHIFT_TILE_CHAINS=$(OWN_TILE_CHAINS)
