@@ -427,3 +427,14 @@ commit is the one whose sources the run read.
      - 140,816 instances
      - 6e50e83 (the stages before the patch at da205bd, same inputs)
      - top_layout.rst
+   * - top with drive buffers behind the patch's SRAM-pin delay cells (t10)
+     - elbaite_tq
+     - patch to GDS; sign-off run stopped by the out-of-memory killer after 21 checks (electrical passed, worst slew 0.289 ns), no verdict; own checks pass (shift IR after 1547555)
+     - +7.0 (flat)
+     - 0
+     - +7.4 (FF, flat)
+     - 0
+     - patch check 9, 3, 12, 2, 1, 0 markers
+     - 140,838 instances
+     - bc01ce6 (the stages before the patch the same as t9's)
+     - top_layout.rst
