@@ -39,7 +39,9 @@ ci: ci-function ci-flow ci-early
 signoff-tile: tile-gds tile-views
 	signoff run signoff/tq_shard.toml -j $(NUM_CORES)
 
-signoff-top: signoff-tile top-gds top-views
+# The top reads the tile's views; the tile's own sign-off is signoff-tile,
+# which make signoff runs once before this
+signoff-top: tile-gds tile-views top-gds top-views
 	signoff run signoff/elbaite_tq.toml -j $(NUM_CORES)
 
 signoff:
