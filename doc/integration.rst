@@ -11,11 +11,12 @@ meet its port budgets, shift its scan chains and feed its supply. What the
 ports and registers do is given in the interface guide (Elbaite-TQ interface
 guide), and the design behind them in the specification.
 
-The block is not signed off. Every figure in this guide comes from the g1
-run (the top routed with the flow at commit 8ab3bd6 on the sixth tile
-layout) and from the hand-off views built from it. A later closure run will
-replace them, and they stand only in the tables of this guide and in the
-run record of the hand-off.
+This guide describes release 1.0. Its tile is signed off, and the top's
+sign-off is open only on two checks that the ``signoff`` command can't
+judge on an L-shaped tile (section Known limits). Every figure in this
+guide comes from the release run (``make signoff`` in a clean checkout at
+commit 1547555, the top built from its RTL with the same stage inputs) and
+from the hand-off views that ``make handoff`` built from it.
 
 Hand-off files
 --------------
@@ -136,9 +137,12 @@ as a sink with this insertion delay, early to late with the 5% derates:
 ==========================  ==============  ==============  ==============
 arrival at the register     slow            typical         fast
 ==========================  ==============  ==============  ==============
-``core_clk``                809.8-933.1 ps  591.3-678.4 ps  467.2-533.0 ps
-``hclk``                    90.4-109.9 ps   66.8-80.1 ps    53.7-63.8 ps
-``scan_clk0``, shift mode   681.6-777.0 ps                  359.4-408.9 ps
+``core_clk``                747.2-859.4 ps  547.2-629.7 ps  436.0-497.1 ps
+``hclk``                    96.1-116.5 ps   72.5-86.6 ps    59.2-70.2 ps
+``scan_clk0``, shift mode   511.1-588.9 ps                  292.9-335.6 ps
+``scan_clk1``, shift mode   655.4-754.5 ps                  387.5-443.2 ps
+``scan_clk2``, shift mode   563.3-649.9 ps                  300.1-344.3 ps
+``scan_clk3``, shift mode   651.7-747.0 ps                  382.2-437.3 ps
 ==========================  ==============  ==============  ==============
 
 These arrivals are measured from the clock pin with no driver in front of
@@ -225,12 +229,14 @@ the budgets count from, the late arrival in a maximum delay and the early
 one in a minimum delay, so one file serves one corner. Use them to time the block's netlist and SPEF in
 your context, or to check your own paths against the block's budgets.
 
-With no driver in front of the inputs, hold at the input registers comes
-out short in the view sessions (-16.2 ps at slow, on ``release_ready[4]``,
-and -7.4 ps at fast), while sign-off, with its ``BUFx4`` drivers, reads a
-worst hold of +9.2 ps and +2.5 ps over the whole block. Your drivers and
-wires into the block must give at least the delay that the views' hold
-arcs ask for.
+With no driver in front of the inputs, the view sessions read a worst
+hold of +17.3 ps at slow, +14.2 ps at typical and +7.5 ps at fast in
+functional mode, and +17.3 ps and +10.1 ps in shift mode; sign-off, with
+its ``BUFx4`` drivers, reads +17.3, +15.6 and +9.2 ps functional and
++17.3, +15.6 and +10.1 ps in shift mode over the whole block, the fast
+corner's worst on ``release_ready[7]`` into shard 7's release register.
+Your drivers and wires into the block must give at least the delay that
+the views' hold arcs ask for.
 
 Scan
 ----
@@ -274,7 +280,7 @@ To shift, you hold ``scan_mode`` and ``scan_en`` at 1 and ``core_clk`` and
 each chain's ``scan_in`` and sample its ``scan_out`` 1.25 ns after the rising
 edge of the chain's own phase, so that no port changes near an edge of any
 phase. This is how the shift simulation drives the final netlist, and it
-passed through all 188 chains on the g1 run. A full load takes 314 edges of
+passed through all 188 chains in the release run. A full load takes 314 edges of
 each phase. The block has no constrained capture mode: ``scan_en`` at 0 with
 ``scan_mode`` at 1 is neither timed nor simulated.
 
@@ -344,19 +350,22 @@ typical view only, so its power and every IR figure above are estimates.
 Known limits
 ------------
 
-- The block is not signed off. The top's sign-off run gave ``SIGNOFF OPEN``
-  with 26 checks passed and three open as limits of the ``signoff``
-  command for this design, each with an own check standing in: the macro
-  and placement checks take the tile's bounding box, so every notch cell
-  counts as an overlap (``own-notch-overlap`` stands in), and sign-off times
-  the tiles by their functional views alone, so shift-mode timing into the
-  tiles' scan pins is judged by the project's flat timing of both netlists.
+- The top is not signed off in full. Its sign-off run gave
+  ``SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement,
+  macros``: both checks take the tile's bounding box, so every notch cell
+  counts as a macro overlap (59,645), and check_placement stops with a
+  range error on this floorplan's rows. The own check ``own-notch-overlap``
+  stands in (0 instances on a tile's L body), and the flow legalizes with
+  detailed placement at every stage. Shift-mode timing into the tiles'
+  scan pins is judged by sign-off (the tiles' views serve both modes) and
+  by the project's flat timing of both netlists.
 - Insert throughput meets 990 per 1,000 cycles in the peak workload at a
   deadline spread of 1,024 ticks, but not past about 1,250 ticks. This is a
   limit of the design at a sorter depth of 48.
 - The SRAM has a typical view only. Timing on SRAM paths rests on that view
   with a 10% derate, and SRAM power and every IR figure are estimates.
-- Hold margins at the fast corner are small: +2.5 ps functional and
-  +6.8 ps in shift mode at sign-off.
+- Hold margins at the fast corner are small: +9.2 ps functional and
+  +10.1 ps in shift mode at sign-off, and +7.4 ps in both modes in flat
+  timing of both netlists.
 - The shift-mode views depend on the tiles' shift-mode views, which only
   the top flow reads and sign-off does not judge.
