@@ -297,8 +297,8 @@ as ideal supplies for the top and the M6 pins for the tile.
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
 mode   top total   top's cells  eight SRAMs  one tile    top VDD     top VSS      tile worst
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
-func   171.35 mW   23.36 mW     24.00 mW     15.50 mW    0.855%      0.953%       0.191%
-shift  36.95 mW    5.30 mW      3.24 mW      3.55 mW     0.329%      0.338%       0.046%
+func   171.00 mW   23.23 mW     24.00 mW     15.47 mW    0.959%      0.929%       0.191%
+shift  36.75 mW    5.25 mW      3.24 mW      3.53 mW     0.353%      0.364%       0.053%
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
 
 The drops of the two levels add. The specification allows 3% per rail at
@@ -309,8 +309,8 @@ rail of each level takes this much:
 =====  =======  =======  ===========  ===========
 mode   top      tile     both levels  left of 3%
 =====  =======  =======  ===========  ===========
-func   1.191%   0.239%   1.430%       1.570%
-shift  0.423%   0.057%   0.480%       2.520%
+func   1.198%   0.239%   1.437%       1.563%
+shift  0.455%   0.066%   0.521%       2.479%
 =====  =======  =======  ===========  ===========
 
 The drop of your bumps, package and board is not in these figures. If your
@@ -323,9 +323,12 @@ column is yours.
 .. image:: images/elbaite_tq_ir_shift.png
    :alt: static drop of the top in shift mode, VDD and VSS
 
-The worst drop stands on the spine's cells beside the lower row's notches,
-near (270 to 312, 70) um. Each tile is one sink at the top, so the maps
-show its drop at one node, and its own drop is in the table above.
+The drop is largest along the lower edge of the lower row's notch
+regions, near y = 69 um (VSS worst at (242.5, 68.9) um, and in shift mode
+both rails near (95 to 98, 69 to 70) um), and at one clock buffer on the
+spine's right end, where VDD has its worst node, (338.1, 166.3) um. Each
+tile is one sink at the top, so the maps show its drop at one node, and its
+own drop is in the table above.
 
 The activity behind the figures, as transitions per cycle of the fastest
 register clock:
@@ -333,9 +336,9 @@ register clock:
 =====  ==========  =================  ========================  ============
 mode   level       register outputs   registers that toggled    other pins
 =====  ==========  =================  ========================  ============
-func   top         0.019              74.6%                     0.079
-func   tile        0.076              66.7%                     0.087
-shift  top         0.504              100%                      0.455
+func   top         0.019              74.6%                     0.073
+func   tile        0.076              66.7%                     0.088
+shift  top         0.504              100%                      0.448
 shift  tile        0.502              100%                      0.413
 =====  ==========  =================  ========================  ============
 

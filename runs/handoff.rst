@@ -169,3 +169,79 @@ What was not run
   calls ``make top-gds`` when the top's folder has no GDS did not run.
 - No typical shift-mode view was written, since the tile has none.
 - The LEF's obstructions and pin access were not tried by a router.
+
+Hand-off of the release run
+===========================
+
+``make handoff HANDOFF_THREADS=8`` was run in the release run's clean
+checkout at 1547555 after its ``make signoff`` (runs/release.rst), with the
+default source folders. The first try, started while the own checks were
+still running, wrote the views and stopped, as it should, on the missing
+shift IR results::
+
+    handoff: build/own_checks/shift_ir/elbaite_tq/summary.txt is missing; make own-shift-ir writes it
+
+After ``make signoff`` the shift VCDs were missing again: the plain
+``shift-sim`` step that follows ``own-checks`` deletes the VCD that
+``own-shift-ir`` wrote, so that no stale dump is read. They were written
+again by the same simulations (``make shift-sim-tile shift-sim-top
+SHIFT_VCD=1`` with the own checks' netlists and chain files, the same
+seed), and ``make handoff`` then ran to its end::
+
+    handoff: wrote build/handoff/MANIFEST, 51 files, 1041.5 MB, checkout 1547555
+
+The manifest says ``the checkout holds no uncommitted work``. The GDS and
+the top's database carry the checksums that the release run's sign-off
+recorded for its inputs (``5ce0d74a...`` and ``eadae371...``), so the
+hand-off holds the layout that sign-off judged.
+
+Each view session's own slack, with no input driver:
+
+=============  ==========  =========
+view           setup (ps)  hold (ps)
+=============  ==========  =========
+func, SS       +15.5       +17.3
+func, FF       +205.8      +7.5
+func, TT       +142.2      +14.2
+shift, SS      +447.2      +17.3
+shift, FF      +740.2      +10.1
+=============  ==========  =========
+
+All 18 read-back items passed::
+
+    readback: PASS elbaite_tq.lef ports: 810 of 810 netlist ports, 0 missing, 0 extra
+    readback: PASS elbaite_tq.lef directions: 0 ports with another direction
+    readback: PASS elbaite_tq_slow.lib ports: 810 of 810 netlist ports, 0 missing, 0 extra
+    readback: PASS elbaite_tq_shift_fast.lib directions: 0 ports with another direction
+    readback: PASS elbaite_tq_slow.spef with elbaite_tq: 48374 nets, 0 loaded drivers unannotated, 0 partially, 364 without a load
+    readback: PASS tq_shard_slow.spef with tq_shard: 38884 nets, 0 loaded drivers unannotated, 0 partially, 343 without a load
+
+The IR summary (``ir/summary.txt``) and the two maps are the figures and
+pictures of the integration notes (doc/integration.rst, section Power and
+IR drop): functional top VDD 0.959% and VSS 0.929% at 171.00 mW, shift top
+VDD 0.353% and VSS 0.364% at 36.75 mW; at 1.25 times the workload the
+block takes 1.437% (functional) and 0.521% (shift) of the 3% budget.
+
+Manifest rows (size in bytes, source cut short)::
+
+    db/elbaite_tq.odb             113819501  copy of .../build/elbaite_tq/final/6_final.odb
+    db/tq_shard.odb                75349500  copy of .../build/tq_shard/final/6_final.odb
+    gds/elbaite_tq.gds            130741498  copy of .../build/elbaite_tq/final/6_final.gds
+    lef/elbaite_tq.lef               155736  written by flow/handoff/abstract.py
+    lib/elbaite_tq_slow.lib          635431  written by flow/handoff/liberty.tcl
+    lib/elbaite_tq_fast.lib          626683  written by flow/handoff/liberty.tcl
+    lib/elbaite_tq_typical.lib       628689  written by flow/handoff/liberty.tcl
+    lib/elbaite_tq_shift_slow.lib    728844  written by flow/handoff/liberty.tcl
+    lib/elbaite_tq_shift_fast.lib    722457  written by flow/handoff/liberty.tcl
+    netlist/elbaite_tq.v            5999441  copy of .../build/elbaite_tq/views/elbaite_tq.v
+    netlist/tq_shard.v              4656893  copy of .../build/tq_shard/views/tq_shard.v
+    spef/elbaite_tq_slow.spef      77555080  copy of sign-off's parasitics/SS.spef (FF, TT alike)
+    spef/tq_shard_slow.spef        71076692  copy of sign-off's parasitics/SS.spef (FF, TT alike)
+    scan/elbaite_tq.chains.json      470049  copy of the top flow's chain file
+    scan/tq_shard.chains.json        327235  copy of the tile flow's chain file
+    sdc/elbaite_tq_func_slow.sdc       4639  written by flow/handoff/sdc.py (and FF, TT; shift SS, FF)
+    ir/shift/elbaite_tq.shift.vcd.gz  177750065  copy of build/sim/shift/top/shift.vcd
+    ir/summary.txt                     3209  written by flow/handoff/ir_summary.py
+
+Not run here: no tool but OpenROAD and OpenSTA read the views; the GDS was
+not streamed again; the LEF was not tried by a router.
