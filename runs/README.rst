@@ -438,3 +438,14 @@ commit is the one whose sources the run read.
      - 140,838 instances
      - bc01ce6 (the stages before the patch the same as t9's)
      - top_layout.rst
+   * - release run: make signoff in a clean checkout, top from RTL (release 1.0)
+     - both
+     - whole sign-off of both levels: SIGNOFF PASS tq_shard (27 passed), SIGNOFF OPEN elbaite_tq (27 passed; open placement and macros, tool rows); own checks, shift, reset and assertion simulations pass; hand-off 51 files, 18 read-backs pass
+     - +15.5
+     - 0
+     - +9.2 (FF)
+     - 0
+     - drc passed; routing 0 violations; patch check 9, 3, 12, 2, 1, 0 markers
+     - 140,838 instances
+     - 1547555 (top built at bc01ce6, same stage inputs)
+     - release.rst
