@@ -44,7 +44,7 @@ another run. The top's own checks ran on the release run's databases.
 ## Status
 
 **The tile is signed off; the top is open only on two `tool:` rows.**
-Release 1.0 (below) was signed off whole by `make signoff` in a clean
+Release 1.0 (below) was judged whole by `make signoff` in a clean
 checkout at 1547555 (the release run, runs/release.rst):
 
 - `SIGNOFF PASS tq_shard: 27 passed` on the tile's seventh layout.
