@@ -96,8 +96,20 @@ $(foreach folder,$(HANDOFF_TOP_SIGNOFF) $(HANDOFF_TILE_SIGNOFF),\
 $(foreach folder,$(HANDOFF_TOP_SHIFT_IR) $(HANDOFF_TILE_SHIFT_IR),\
   $(eval $(call handoff_needed,$(folder)/summary.txt,make own-shift-ir))\
   $(foreach rail,VDD VSS,$(eval $(call handoff_needed,$(folder)/$(rail).voltage.csv,make own-shift-ir))))
-$(eval $(call handoff_needed,$(HANDOFF_TOP_SHIFT_VCD),make own-shift-ir-top))
-$(eval $(call handoff_needed,$(HANDOFF_TILE_SHIFT_VCD),make own-shift-ir-tile))
+
+# Shift VCDs: make signoff's plain shift simulation deletes the dump that the
+# own shift IR wrote, so a missing VCD of the build folder is written again
+# by the same simulation (the own checks' netlist and chains, the same seed)
+define handoff_vcd
+$(1):
+	@if [ "$(abspath $(1))" != "$(abspath $(SIM_BUILD))/shift/$(2)/shift.vcd" ]; then \
+	  echo "handoff: $$@ is missing; $(3) writes it"; exit 1; fi
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) shift-sim-$(2) SHIFT_VCD=1 \
+	  SHIFT_TOP_NETLIST=$(OWN_TOP_NETLIST) SHIFT_TOP_CHAINS=$(OWN_TOP_CHAINS) \
+	  SHIFT_TILE_NETLIST=$(OWN_TILE_NETLIST) SHIFT_TILE_CHAINS=$(OWN_TILE_CHAINS)
+endef
+$(eval $(call handoff_vcd,$(HANDOFF_TOP_SHIFT_VCD),top,make own-shift-ir-top))
+$(eval $(call handoff_vcd,$(HANDOFF_TILE_SHIFT_VCD),tile,make own-shift-ir-tile))
 
 # Merged GDS: the top flow's own, streamed only when it is missing from the flow's folder
 $(H)/gds/elbaite_tq.gds: $(wildcard $(HANDOFF_TOP)/final/6_final.gds)
