@@ -243,5 +243,13 @@ Manifest rows (size in bytes, source cut short)::
     ir/shift/elbaite_tq.shift.vcd.gz  177750065  copy of build/sim/shift/top/shift.vcd
     ir/summary.txt                     3209  written by flow/handoff/ir_summary.py
 
+From 7a791e2 ``make handoff`` writes a missing shift VCD of the build
+folder itself, by the own shift IR's simulation. In the same checkout, moved
+to 7a791e2, the tile's VCD was taken away and ``make handoff`` run again:
+it ran ``shift-sim-tile SHIFT_VCD=1`` (``SHIFT PASS: tq_shard, 20
+chains``), wrote the tile's toggle rates again, byte for byte the same as
+before, and ended with ``handoff: wrote build/handoff/MANIFEST, 51 files,
+1041.5 MB, checkout 7a791e2``. The top's VCD fallback did not run.
+
 Not run here: no tool but OpenROAD and OpenSTA read the views; the GDS was
 not streamed again; the LEF was not tried by a router.

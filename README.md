@@ -79,8 +79,9 @@ RTL freeze is declared at cdc147e.
 
 Release 1.0 is tagged `v1.0`. Its flow, RTL and constraints are those of
 1547555, at which the release run ran; later commits up to the tag change
-only records, documents and the `signoff-top` prerequisite (dd86bdc, so
-that `make signoff` runs the tile's sign-off once).
+only records, documents, the `signoff-top` prerequisite (dd86bdc, so
+that `make signoff` runs the tile's sign-off once) and the hand-off's rule
+for a missing shift VCD (7a791e2).
 
 It contains the RTL of both levels, the benches, models and assertion
 runs, the constraints of both modes, the tile and top flows from RTL to
@@ -104,7 +105,7 @@ What each part rests on, with the run behind each figure:
 | top sign-off | open: `SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros`; passed design, bench (12 runs), coverage (476 of 476 lines, 244 of 244 branches), mutants (30 of 30, control 20 of 20), gatesim, size, structure, equiv, rtl, crossings, grid, routing (0 violations), power (171.0 mW, 147.8 mW of it the SRAM estimate), ir (VDD 0.959%, VSS 0.929%), drc (258 rules, 242 of 1,209 windows), lvs, corners, parasitics, electrical (worst slew 0.289 ns), sdc, constrained (19 of 19), exceptions, slack, clocks, levels, goals, record | release run |
 | RTL | bench passes all 12 runs at both levels and the tile's late-event testbench its 2 runs; coverage 100% of lines and branches at both levels; mutants caught: tile 30 of 30 and 19 of 20 in control logic (survivor 106, a state that the spill rules exclude, asserted never to occur by `make assert-sim`), top 30 of 30 and 20 of 20 | release run |
 | RTL freeze | declared at cdc147e | |
-| hand-off views | `make handoff` on the release run's build: the top's GDS (the one sign-off judged), LEF abstract, Liberty of each corner (functional, and shift at SS and FF), ports-only SDC, netlists and SPEF of both levels, 188 chain definitions, databases and the IR results of both modes with their activity; 51 files, 1,041.5 MB, 18 of 18 read-backs pass; the shift VCDs had to be written again after `make signoff` (see Known weaknesses) | release run (runs/handoff.rst, doc/integration.rst) |
+| hand-off views | `make handoff` on the release run's build: the top's GDS (the one sign-off judged), LEF abstract, Liberty of each corner (functional, and shift at SS and FF), ports-only SDC, netlists and SPEF of both levels, 188 chain definitions, databases and the IR results of both modes with their activity; 51 files, 1,041.5 MB, 18 of 18 read-backs pass; run again at 7a791e2, where make wrote the missing tile VCD itself | release run (runs/handoff.rst, doc/integration.rst) |
 | own checks | tile: hold buffers (943, 1.27%), SLVT (17.2%), utilization (56.6% of the L), shift phases (24.7 to 25.2%), chains (20, 286 to 293 flops), shift-mode IR (VDD 0.053%, VSS 0.047% at 3.53 mW); top: SLVT (21 of 43,692 cells), shift phases (24.6 to 25.4%), channels (2.040 and 2.232 um), notch overlap (0 on the tiles' L bodies, 59,645 in the notches), chains (28 own and 160 tile chains, longest 314, shortest 286), shift-mode IR (VDD 0.353%, VSS 0.364% at 36.7 mW); flat timing of both netlists in both modes at both corners (functional setup +7.0 ps at SS, hold +17.3 ps at SS and +7.4 ps at FF; shift setup +409.1 ps at SS, hold +17.3 ps at SS and +7.4 ps at FF; boundary items at least +18.3 ps); shift simulation (20 and 188 chains), four-state reset simulation at both levels, assertion runs | release run (flow/signoff/README.rst, sim/README.rst) |
 
 The open items are listed in `signoff/pending`.
@@ -184,10 +185,12 @@ The open items are listed in `signoff/pending`.
   front of two of its muxes.
 - The peak workload's margin is small (994 against 990 in the bench), and a
   deadline spread past about 1,250 ticks misses the target.
-- `make signoff` leaves no shift VCD for `make handoff`: the plain
-  `shift-sim` step after `own-checks` deletes the dump that
-  `own-shift-ir` wrote. Before `make handoff`, run `make own-shift-ir` or
-  the two shift simulations with `SHIFT_VCD=1` again (runs/handoff.rst).
+- `make signoff` leaves no shift VCD behind: the plain `shift-sim` step
+  after `own-checks` deletes the dump that `own-shift-ir` wrote, so that no
+  stale dump is read. From 7a791e2 `make handoff` runs the same simulation
+  again with `SHIFT_VCD=1` when the build folder lacks the VCD (the tile's
+  toggle rates came out the same, runs/handoff.rst); the top's simulation
+  takes about 13 minutes.
 - The tile's DRC ran on the 36 windows that signoff draws by default, not on
   all 140.
 
