@@ -72,9 +72,20 @@ def main():
     tests.append(("fault tail_zone gives an order error", expect_error,
                   ("order error", model.run, 48, 32, 8, 3000, 1),
                   {"workload": "random", "faults": ("tail_zone",)}))
-    tests.append(("fault capacity overflows the sorter", expect_error,
+    tests.append(("peak traffic at a 4,096-tick spread, D=48", model.run,
+                  (48, 32, 8, 6000, 5), {"workload": "peak", "window": 4096}))
+    tests.append(("fault capacity overflows the sorter, every refill whole", expect_error,
                   ("sorter holds", model.run, 48, 32, 8, 6000, 1),
-                  {"workload": "peak", "faults": ("capacity",)}))
+                  {"workload": "peak", "faults": ("capacity",), "whole_below": model.SLOTS + 1}))
+    tests.append(("fault stop_held gives an order error", expect_error,
+                  ("order error", model.run, 48, 32, 8, 8000, 1),
+                  {"workload": "peak", "window": 4096, "faults": ("stop_held",)}))
+    tests.append(("fault whole_when_full deadlocks", expect_error,
+                  ("deadlock", model.run, 48, 32, 8, 12000, 1),
+                  {"workload": "peak", "window": 8192, "faults": ("whole_when_full",)}))
+    tests.append(("fault first_priority exceeds the refill latency", expect_error,
+                  ("refill latency", model.run, 48, 46, 30, 8000, 1),
+                  {"workload": "peak", "window": 4096, "faults": ("first_priority",)}))
     tests.append(("fault held_entry gives an order error", expect_error,
                   ("order error", held_entry_search, ("held_entry",))))
 

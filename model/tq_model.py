@@ -26,8 +26,9 @@ FREE = 0
 STORED = 1
 REFILLING = 2
 
-FAULTS = ("tail_zone", "held_entry", "live_state", "capacity", "relocation")
-VARIANTS = ("lazy", "wait_pause")
+FAULTS = ("tail_zone", "held_entry", "live_state", "capacity", "relocation", "stop_held",
+          "whole_when_full", "first_priority")
+VARIANTS = ("lazy", "wait_pause", "whole")
 REFILL_LEAD = 32
 
 # Entries are ints: the unwrapped deadline in the upper bits, a serial number in
@@ -60,8 +61,9 @@ class ModelError(Exception):
 
 
 class Shard:
-    def __init__(self, index, depth, high, low, faults, variants, stats_from):
+    def __init__(self, index, depth, high, low, faults, variants, stats_from, whole_below=1):
         self.index = index
+        self.whole_below = whole_below
         self.depth = depth
         self.high, self.low = clamp_marks(high, low, depth)
         self.faults = faults
@@ -78,6 +80,7 @@ class Shard:
         self.state = [FREE] * SLOTS
         self.first = [0] * SLOTS
         self.rotation = [0] * SLOTS
+        self.remaining = [BLOCK] * SLOTS
         self.memory = [[None] * 8 for _ in range(2 * SLOTS)]
         self.free_slots = SLOTS
         self.stored_slots = 0
@@ -101,6 +104,16 @@ class Shard:
         self.refill_entered = 0
         self.refill_entries = None
         self.refill_words = []
+        self.refill_whole = True
+        self.refill_size = BLOCK
+        self.refill_pick_cycle = None
+        self.longest_latency = 0
+
+        # keep line register and the minimum of a block left partly stored,
+        # until the tree shows it
+        self.keep = None
+        self.stop_held = None
+        self.stop_age = 0
 
         # tile insert skid and release register
         self.insert_skid = collections.deque()
@@ -179,6 +192,11 @@ class Shard:
         refill_running = self.refill_slot is not None
         counting = cycle >= self.stats_from
 
+        keep = self.keep
+        partial = "whole" not in self.variants and self.free_slots >= self.whole_below
+        if "whole_when_full" in self.faults:
+            partial = "whole" not in self.variants
+
         # refill due
         refill_due = False
         if tree is not None:
@@ -189,8 +207,9 @@ class Shard:
                 refill_due = True
 
         # spill due, spill first
+        room_limit = depth - BLOCK if not partial else depth - 1
         spill_due = count > self.high and self.free_slots >= 1
-        self.spill_first = refill_due and not refill_running and count > depth - BLOCK
+        self.spill_first = refill_due and not refill_running and count > room_limit
         if self.spill_first:
             spill_due = True
             if self.free_slots < 1:
@@ -213,6 +232,14 @@ class Shard:
             if (release and self.held is not None and "held_entry" not in self.faults
                     and self.held < head_deadline):
                 release = False
+            if (release and self.stop_held is not None and "stop_held" not in self.faults
+                    and self.stop_held < head_deadline):
+                release = False
+            # The first entry of a refill goes ahead of a release, which holds
+            # the refill latency at six cycles.
+            if (release and refill_running and self.refill_entered == 0
+                    and self.refill_age >= REFILL_LATENCY - 1 and "first_priority" not in self.faults):
+                release = False
             if release and refill_running:
                 unmerged = self.next_unmerged()
                 if unmerged < head_deadline:
@@ -220,14 +247,26 @@ class Shard:
 
         # refill pick
         pick = False
-        room_limit = depth - BLOCK
         if (refill_due and not refill_running and self.spill_lanes is None and not copy
                 and count <= room_limit):
             if self.state[tree[1]] == STORED or "live_state" in self.faults:
                 pick = True
 
-        # insert path
+        # merge or stop: a partial refill takes its next entry only while the
+        # sorter has room and the entry is earlier than the keep line
         merging = refill_running and self.refill_age >= REFILL_LATENCY - 1
+        stop = False
+        if merging and not release and not self.refill_whole:
+            candidate = deadline_of(self.refill_entries[self.refill_entered])
+            wanted = keep is None or candidate < keep or self.refill_entered == 0
+            # A spill can take the last free slot while a partial refill runs; the
+            # merge then stops at the room that a whole refill needs.
+            room = depth if self.free_slots >= 1 else depth - BLOCK
+            if count >= room or not wanted:
+                stop = True
+                merging = False
+
+        # insert path
         load = None
         if not release:
             if merging:
@@ -235,9 +274,9 @@ class Shard:
             elif self.insert_skid and not self.insert_paused():
                 reserved = 0
                 if "capacity" not in self.faults:
-                    if refill_running:
-                        reserved = BLOCK - self.refill_entered
-                    elif pick:
+                    if refill_running and self.refill_whole:
+                        reserved = self.refill_size - self.refill_entered
+                    elif pick and not partial:
                         reserved = BLOCK
                 occupied = count + reserved
                 if occupied < depth - BLOCK or (self.free_slots >= 1 and occupied < depth):
@@ -271,6 +310,13 @@ class Shard:
                 stats["spills"] += 1
             if pick:
                 stats["refills"] += 1
+                if self.free_slots < self.whole_below or "whole" in self.variants:
+                    stats["whole_refills"] += 1
+            if merging and load is not None:
+                stats["merged"] += 1
+            if stop:
+                stats["partial_stops"] += 1
+            stats["used_slots"] += SLOTS - self.free_slots
             if release:
                 stats["releases"] += 1
             if load is not None and not merging:
@@ -342,6 +388,7 @@ class Shard:
             self.state[slot] = STORED
             self.first[slot] = deadline_of(lanes[n % BLOCK])
             self.rotation[slot] = n % BLOCK
+            self.remaining[slot] = BLOCK
             self.free_slots -= 1
             self.stored_slots += 1
             self.tree_dirty = True
@@ -370,20 +417,36 @@ class Shard:
             self.spill_wait = 0
 
         # refill progress
+        # age the stopped block's minimum until the tree shows it
+        if self.stop_held is not None:
+            self.stop_age += 1
+            if self.stop_age >= TREE_LATENCY:
+                self.stop_held = None
+
+        # refill progress
         if refill_running:
             if self.refill_age <= 2:
                 self.read_word()
             self.refill_age += 1
             if merging and load is not None:
+                if self.refill_entered == 0:
+                    latency = cycle - self.refill_pick_cycle + 1
+                    if counting:
+                        self.longest_latency = max(self.longest_latency, latency)
+                    if latency > 8:
+                        raise ModelError(f"shard {self.index} cycle {cycle}: refill latency {latency}")
                 self.refill_entered += 1
-                if self.refill_entered == BLOCK:
+                if self.refill_entered == self.refill_size:
                     self.state[self.refill_slot] = FREE
+                    self.remaining[self.refill_slot] = BLOCK
                     self.free_slots += 1
                     self.tree_dirty = True
                     self.refill_slot = None
                     self.refill_entries = None
+            elif stop:
+                self.stop_refill()
         if pick:
-            self.start_refill(tree[1])
+            self.start_refill(tree[1], cycle)
 
         # count and reference bookkeeping
         self.count = count + (1 if load is not None else 0) - (1 if release else 0) - (BLOCK if copy else 0)
@@ -396,6 +459,10 @@ class Shard:
             self.released += 1
             self.last_release = cycle
             self.check_release(cycle, released, tile_now)
+
+        # register the keep line: the resident that stays in the sorter after a spill
+        line = self.high - BLOCK
+        self.keep = deadline_of(self.resident[line]) if self.residents > line else None
 
         # tree pipeline
         self.tree_pipe.popleft()
@@ -412,7 +479,7 @@ class Shard:
             self.late_events += 1
         self.late_condition = condition
 
-    def start_refill(self, slot):
+    def start_refill(self, slot, cycle):
         if self.state[slot] != STORED:
             raise ModelError(f"shard {self.index}: slot {slot} read while not stored")
         self.state[slot] = REFILLING
@@ -422,6 +489,27 @@ class Shard:
         self.refill_age = 1
         self.refill_entered = 0
         self.refill_words = []
+        self.refill_entries = None
+        self.refill_size = self.remaining[slot]
+        self.refill_pick_cycle = cycle
+        # With no free slot left, a partial stop could leave the sorter above
+        # the room that the next refill needs, so the block is taken whole.
+        self.refill_whole = ("whole" in self.variants
+                             or (self.free_slots < self.whole_below
+                                 and "whole_when_full" not in self.faults))
+
+    def stop_refill(self):
+        slot = self.refill_slot
+        entered = self.refill_entered
+        self.state[slot] = STORED
+        self.stored_slots += 1
+        self.rotation[slot] = (self.rotation[slot] + entered) % BLOCK
+        self.remaining[slot] -= entered
+        self.first[slot] = deadline_of(self.refill_entries[entered])
+        self.tree_dirty = True
+        self.stop_held = self.first[slot]
+        self.stop_age = 0
+        self.refill_slot = None
         self.refill_entries = None
 
     def read_word(self):
@@ -434,7 +522,7 @@ class Shard:
             lanes = [None] * BLOCK
             for word, data in self.refill_words:
                 lanes[8 * word:8 * word + 8] = data
-            self.refill_entries = [lanes[(rotation + k) % BLOCK] for k in range(BLOCK)]
+            self.refill_entries = [lanes[(rotation + k) % BLOCK] for k in range(self.refill_size)]
             if any(entry is None for entry in self.refill_entries):
                 raise ModelError(f"shard {self.index}: slot {slot} read back an empty lane")
 
@@ -490,9 +578,12 @@ class Shard:
                              f"but {n + len(self.travel)} in the sorter")
         if self.count > depth:
             raise ModelError(f"shard {self.index} cycle {cycle}: sorter holds {self.count}")
-        held = self.count + BLOCK * self.stored_slots
+        held = self.count
+        for slot in range(SLOTS):
+            if self.state[slot] == STORED:
+                held += self.remaining[slot]
         if self.refill_slot is not None:
-            held += BLOCK - self.refill_entered
+            held += self.refill_size - self.refill_entered
         if self.entered - self.released != held:
             raise ModelError(f"shard {self.index} cycle {cycle}: {self.entered - self.released} "
                              f"entries expected, {held} held")
@@ -511,23 +602,25 @@ class Shard:
                              f"{pending[0][1]} due since before cycle {self.ready_since} "
                              f"and nothing released")
 
+    def slot_keys(self, slot):
+        if self.spill_lanes is not None and slot == self.spill_slot:
+            lanes = self.spill_lanes
+        else:
+            lanes = self.memory[2 * slot] + self.memory[2 * slot + 1]
+        size = self.refill_size if slot == self.refill_slot else self.remaining[slot]
+        return [lanes[(self.rotation[slot] + k) % BLOCK] for k in range(size)]
+
     def serials(self):
         found = [serial_of(key) for key in self.resident if key is not None]
         found += [serial_of(key) for key in self.travel.values()]
         for slot in range(SLOTS):
-            if self.state[slot] != STORED:
-                continue
-            if self.spill_lanes is not None and slot == self.spill_slot:
-                keys = self.spill_lanes
-            else:
-                keys = self.memory[2 * slot] + self.memory[2 * slot + 1]
-            found += [serial_of(key) for key in keys]
+            if self.state[slot] == STORED:
+                found += [serial_of(key) for key in self.slot_keys(slot)]
         if self.refill_slot is not None:
             if self.refill_entries is not None:
                 remaining = self.refill_entries[self.refill_entered:]
             else:
-                slot = self.refill_slot
-                remaining = self.memory[2 * slot] + self.memory[2 * slot + 1]
+                remaining = self.slot_keys(self.refill_slot)
             found += [serial_of(key) for key in remaining]
         found += [serial_of(key) for key in self.insert_skid]
         found += [serial_of(key) for key, _ in self.release_reg]
@@ -535,9 +628,11 @@ class Shard:
 
 
 class Top:
-    def __init__(self, depth, high, low, faults=(), variants=(), start_time=0, stats_from=0):
+    def __init__(self, depth, high, low, faults=(), variants=(), start_time=0, stats_from=0,
+                 whole_below=1):
         self.depth = depth
-        self.shards = [Shard(k, depth, high, low, faults, variants, stats_from) for k in range(SHARDS)]
+        self.shards = [Shard(k, depth, high, low, faults, variants, stats_from, whole_below)
+                       for k in range(SHARDS)]
         self.time = (1 << 21) + start_time
         self.tile_time = collections.deque([self.time, self.time])
         self.input_skid = collections.deque()
@@ -688,11 +783,12 @@ class Top:
 
 def run(depth, high, low, cycles, seed, workload="peak", window=1024, faults=(), variants=(),
         warmup=None, start_time=0, check_every=1, conserve_every=1024, log=None,
-        period=8, preload=0):
+        period=8, preload=0, whole_below=1):
     rng = random.Random(seed)
     if warmup is None:
         warmup = min(cycles // 4, 3 * window)
-    top = Top(depth, high, low, faults, variants, start_time=start_time, stats_from=warmup)
+    top = Top(depth, high, low, faults, variants, start_time=start_time, stats_from=warmup,
+              whole_below=whole_below)
     ready = [True] * SHARDS
     offered = None
     preloaded = 0
@@ -751,13 +847,18 @@ def summary(top, cycles):
         total.update(unit.stats)
     result["active_shards"] = len(active)
     result["longest_spill_wait"] = max(unit.longest_wait for unit in top.shards)
+    result["longest_refill_latency"] = max(unit.longest_latency for unit in top.shards)
     shard_cycles = total["cycles"] or 1
     per_k = 1000.0 / shard_cycles
     for name in ("spills", "refills", "refill_pause", "spill_wait", "insert_pause",
                  "insert_pause_blocking", "releases", "sorter_inserts",
                  "refill_blocked", "refill_blocked_room", "head_blocked",
-                 "capacity_blocked", "closed"):
+                 "capacity_blocked", "closed", "whole_refills", "partial_stops"):
         result[name + "_per_kcycle"] = total[name] * per_k
+    refills = total["refills"] or 1
+    result["refills_per_16_releases"] = 16.0 * total["refills"] / (total["releases"] or 1)
+    result["merged_per_refill"] = total["merged"] / refills
+    result["used_slots_mean"] = total["used_slots"] / shard_cycles
     result["sorter_mean"] = total["count"] / shard_cycles
     result["stored_mean"] = total["stored"] / shard_cycles
     result["occupancy_mean"] = total["occupancy"] / shard_cycles
@@ -783,6 +884,7 @@ def main():
     parser.add_argument("--fault", action="append", default=[], choices=FAULTS)
     parser.add_argument("--variant", action="append", default=[], choices=VARIANTS)
     parser.add_argument("--check-every", type=int, default=1)
+    parser.add_argument("--whole-below", type=int, default=1)
     args = parser.parse_args()
 
     high, low = clamp_marks(args.high, args.low, args.depth)
@@ -793,7 +895,7 @@ def main():
                   args.window, tuple(args.fault), tuple(args.variant), args.warmup,
                   args.start_time, args.check_every,
                   log=lambda text: print(text, flush=True), period=args.period,
-                  preload=args.preload)
+                  preload=args.preload, whole_below=args.whole_below)
     except ModelError as error:
         print(f"ERROR {error}", flush=True)
         return 1
