@@ -193,6 +193,8 @@ class Shard:
         counting = cycle >= self.stats_from
 
         keep = self.keep
+        line = self.high - BLOCK
+        keep_next = deadline_of(resident[line]) if n > line else None
         partial = "whole" not in self.variants and self.free_slots >= self.whole_below
         if "whole_when_full" in self.faults:
             partial = "whole" not in self.variants
@@ -461,8 +463,7 @@ class Shard:
             self.check_release(cycle, released, tile_now)
 
         # register the keep line: the resident that stays in the sorter after a spill
-        line = self.high - BLOCK
-        self.keep = deadline_of(self.resident[line]) if self.residents > line else None
+        self.keep = keep_next
 
         # tree pipeline
         self.tree_pipe.popleft()
