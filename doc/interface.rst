@@ -123,7 +123,10 @@ AHB access in the first cycle after a fabric reset  served normally
 
 A shard holds up to ``SORTER_DEPTH`` + 512 - 16 entries (544) in its sorter
 and spill store, and two more in its insert buffer, so ``OCCUPANCY`` reads at
-most 546 and the shard's queue in the steering then fills.
+most 546 and the shard's queue in the steering then fills. A block that a
+partial refill has taken entries from keeps its slot with fewer entries, so a
+shard can also fill at fewer entries. It then takes no insert until a
+release or a whole refill frees room, and ``OCCUPANCY`` shows what it holds.
 
 AHB-Lite registers
 ------------------
@@ -147,7 +150,7 @@ address   name               type  domain  contents
 0x100     ``INSERTS[k]``     RO    core    inserts taken by shard ``k`` (at 0x100 + 0x20k)
 0x104     ``RELEASES[k]``    RO    core    entries released by shard ``k``
 0x108     ``SPILLS[k]``      RO    core    blocks spilled by shard ``k``
-0x10C     ``REFILLS[k]``     RO    core    blocks refilled by shard ``k``
+0x10C     ``REFILLS[k]``     RO    core    refills of shard ``k``, whole or partial
 0x110     ``OCCUPANCY[k]``   RO    core    [9:0] entries held by shard ``k``
 0x114     ``LATE_COUNT[k]``  RO    core    late events of shard ``k``
 ========  =================  ====  ======  =========================================

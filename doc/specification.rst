@@ -118,14 +118,18 @@ The head ``R[0]`` leaves in a cycle when all of these hold:
    it shows a stored block,
 4. ``R[0]`` is not later than the held first entry of a block that was
    spilled within the tree's latency (see Block tracker),
-5. ``R[0]`` is not later than the next unmerged entry of a block that is
-   being refilled, from its pick until its last entry enters ``T[0]``,
-6. the tile's release register has room, and
-7. no spill copy takes place in the cycle.
+5. ``R[0]`` is not later than the held first entry of a block that a
+   partial refill left stored within the tree's latency (see Refill),
+6. ``R[0]`` is not later than the next unmerged entry of a block that is
+   being refilled, from its pick until the refill ends,
+7. the first entry of a refill is not waiting to enter ``T[0]``,
+8. the tile's release register has room, and
+9. no spill copy takes place in the cycle.
 
 Each term comes from registered state by one compare or less, and the terms
 are formed side by side. The release register is a two-entry skid buffer, so
-condition 6 is a registered signal. Ties between the head and a block
+condition 8 is a registered signal, and condition 7 is a registered state of
+the refill. Ties between the head and a block
 release in either order, so equal deadlines can't stall the shard. The
 released entry carries ``late`` set when the tile's time base was strictly
 later than its deadline in the cycle in which it left.
@@ -156,7 +160,7 @@ travel from there and settles in or before cell ``n - 16``. The move needs
 ``j`` to be at least 17 and ``T[j - 17]`` to be empty, because that entry
 would otherwise move into ``T[j - 16]`` in the same cycle. The travelling
 entries keep their spacing, because all of them advance together, so a
-refill's 16 entries (which enter on consecutive cycles) never block the move
+refill's entries (which enter on consecutive cycles) never block the move
 by themselves. Inserts pause while a spill-first waits, so the tail zone
 drains and the wait ends.
 
@@ -177,8 +181,13 @@ Block tracker
 ~~~~~~~~~~~~~
 
 For each of the 32 slots the tracker keeps a state (free, stored or
-refilling), the block's first entry deadline and its rotation. A spill takes
-the lowest free slot, which becomes stored in the copy cycle. A pipelined
+refilling), the deadline of the block's first stored entry, its rotation
+(the lane of that entry) and its size (1 to 16 entries). A spill takes the
+lowest free slot, which becomes stored with size 16 in the copy cycle. A
+partial refill returns its slot to stored with a later first entry, a
+rotation advanced by the entries merged and a smaller size. The block's
+entries stay in the SRAM as they were written, so a partial refill writes
+nothing back. A pipelined
 minimum tree over the stored slots gives the earliest block, its deadline
 and its slot. The tree's output trails the slot states by its latency
 (``TREE_LATENCY`` = 3 cycles), and two rules cover the lag:
@@ -186,7 +195,10 @@ and its slot. The tree's output trails the slot states by its latency
 - Until the tree shows a newly spilled block, the release also compares the
   head with that block's first entry, which the tile holds (condition 4).
   A new copy waits until the tree shows the previous block, so one held
-  entry is enough.
+  entry is enough. A block that a partial refill leaves stored is held in
+  the same way in a register of its own (condition 5), because the refill
+  can stop while a spill's entry is held. Only one refill runs at a time
+  and a refill outlasts the tree's latency, so one such register is enough.
 - A refill is picked only if the live state of the slot that the tree shows
   is still stored. A slot that has just been refilled is never read twice.
 
@@ -196,25 +208,59 @@ Refill
 A refill is due while the tree shows a stored block and any of these hold:
 the block's deadline is earlier than the head, ``S`` is below the low-water
 mark, or the sorter is empty. Only one refill runs at a time, from its pick
-until its last entry enters the sorter. None is picked while the spill
-buffer holds a block, a copy wins over a pick in the same cycle, and no copy
-is taken in the cycle after a pick, so the spill's writes and the refill's
-reads never meet at the port. A refill outlasts the tree's latency, so the live-state check at the
-pick is not needed while refills run one at a time. It is kept, because it
-costs one gate and guards any later change that overlaps refills.
+until it ends. None is picked while the spill buffer holds a block, a copy
+wins over a pick in the same cycle, and no copy is taken in the cycle after
+a pick, so the spill's writes and the refill's reads never meet at the port.
+A refill outlasts the tree's latency, so the live-state check at the pick is
+not needed while refills run one at a time. It is kept, because it costs one
+gate and guards any later change that overlaps refills.
 
-A refill needs 16 free cells (``S`` at most ``D - 16``). When a refill is
-due and fewer cells are free, the shard spills its tail first. That is safe,
-because every tail entry is at least as late as the head, and a free slot
-always exists then (see Capacity).
+A refill is whole when no slot is free at its pick, and partial otherwise.
+A whole refill merges every entry of the block, as every refill did in
+release 1.0. A partial refill merges the block's entries only
+while they are needed soon and the sorter has room, and leaves the rest in
+their slot. The reason is the spread of a stored block. A spill copies the
+last 16 residents, and at a wide deadline spread most of them are recent
+inserts whose deadlines lie anywhere in the window. A whole refill of such a
+block puts most of its entries straight back into the tail, where they are
+spilled again, so that at a spread of 4,096 ticks a shard refilled three
+times for every 16 releases and was closed to inserts for 400 of every 1,000
+cycles.
+
+The keep line ``K`` is the high-water mark less 16 (16 at the reset marks).
+After a spill the entries ahead of cell ``K`` stay in the sorter, so an
+entry that merges ahead of ``R[K]`` is not spilled again by the next copy.
+The tile registers ``R[K]`` in every cycle, one cycle behind the residents.
+In a cycle without a release, the next entry of a partial refill enters
+``T[0]`` when
+
+1. ``S`` is below the room, which is ``D`` while a slot is free and
+   ``D - 16`` once none is, and
+2. it is the refill's first entry, or the registered ``R[K]`` is empty, or
+   the entry is earlier than the registered ``R[K]``.
+
+Otherwise the refill stops. Its slot becomes stored again with the entry
+that did not enter as its first entry, and the tile holds that entry's
+deadline for the tree's latency (release condition 5). An insert may enter
+``T[0]`` in the stop cycle. The room rule covers a spill that takes the last
+free slot while a partial refill runs. The refill then stops at ``D - 16``,
+which leaves the room that the next refill needs, since that one is whole.
+
+A whole refill needs 16 free cells (``S`` at most ``D - 16``), and a partial
+refill one (``S`` at most ``D - 1``). When a refill is due and the sorter
+lacks that room, the shard spills its tail first. That is safe, because every
+tail entry is at least as late as the head, and a free slot always exists
+then (see Capacity).
 
 At the pick the slot becomes refilling. The two words are read on the next
-two cycles, the word that holds the earliest entry first, into a two-word
-(512-bit) refill buffer. From there the 16 entries enter ``T[0]`` one a
-cycle in deadline order, entry ``k`` from lane ``(rotation + k) mod 16``.
-New inserts continue while the words are read and pause only while the
-16 entries enter. A release in the same cycle holds ``T[0]`` and delays the
-merge by one cycle. The slot becomes free when its last entry has entered.
+two cycles, the word that holds the first stored entry first, into a two-word
+(512-bit) refill buffer. From there the entries enter ``T[0]`` one a cycle
+in deadline order, entry ``k`` from lane ``(rotation + k) mod 16``. New
+inserts continue while the words are read and pause only while entries
+enter. The first entry goes ahead of a release (release condition 7), and a
+release in a later cycle holds ``T[0]`` and delays the next entry by one
+cycle. A refill ends when its last entry has entered, and the slot becomes
+free, or when a partial refill stops.
 
 The refill latency, from the pick to the first entry in ``T[0]``:
 
@@ -229,22 +275,26 @@ cycle  stage
 6      first entry in ``T[0]``
 =====  ================================================
 
-Six cycles, against the limit of eight. The path has no spare stage, because
-the 256-bit read data turns the notch corner between the SRAM and the tile.
+Six cycles in every case, against the limit of eight. The path has no spare
+stage, because the 256-bit read data turns the notch corner between the SRAM
+and the tile.
 
 Capacity and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``F`` free slots and ``U`` the entries of a picked refill that have not
-yet entered the sorter (16 from the pick cycle on, then one fewer for each
-entry that enters), the insert path takes a new entry when ``S + U < D - 16``,
-or when ``F >= 1`` and ``S + U < D``. Counting ``U`` from the pick matters,
-because new inserts go on during the refill's read and would otherwise take
-the cells that the refill needs. The first rule keeps 16 cells free for a
-refill once every slot is in use. Only a refill raises ``S`` past ``D - 16``
-without a free slot, and a refill frees its slot, so whenever ``S > D - 16``
-a free slot exists and a spill-first is possible. A shard therefore holds up
-to ``D - 16 + 512`` entries, 544 at ``D`` = 48. The tile drops
+With ``F`` free slots and ``U`` the entries of a whole refill that have not
+yet entered the sorter (its size from the pick cycle on, then one fewer for
+each entry that enters), the insert path takes a new entry when
+``S + U < D - 16``, or when ``F >= 1`` and ``S + U < D``. Counting ``U`` from
+the pick matters, because new inserts go on during the refill's read and
+would otherwise take the cells that the refill needs. A partial refill
+counts no ``U``, because its merge stops at the room. The first rule keeps
+16 cells free for a whole refill once every slot is in use. Without a free
+slot only a whole refill raises ``S`` past ``D - 16``, and it frees its
+slot, so whenever ``S > D - 16`` a free slot exists and a spill-first is
+possible. A shard holds up to ``D - 16`` entries in the sorter and 16
+entries in each slot once every slot is in use, 544 at ``D`` = 48, less the
+entries that partial refills have taken out of stored blocks. The tile drops
 ``ins_ready`` when its insert skid buffer holds two entries, and the top's
 queue for the shard then fills.
 
@@ -267,7 +317,8 @@ Counters and status
 
 The tile gives ``occupancy``, the number of entries that it holds (inserts
 taken less releases), and one-cycle events for an insert taken, a release, a
-spill copy, a refill pick and the start of a late condition.
+spill copy, a refill pick (whole or partial) and the start of a late
+condition.
 
 Top level
 ---------
@@ -591,10 +642,10 @@ budget                           figure
 ===============================  ===========================================
 core path at SS                  1,111 ps less 35 ps uncertainty and about
                                  50 ps of OCV
-release decision                 one 20-bit compare, a six-input AND, and
+release decision                 one 20-bit compare, an eight-input AND, and
                                  the fan-out to about 3,200 select pins
 tracker minimum                  31 wrapping compares over 3 cycles
-refill latency                   6 cycles, limit 8
+refill latency                   6 cycles in every case, limit 8
 static IR drop                   3% per rail at 1.25 times the peak workload,
                                  tile 0.5% and top 2.5%, which is 0.4% and
                                  2.0% at the 1.0 times that signoff measures
@@ -607,7 +658,8 @@ tile utilization                 58% of the L area at the end of the flow
 hold buffers                     under 8% of tile cell area, both modes
 SLVT                             at most 35% of cells at each level
 insert throughput                at least 990 inserts per 1,000 cycles in the
-                                 peak workload
+                                 peak workload, with deadlines over 1,024
+                                 ticks and over 4,096 ticks
 ===============================  ===========================================
 
 The static drop is linear in current, so the 1.25 times limits scale to the
@@ -615,12 +667,15 @@ The static drop is linear in current, so the 1.25 times limits scale to the
 
 Throughput. In the peak workload every insert carries a deadline drawn
 uniformly from ``time_now`` to ``time_now + 1023``, every port is ready, and
-``time_tick`` is high in every cycle. A shard then holds about 60 entries
-and two stored blocks, and spills and refills about six to nine times in
-1,000 cycles. Each refill closes the shard to inserts for the 16 cycles in
-which its entries enter, and the 8-entry queue absorbs that. A wider deadline
-spread stores more blocks whose entries interleave, so that a shard refills
-more often than once per 16 releases. The reference model's table in the run
-records gives the figure against the spread. It falls below the target once
-the spread passes about 1,250 ticks, which is a limit of the design at
-``SORTER_DEPTH`` 48 and is listed as such.
+``time_tick`` is high in every cycle. A shard then holds about 64 entries
+and two or three stored blocks, and spills about five and refills about nine
+times in 1,000 cycles. Each refill closes the shard to inserts for the cycles
+in which its entries enter, and the 8-entry queue absorbs that. The second
+measurement draws the deadlines from ``time_now`` to ``time_now + 4095``.
+A shard then holds about 256 entries in about 26 of its 32 slots, and a
+refill merges three or four entries, so that it refills about 38 times in
+1,000 cycles and each refill closes the shard for only those few cycles.
+The reference model's table in the run records gives the figure against the
+spread. Past about 5,000 ticks the slots run out, whole refills return, and
+the figure falls (815 at 6,144 ticks), which is a limit of the 32 slots and
+of ``SORTER_DEPTH`` 48.
