@@ -265,7 +265,9 @@ class Shard:
             # merge then stops at the room that a whole refill needs.
             room = depth if self.free_slots >= 1 else depth - BLOCK
             if count >= room or not wanted:
-                stop = True
+                # A copy cycle holds the stop for a cycle, since both write the
+                # slot table.
+                stop = not copy
                 merging = False
 
         # insert path
