@@ -242,7 +242,9 @@ In a cycle without a release, the next entry of a partial refill enters
 Otherwise the refill stops. Its slot becomes stored again with the entry
 that did not enter as its first entry, and the tile holds that entry's
 deadline for the tree's latency (release condition 5). An insert may enter
-``T[0]`` in the stop cycle. The room rule covers a spill that takes the last
+``T[0]`` in the stop cycle. A stop is not taken in a copy cycle, because the
+copy and the stop write the slot table through one port, so the refill waits
+for one cycle with no entry entering. The room rule covers a spill that takes the last
 free slot while a partial refill runs. The refill then stops at ``D - 16``,
 which leaves the room that the next refill needs, since that one is whole.
 
