@@ -84,7 +84,7 @@ def main():
                   ("deadlock", model.run, 48, 32, 8, 12000, 1),
                   {"workload": "peak", "window": 8192, "faults": ("whole_when_full",)}))
     tests.append(("fault first_priority exceeds the refill latency", expect_error,
-                  ("refill latency", model.run, 48, 46, 30, 12000, 1),
+                  ("refill latency", model.run, 48, 46, 30, 28000, 2),
                   {"workload": "peak", "window": 4096, "faults": ("first_priority",)}))
     tests.append(("fault held_entry gives an order error", expect_error,
                   ("order error", held_entry_search, ("held_entry",))))

@@ -275,13 +275,13 @@ class Shard:
         if not release:
             if merging:
                 load = self.refill_entries[self.refill_entered]
-            elif self.insert_skid and not self.insert_paused():
+            elif self.insert_skid and not self.insert_paused() and not pick:
                 reserved = 0
                 if "capacity" not in self.faults:
                     if refill_running and self.refill_whole:
                         reserved = self.refill_size - self.refill_entered
                     elif pick and not partial:
-                        reserved = BLOCK
+                        reserved = self.remaining[tree[1]]
                 occupied = count + reserved
                 if occupied < depth - BLOCK or (self.free_slots >= 1 and occupied < depth):
                     load = self.insert_skid.popleft()
@@ -320,6 +320,8 @@ class Shard:
                 stats["merged"] += 1
             if stop:
                 stats["partial_stops"] += 1
+                if self.refill_entered == 0:
+                    stats["withdrawn"] += 1
             stats["used_slots"] += SLOTS - self.free_slots
             if release:
                 stats["releases"] += 1
@@ -856,7 +858,7 @@ def summary(top, cycles):
     for name in ("spills", "refills", "refill_pause", "spill_wait", "insert_pause",
                  "insert_pause_blocking", "releases", "sorter_inserts",
                  "refill_blocked", "refill_blocked_room", "head_blocked",
-                 "capacity_blocked", "closed", "whole_refills", "partial_stops"):
+                 "capacity_blocked", "closed", "whole_refills", "partial_stops", "withdrawn"):
         result[name + "_per_kcycle"] = total[name] * per_k
     refills = total["refills"] or 1
     result["refills_per_16_releases"] = 16.0 * total["refills"] / (total["releases"] or 1)
