@@ -1104,7 +1104,8 @@ module elbaite_tq_tb;
   // ---------------------------------------------------------------------
   // Tests
 
-  task automatic test_workload();
+  // Count the inserts taken over a window of running traffic, and each shard's spills and refills in it
+  task automatic measure_inserts(int length, string window, string figure_name, string description);
     int taken_start;
     int cycle_start;
     int figure;
@@ -1113,6 +1114,46 @@ module elbaite_tq_tb;
     logic [31:0] spills;
     logic [31:0] refills;
 
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills_start[s]);
+      read_counter(REG_REFILLS, s, refills_start[s]);
+    end
+    taken_start = accepted_total;
+    cycle_start = cycle;
+    $display("FIGURE %s_start_ns %0d", window, $time);
+    wait_cycles(length);
+    figure = (accepted_total - taken_start) * 1000 / (cycle - cycle_start);
+    $display("FIGURE %s_end_ns %0d", window, $time);
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills);
+      read_counter(REG_REFILLS, s, refills);
+      $display("shard %0d: %0d spills and %0d refills in %s", s, spills - spills_start[s], refills - refills_start[s], description);
+      if (spills == spills_start[s] || refills == refills_start[s])
+        fail($sformatf("shard %0d did not spill and refill in %s", s, description));
+    end
+    $display("FIGURE %s %0d", figure_name, figure);
+  endtask
+
+  // Print each shard's OCCUPANCY register beside the entries that the bench counts as taken and not released
+  task automatic show_occupancy(string label);
+    logic [31:0] data;
+    string registers;
+    string queues;
+    int total;
+
+    registers = "";
+    queues = "";
+    total = 0;
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_OCCUPANCY, s, data);
+      registers = {registers, $sformatf(" %0d", data[9:0])};
+      queues = {queues, $sformatf(" %0d", pending[s].size())};
+      total += int'(data[9:0]);
+    end
+    $display("occupancy %s: OCCUPANCY%s (mean %0d), bench%s", label, registers, total / SHARDS, queues);
+  endtask
+
+  task automatic test_workload();
     phase("workload: warm-up, inserts every cycle, deadlines up to 1023 ahead");
     latency_check = 1'b1;
     tick_mode = TICK_ALWAYS;
@@ -1120,22 +1161,20 @@ module elbaite_tq_tb;
     random_traffic(6000, 0, 1023, 100);
 
     phase("workload: measurement window");
-    for (int s = 0; s < SHARDS; s++) begin
-      read_counter(REG_SPILLS, s, spills_start[s]);
-      read_counter(REG_REFILLS, s, refills_start[s]);
-    end
-    taken_start = accepted_total;
-    cycle_start = cycle;
-    wait_cycles(16000);
-    figure = (accepted_total - taken_start) * 1000 / (cycle - cycle_start);
-    for (int s = 0; s < SHARDS; s++) begin
-      read_counter(REG_SPILLS, s, spills);
-      read_counter(REG_REFILLS, s, refills);
-      $display("shard %0d: %0d spills and %0d refills in the window", s, spills - spills_start[s], refills - refills_start[s]);
-      if (spills == spills_start[s] || refills == refills_start[s])
-        fail($sformatf("shard %0d did not spill and refill in the window", s));
-    end
-    $display("FIGURE inserts_per_kcycle %0d", figure);
+    measure_inserts(16000, "window", "inserts_per_kcycle", "the window");
+
+    // Widen the spread with the traffic running, and drop the wait bound of the peak workload, because at this
+    // spread due entries queue behind the refills of interleaved blocks. The warm-up outlasts the spread.
+    phase($sformatf("workload: longest wait after due %0d cycles, warm-up at deadlines up to 4095 ahead", latency_worst));
+    show_occupancy("at the change of spread");
+    latency_check = 1'b0;
+    gen_lead_hi = 4095;
+    wait_cycles(6000);
+    show_occupancy("after the warm-up");
+
+    phase("workload: measurement window at deadlines up to 4095 ahead");
+    measure_inserts(16000, "window4096", "inserts_per_kcycle_spread4096", "the spread 4096 window");
+    show_occupancy("after the window");
 
     phase("workload: drain");
     drain(8000, 1'b0);
