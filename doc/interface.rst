@@ -150,7 +150,7 @@ address   name               type  domain  contents
 0x100     ``INSERTS[k]``     RO    core    inserts taken by shard ``k`` (at 0x100 + 0x20k)
 0x104     ``RELEASES[k]``    RO    core    entries released by shard ``k``
 0x108     ``SPILLS[k]``      RO    core    blocks spilled by shard ``k``
-0x10C     ``REFILLS[k]``     RO    core    refills of shard ``k``, whole or partial
+0x10C     ``REFILLS[k]``     RO    core    refills of shard ``k``, whole or partial, counted when the first entry enters
 0x110     ``OCCUPANCY[k]``   RO    core    [9:0] entries held by shard ``k``
 0x114     ``LATE_COUNT[k]``  RO    core    late events of shard ``k``
 ========  =================  ====  ======  =========================================

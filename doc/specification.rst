@@ -241,15 +241,21 @@ In a cycle without a release, the next entry of a partial refill enters
 
 Otherwise the refill stops. Its slot becomes stored again with the entry
 that did not enter as its first entry, and the tile holds that entry's
-deadline for the tree's latency (release condition 5). An insert may enter
+deadline for the tree's latency (release condition 5). A partial refill
+reserves no cells, so inserts that enter during its reads can fill the
+sorter. If its first entry then finds no room, the refill is withdrawn: it
+stops before any entry enters, its slot is stored again as it was, and it
+does not count as a refill. The spill that is due at that fill, or the
+spill-first of the next refill, makes room. An insert may enter
 ``T[0]`` in the stop cycle. A stop is not taken in a copy cycle, because the
 copy and the stop write the slot table through one port, so the refill waits
 for one cycle with no entry entering. The room rule covers a spill that takes the last
 free slot while a partial refill runs. The refill then stops at ``D - 16``,
 which leaves the room that the next refill needs, since that one is whole.
 
-A whole refill needs 16 free cells (``S`` at most ``D - 16``), and a partial
-refill one (``S`` at most ``D - 1``). When a refill is due and the sorter
+A whole refill needs 16 free cells at its pick (``S`` at most ``D - 16``),
+and a partial refill one (``S`` at most ``D - 1``). A pick blocks the insert
+path in its own cycle. When a refill is due and the sorter
 lacks that room, the shard spills its tail first. That is safe, because every
 tail entry is at least as late as the head, and a free slot always exists
 then (see Capacity).
@@ -262,7 +268,7 @@ inserts continue while the words are read and pause only while entries
 enter. The first entry goes ahead of a release (release condition 7), and a
 release in a later cycle holds ``T[0]`` and delays the next entry by one
 cycle. A refill ends when its last entry has entered, and the slot becomes
-free, or when a partial refill stops.
+free, or when a partial refill stops or is withdrawn.
 
 The refill latency, from the pick to the first entry in ``T[0]``:
 
@@ -277,9 +283,11 @@ cycle  stage
 6      first entry in ``T[0]``
 =====  ================================================
 
-Six cycles in every case, against the limit of eight. The path has no spare
-stage, because the 256-bit read data turns the notch corner between the SRAM
-and the tile.
+Six cycles, against the limit of eight. The one exception is a first entry
+that finds the sorter at its room in a copy cycle: the copy holds the stop,
+makes room, and the entry enters one cycle later, at seven cycles. The path
+has no spare stage, because the 256-bit read data turns the notch corner
+between the SRAM and the tile.
 
 Capacity and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,8 +327,8 @@ Counters and status
 
 The tile gives ``occupancy``, the number of entries that it holds (inserts
 taken less releases), and one-cycle events for an insert taken, a release, a
-spill copy, a refill pick (whole or partial) and the start of a late
-condition.
+spill copy, the first entry of a refill (whole or partial) entering the
+sorter and the start of a late condition.
 
 Top level
 ---------
@@ -647,7 +655,8 @@ core path at SS                  1,111 ps less 35 ps uncertainty and about
 release decision                 one 20-bit compare, an eight-input AND, and
                                  the fan-out to about 3,200 select pins
 tracker minimum                  31 wrapping compares over 3 cycles
-refill latency                   6 cycles in every case, limit 8
+refill latency                   6 cycles, 7 when a copy makes room for the
+                                 first entry, limit 8
 static IR drop                   3% per rail at 1.25 times the peak workload,
                                  tile 0.5% and top 2.5%, which is 0.4% and
                                  2.0% at the 1.0 times that signoff measures
