@@ -59,6 +59,26 @@ def held_entry_search(faults):
         held_entry_case(faults, delay)
 
 
+def gap_case(gap):
+    saved = model.PICK_GAP
+    model.PICK_GAP = gap
+    try:
+        model.run(48, 32, 8, 30000, 1, workload="peak", window=4096)
+    finally:
+        model.PICK_GAP = saved
+
+
+def far_case(fault):
+    top = model.run(48, 32, 8, 20000, 1, workload="peak", window=1024, far_share=0.05,
+                    faults=("compaction",) if fault else ())
+    figure = model.summary(top, 20000)["inserts_per_kcycle"]
+    print(f"    {figure:.1f} inserts per 1,000 cycles")
+    if fault and figure > 900:
+        raise AssertionError(f"expected the slots to be pinned, got {figure:.1f}")
+    if not fault and figure < 980:
+        raise AssertionError(f"expected at least 980, got {figure:.1f}")
+
+
 def main():
     tests = []
     for depth in (32, 48, 64):
@@ -78,13 +98,17 @@ def main():
                   ("sorter holds", model.run, 48, 32, 8, 6000, 1),
                   {"workload": "peak", "faults": ("capacity",), "whole_below": model.SLOTS + 1}))
     tests.append(("fault stop_held gives an order error", expect_error,
-                  ("order error", model.run, 48, 32, 8, 8000, 1),
+                  ("order error", model.run, 48, 32, 8, 9000, 1),
                   {"workload": "peak", "window": 4096, "faults": ("stop_held",)}))
-    tests.append(("fault whole_when_full deadlocks", expect_error,
-                  ("deadlock", model.run, 48, 32, 8, 12000, 1),
+    tests.append(("fault whole_when_full leaves no room for a refill", expect_error,
+                  ("refill stopped before its first entry", model.run, 48, 32, 8, 12000, 1),
                   {"workload": "peak", "window": 8192, "faults": ("whole_when_full",)}))
+    tests.append(("pick gap of one cell lets the first entry find no room", expect_error,
+                  ("stopped before its first entry", gap_case, 1)))
+    tests.append(("compaction keeps the slots usable with 5% far leads", far_case, (False,)))
+    tests.append(("fault compaction lets partial blocks pin the slots", far_case, (True,)))
     tests.append(("fault first_priority exceeds the refill latency", expect_error,
-                  ("refill latency", model.run, 48, 46, 30, 28000, 2),
+                  ("refill latency", model.run, 48, 46, 30, 16000, 1),
                   {"workload": "peak", "window": 4096, "faults": ("first_priority",)}))
     tests.append(("fault held_entry gives an order error", expect_error,
                   ("order error", held_entry_search, ("held_entry",))))

@@ -27,9 +27,11 @@ STORED = 1
 REFILLING = 2
 
 FAULTS = ("tail_zone", "held_entry", "live_state", "capacity", "relocation", "stop_held",
-          "whole_when_full", "first_priority")
+          "whole_when_full", "first_priority", "compaction")
 VARIANTS = ("lazy", "wait_pause", "whole")
 REFILL_LEAD = 32
+PICK_GAP = 5
+COMPACT_SIZE = 8
 
 # Entries are ints: the unwrapped deadline in the upper bits, a serial number in
 # the low 32. Comparing the upper bits matches the wrapping rule while every live
@@ -107,6 +109,7 @@ class Shard:
         self.refill_whole = True
         self.refill_size = BLOCK
         self.refill_pick_cycle = None
+        self.refill_first = None
         self.longest_latency = 0
 
         # keep line register and the minimum of a block left partly stored,
@@ -168,7 +171,7 @@ class Shard:
         if self.refill_slot is None:
             return None
         if self.refill_entered == 0:
-            return self.first[self.refill_slot]
+            return self.refill_first
         return deadline_of(self.refill_entries[self.refill_entered])
 
     def insert_ready(self):
@@ -209,7 +212,9 @@ class Shard:
                 refill_due = True
 
         # spill due, spill first
-        room_limit = depth - BLOCK if not partial else depth - 1
+        # A partial refill reserves no cells, so it is picked only while the four
+        # inserts of its read cycles leave a cell for its first entry.
+        room_limit = depth - BLOCK if not partial else depth - PICK_GAP
         spill_due = count > self.high and self.free_slots >= 1
         self.spill_first = refill_due and not refill_running and count > room_limit
         if self.spill_first:
@@ -249,9 +254,23 @@ class Shard:
 
         # refill pick
         pick = False
+        compact = None
         if (refill_due and not refill_running and self.spill_lanes is None and not copy
                 and count <= room_limit):
             if self.state[tree[1]] == STORED or "live_state" in self.faults:
+                pick = True
+
+        # With at most one slot free and nothing due, refill the lowest small
+        # block whole, so that partial blocks can't pin the slots
+        if (not pick and not refill_due and not refill_running and self.spill_lanes is None
+                and not copy and self.free_slots <= 1 and count <= depth - BLOCK
+                and self.held is None and self.stop_held is None and tree is not None
+                and "compaction" not in self.faults):
+            for slot in range(SLOTS):
+                if self.state[slot] == STORED and self.remaining[slot] <= COMPACT_SIZE:
+                    compact = slot
+                    break
+            if compact is not None:
                 pick = True
 
         # merge or stop: a partial refill takes its next entry only while the
@@ -280,6 +299,8 @@ class Shard:
                 if "capacity" not in self.faults:
                     if refill_running and self.refill_whole:
                         reserved = self.refill_size - self.refill_entered
+                    elif pick and compact is not None:
+                        reserved = self.remaining[compact]
                     elif pick and not partial:
                         reserved = self.remaining[tree[1]]
                 occupied = count + reserved
@@ -314,6 +335,8 @@ class Shard:
                 stats["spills"] += 1
             if pick:
                 stats["refills"] += 1
+                if compact is not None:
+                    stats["compactions"] += 1
                 if self.free_slots < self.whole_below or "whole" in self.variants:
                     stats["whole_refills"] += 1
             if merging and load is not None:
@@ -450,9 +473,11 @@ class Shard:
                     self.refill_slot = None
                     self.refill_entries = None
             elif stop:
+                if self.refill_entered == 0:
+                    raise ModelError(f"shard {self.index} cycle {cycle}: refill stopped before its first entry")
                 self.stop_refill()
         if pick:
-            self.start_refill(tree[1], cycle)
+            self.start_refill(tree[1] if compact is None else compact, cycle, compact is not None)
 
         # count and reference bookkeeping
         self.count = count + (1 if load is not None else 0) - (1 if release else 0) - (BLOCK if copy else 0)
@@ -484,7 +509,7 @@ class Shard:
             self.late_events += 1
         self.late_condition = condition
 
-    def start_refill(self, slot, cycle):
+    def start_refill(self, slot, cycle, compact=False):
         if self.state[slot] != STORED:
             raise ModelError(f"shard {self.index}: slot {slot} read while not stored")
         self.state[slot] = REFILLING
@@ -497,9 +522,12 @@ class Shard:
         self.refill_entries = None
         self.refill_size = self.remaining[slot]
         self.refill_pick_cycle = cycle
+        # A compaction pick has no tree minimum of its own, and the tree's, which
+        # is never later, stands in for its first entry until the words arrive.
+        self.refill_first = self.tree_out()[0] if compact else self.first[slot]
         # With no free slot left, a partial stop could leave the sorter above
         # the room that the next refill needs, so the block is taken whole.
-        self.refill_whole = ("whole" in self.variants
+        self.refill_whole = (compact or "whole" in self.variants
                              or (self.free_slots < self.whole_below
                                  and "whole_when_full" not in self.faults))
 
@@ -788,7 +816,7 @@ class Top:
 
 def run(depth, high, low, cycles, seed, workload="peak", window=1024, faults=(), variants=(),
         warmup=None, start_time=0, check_every=1, conserve_every=1024, log=None,
-        period=8, preload=0, whole_below=1):
+        period=8, preload=0, whole_below=1, far_share=0.0):
     rng = random.Random(seed)
     if warmup is None:
         warmup = min(cycles // 4, 3 * window)
@@ -802,7 +830,10 @@ def run(depth, high, low, cycles, seed, workload="peak", window=1024, faults=(),
         if offered is None:
             if workload == "peak":
                 handle = rng.randrange(1 << 15)
-                deadline = top.time_now() + rng.randrange(window)
+                if far_share and rng.random() < far_share:
+                    deadline = top.time_now() + QUARTER - 1 - rng.randrange(window)
+                else:
+                    deadline = top.time_now() + rng.randrange(window)
                 offered = top.make_entry(handle, deadline)
             elif workload == "tail":
                 if preloaded < preload or cycle % period == 0:
@@ -858,7 +889,7 @@ def summary(top, cycles):
     for name in ("spills", "refills", "refill_pause", "spill_wait", "insert_pause",
                  "insert_pause_blocking", "releases", "sorter_inserts",
                  "refill_blocked", "refill_blocked_room", "head_blocked",
-                 "capacity_blocked", "closed", "whole_refills", "partial_stops", "withdrawn"):
+                 "capacity_blocked", "closed", "whole_refills", "partial_stops", "withdrawn", "compactions"):
         result[name + "_per_kcycle"] = total[name] * per_k
     refills = total["refills"] or 1
     result["refills_per_16_releases"] = 16.0 * total["refills"] / (total["releases"] or 1)
@@ -890,8 +921,13 @@ def main():
     parser.add_argument("--variant", action="append", default=[], choices=VARIANTS)
     parser.add_argument("--check-every", type=int, default=1)
     parser.add_argument("--whole-below", type=int, default=1)
+    parser.add_argument("--far-share", type=float, default=0.0)
+    parser.add_argument("--pick-gap", type=int, default=PICK_GAP)
+    parser.add_argument("--compact-size", type=int, default=COMPACT_SIZE)
     args = parser.parse_args()
 
+    globals()["PICK_GAP"] = args.pick_gap
+    globals()["COMPACT_SIZE"] = args.compact_size
     high, low = clamp_marks(args.high, args.low, args.depth)
     print(f"model: workload {args.workload}, depth {args.depth}, high {high}, low {low}, "
           f"{args.cycles} cycles, seed {args.seed}", flush=True)
@@ -900,7 +936,8 @@ def main():
                   args.window, tuple(args.fault), tuple(args.variant), args.warmup,
                   args.start_time, args.check_every,
                   log=lambda text: print(text, flush=True), period=args.period,
-                  preload=args.preload, whole_below=args.whole_below)
+                  preload=args.preload, whole_below=args.whole_below,
+                  far_share=args.far_share)
     except ModelError as error:
         print(f"ERROR {error}", flush=True)
         return 1
