@@ -228,11 +228,17 @@ times for every 16 releases and was closed to inserts for 400 of every 1,000
 cycles.
 
 The keep line ``K`` is the high-water mark less 16 (16 at the reset marks).
-After a spill the entries ahead of cell ``K`` stay in the sorter, so an
-entry that merges ahead of ``R[K]`` is not spilled again by the next copy.
-The tile registers ``R[K]`` in every cycle, one cycle behind the residents.
-In a cycle without a release, the next entry of a partial refill enters
-``T[0]`` when
+A spill at the high mark usually leaves the residents ahead of cell ``K`` in
+the sorter, so an entry that merges ahead of ``R[K]`` is seldom spilled again
+by the next copy. (A copy can take cells ahead of ``K`` when travelling
+entries make up part of ``S``, which costs throughput and nothing else.) The
+tile registers ``R[K]`` in every cycle, one cycle behind the residents.
+
+A partial refill is picked only when ``S`` is at most ``D - 5``, and a whole
+refill only when ``S`` is at most ``D - 16``. A pick blocks the insert path
+in its own cycle, so at most four inserts enter during the read cycles, and
+the first entry of a partial refill always finds a free cell. In a cycle
+without a release, the next entry of a partial refill enters ``T[0]`` when
 
 1. ``S`` is below the room, which is ``D`` while a slot is free and
    ``D - 16`` once none is, and
@@ -241,24 +247,30 @@ In a cycle without a release, the next entry of a partial refill enters
 
 Otherwise the refill stops. Its slot becomes stored again with the entry
 that did not enter as its first entry, and the tile holds that entry's
-deadline for the tree's latency (release condition 5). A partial refill
-reserves no cells, so inserts that enter during its reads can fill the
-sorter. If its first entry then finds no room, the refill is withdrawn: it
-stops before any entry enters, its slot is stored again as it was, and it
-does not count as a refill. The spill that is due at that fill, or the
-spill-first of the next refill, makes room. An insert may enter
-``T[0]`` in the stop cycle. A stop is not taken in a copy cycle, because the
-copy and the stop write the slot table through one port, so the refill waits
-for one cycle with no entry entering. The room rule covers a spill that takes the last
-free slot while a partial refill runs. The refill then stops at ``D - 16``,
-which leaves the room that the next refill needs, since that one is whole.
+deadline from the stop until the tree shows the slot again, three cycles,
+in the same way as condition 4 (release condition 5). In a release cycle the
+refill neither takes an entry nor stops. An insert may enter ``T[0]`` in the
+stop cycle. A stop is not taken in a copy cycle, because the copy and the
+stop write the slot table through one port, so the refill waits for one
+cycle with no entry entering. The room rule covers a spill that takes the
+last free slot while a partial refill runs. The refill then stops at
+``D - 16``, which leaves the room that the next refill needs, since that one
+is whole.
 
-A whole refill needs 16 free cells at its pick (``S`` at most ``D - 16``),
-and a partial refill one (``S`` at most ``D - 1``). A pick blocks the insert
-path in its own cycle. When a refill is due and the sorter
-lacks that room, the shard spills its tail first. That is safe, because every
-tail entry is at least as late as the head, and a free slot always exists
-then (see Capacity).
+When a refill is due and the sorter lacks the room for its pick, the shard
+spills its tail first. That is safe, because every tail entry is at least as
+late as the head, and a free slot always exists then (see Capacity).
+
+Partial refills leave blocks with fewer entries in their slots. A block
+whose entries lie far ahead (a slow shaper among fast ones) can be left with
+one entry in a slot that is not picked again for up to 2^18 ticks, and such
+slots would in the end hold the shard to a few dozen entries. A compaction
+prevents that. In a cycle in which no refill is due or running, at most one
+slot is free, the spill buffer is empty, ``S`` is at most ``D - 16``, and
+neither held entry (conditions 4 and 5) is live, the shard picks the lowest
+stored slot that holds at most eight entries and refills it whole. The
+entries go to the tail and leave in full blocks with the next spills, and
+the slot becomes free.
 
 At the pick the slot becomes refilling. The two words are read on the next
 two cycles, the word that holds the first stored entry first, into a two-word
@@ -268,7 +280,10 @@ inserts continue while the words are read and pause only while entries
 enter. The first entry goes ahead of a release (release condition 7), and a
 release in a later cycle holds ``T[0]`` and delays the next entry by one
 cycle. A refill ends when its last entry has entered, and the slot becomes
-free, or when a partial refill stops or is withdrawn.
+free, or when a partial refill stops. Until the words arrive, release
+condition 6 compares the head with the slot's first deadline from the
+tracker, and for a compaction with the tree's minimum, which is never later
+and is current because no held entry is live.
 
 The refill latency, from the pick to the first entry in ``T[0]``:
 
@@ -283,11 +298,9 @@ cycle  stage
 6      first entry in ``T[0]``
 =====  ================================================
 
-Six cycles, against the limit of eight. The one exception is a first entry
-that finds the sorter at its room in a copy cycle: the copy holds the stop,
-makes room, and the entry enters one cycle later, at seven cycles. The path
-has no spare stage, because the 256-bit read data turns the notch corner
-between the SRAM and the tile.
+Six cycles for every refill, whole, partial or compaction, against the limit
+of eight. The path has no spare stage, because the 256-bit read data turns
+the notch corner between the SRAM and the tile.
 
 Capacity and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,15 +311,20 @@ each entry that enters), the insert path takes a new entry when
 ``S + U < D - 16``, or when ``F >= 1`` and ``S + U < D``. Counting ``U`` from
 the pick matters, because new inserts go on during the refill's read and
 would otherwise take the cells that the refill needs. A partial refill
-counts no ``U``, because its merge stops at the room. The first rule keeps
-16 cells free for a whole refill once every slot is in use. Without a free
-slot only a whole refill raises ``S`` past ``D - 16``, and it frees its
-slot, so whenever ``S > D - 16`` a free slot exists and a spill-first is
-possible. A shard holds up to ``D - 16`` entries in the sorter and 16
-entries in each slot once every slot is in use, 544 at ``D`` = 48, less the
-entries that partial refills have taken out of stored blocks. The tile drops
-``ins_ready`` when its insert skid buffer holds two entries, and the top's
-queue for the shard then fills.
+counts no ``U``, because its pick leaves room for its first entry and its
+merge stops at the room. The first rule keeps 16 cells free for a whole
+refill once every slot is in use. Without a free slot, and outside a whole
+refill, ``S`` is at most ``D - 16``, because only a whole refill raises it
+further and that refill frees its slot. So whenever a refill is due with
+``S > D - 16``, a free slot exists and a spill-first is possible.
+
+A shard holds up to ``D - 16`` entries in the sorter and 16 entries in each
+slot once every slot is in use, 544 at ``D`` = 48. Partial blocks lower
+that. The compaction keeps a block of at most eight entries from holding a
+slot once the slots run short. A shard whose slots each hold nine entries
+or more holds at least ``D - 16 + 32 x 9`` entries, 320 at ``D`` = 48,
+before it drops ``ins_ready``. The tile drops ``ins_ready`` when its insert
+skid buffer holds two entries, and the top's queue for the shard then fills.
 
 Water marks
 ~~~~~~~~~~~
@@ -652,11 +670,10 @@ budget                           figure
 ===============================  ===========================================
 core path at SS                  1,111 ps less 35 ps uncertainty and about
                                  50 ps of OCV
-release decision                 one 20-bit compare, an eight-input AND, and
+release decision                 one 20-bit compare, a nine-input AND, and
                                  the fan-out to about 3,200 select pins
 tracker minimum                  31 wrapping compares over 3 cycles
-refill latency                   6 cycles, 7 when a copy makes room for the
-                                 first entry, limit 8
+refill latency                   6 cycles for every refill, limit 8
 static IR drop                   3% per rail at 1.25 times the peak workload,
                                  tile 0.5% and top 2.5%, which is 0.4% and
                                  2.0% at the 1.0 times that signoff measures
