@@ -699,11 +699,11 @@ uniformly from ``time_now`` to ``time_now + 1023``, every port is ready, and
 and two or three stored blocks, and spills about five and refills about nine
 times in 1,000 cycles. Each refill closes the shard to inserts for the cycles
 in which its entries enter, and the 8-entry queue absorbs that. The second
-measurement draws the deadlines from ``time_now`` to ``time_now + 4095``.
-A shard then holds about 256 entries in about 26 of its 32 slots, and a
-refill merges three or four entries, so that it refills about 38 times in
-1,000 cycles and each refill closes the shard for only those few cycles.
-The reference model's table in the run records gives the figure against the
-spread. Past about 5,000 ticks the slots run out, whole refills return, and
-the figure falls (815 at 6,144 ticks), which is a limit of the 32 slots and
-of ``SORTER_DEPTH`` 48.
+measurement draws the deadlines from ``time_now`` to ``time_now + 4095``. A
+shard then holds about 256 entries in about 27 of its 32 slots, and a refill
+merges about four entries, so that it refills about 35 times in 1,000 cycles
+and each refill closes the shard for only those few cycles. The reference
+model's table in the run records gives the figure against the spread. Past
+about 5,000 ticks the partial blocks fill the slots, whole refills and
+compactions return, and the figure falls (about 830 at 6,144 ticks). That is
+a limit of the 32 slots against partial blocks at ``SORTER_DEPTH`` 48.
