@@ -22,20 +22,21 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($units * $units)}]
 }
 
-# Size the outline for the target utilization of the L at the end of the flow.
-# The notch is a quarter of the bounding box, and never smaller than its minimum.
+# Take the frozen outline, whose notch is a quarter of the bounding box, and
+# report the utilization of the L that the netlist gives at the end of the flow
 lassign $tile_min_notch min_notch_width min_notch_height
-lassign $tile_grid step_x step_y
+lassign $tile_outline width height
+set notch_width [expr {$width / 2.0}]
+set notch_height [expr {$height / 2.0}]
+if {$notch_width < $min_notch_width || $notch_height < $min_notch_height} {
+  error "tile: notch $notch_width x $notch_height um is smaller than $tile_min_notch"
+}
 set final_area [expr {$cell_area * $tile_area_growth}]
-set l_area [expr {$final_area / $tile_target_utilization}]
-set scale [expr {max(1.0, sqrt($l_area / (3.0 * $min_notch_width * $min_notch_height)))}]
-set notch_width [expr {ceil($scale * $min_notch_width / $step_x) * $step_x}]
-set notch_height [expr {ceil($scale * $min_notch_height / $step_y) * $step_y}]
-set width [expr {2 * $notch_width}]
-set height [expr {2 * $notch_height}]
-puts [format "tile: scan netlist %.0f um2, at the end %.0f um2, L needed %.0f um2" $cell_area $final_area $l_area]
+set l_area [expr {0.75 * $width * $height}]
+puts [format "tile: scan netlist %.0f um2, at the end %.0f um2, %.1f%% of the L (target %.0f%%)" \
+  $cell_area $final_area [expr {100.0 * $final_area / $l_area}] [expr {100.0 * $tile_target_utilization}]]
 puts [format "tile: outline %.3f x %.3f um, notch %.3f x %.3f um at the lower left, L %.0f um2" \
-  $width $height $notch_width $notch_height [expr {0.75 * $width * $height}]]
+  $width $height $notch_width $notch_height $l_area]
 
 # Die and rows on the L, with the notch at the lower left and the spine below
 set die [list $notch_width 0 $width 0 $width $height 0 $height 0 $notch_height $notch_width $notch_height]

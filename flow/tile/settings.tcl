@@ -9,6 +9,10 @@ set tile_target_utilization 0.58
 # (5,283 to 5,456 um2), so 4% of growth brings the end of the flow to 58%.
 set tile_area_growth 1.04
 set tile_min_notch {40.0 56.0}
+# The outline was frozen with the RTL at the size that the depth-48 netlist
+# needed (width and height of the bounding box), and the top's floorplan
+# places the tiles by it
+set tile_outline {95.040 133.920}
 # Widths are multiples of 0.432 um and heights of 2.16 um, so that sites, row
 # pairs and the M4 and M5 tracks all fall on the edges.
 set tile_grid {0.432 2.16}
