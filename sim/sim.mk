@@ -97,7 +97,7 @@ ASSERT_DESIGN ?= designs/elbaite_tq.json
 ASSERT_BUILD ?= $(SIM_BUILD)/assert
 ASSERT_JOBS ?= 3
 ASSERT_RUN_TIMEOUT ?= 600
-ASSERT_BINDS := sim/assert/tq_sorter_assert.sv
+ASSERT_BINDS := sim/assert/tq_sorter_assert.sv sim/assert/tq_shard_assert.sv
 ASSERT_CASE ?=
 
 assert-sim:
