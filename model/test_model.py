@@ -98,8 +98,8 @@ def main():
                   ("sorter holds", model.run, 48, 32, 8, 6000, 1),
                   {"workload": "peak", "faults": ("capacity",), "whole_below": model.SLOTS + 1}))
     tests.append(("fault stop_held gives an order error", expect_error,
-                  ("order error", model.run, 48, 32, 8, 9000, 1),
-                  {"workload": "peak", "window": 4096, "faults": ("stop_held",)}))
+                  ("order error", model.run, 48, 32, 8, 6000, 1),
+                  {"workload": "peak", "window": 1024, "faults": ("stop_held",)}))
     tests.append(("fault whole_when_full leaves no room for a refill", expect_error,
                   ("refill stopped before its first entry", model.run, 48, 32, 8, 12000, 1),
                   {"workload": "peak", "window": 8192, "faults": ("whole_when_full",)}))

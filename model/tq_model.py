@@ -195,9 +195,9 @@ class Shard:
         refill_running = self.refill_slot is not None
         counting = cycle >= self.stats_from
 
+        # keep line: the first resident that the next copy would take
         keep = self.keep
-        line = self.high - BLOCK
-        keep_next = deadline_of(resident[line]) if n > line else None
+        keep_next = deadline_of(resident[n - BLOCK]) if n >= BLOCK else None
         partial = "whole" not in self.variants and self.free_slots >= self.whole_below
         if "whole_when_full" in self.faults:
             partial = "whole" not in self.variants
@@ -491,7 +491,7 @@ class Shard:
             self.last_release = cycle
             self.check_release(cycle, released, tile_now)
 
-        # register the keep line: the resident that stays in the sorter after a spill
+        # register the keep line one cycle behind the residents
         self.keep = keep_next
 
         # tree pipeline
