@@ -89,7 +89,8 @@ routing                            0 opens, 0 shorts, 0 violations
 drc                                258 rules on 242 of 1,209 windows, passed
 lvs                                passed, 0 of 812 ports unlabelled
 IR drop, func                      VDD 0.959%, VSS 0.929% (limit 2%)
-power at TT, workload              171.0 mW (SRAM estimate 147.8 mW)
+power at TT, workload              171.0 mW (147.8 mW the eight tiles and
+                                   SRAMs, of it 24.0 mW the SRAMs)
 placed cells, die                  43,692 cells; 116,294 um2
 =================================  ==========================================
 

@@ -102,7 +102,7 @@ What each part rests on, with the run behind each figure:
 | tile sign-off | `SIGNOFF PASS tq_shard: 27 passed`: setup +20.7 ps at SS (TNS 0), hold +2.2 ps at SS and +5.5 ps at FF; shift setup +1,001 ps, hold +7.4 ps at FF; 0 router violations, drc passed, IR 0.19% at 15.47 mW | release run (seventh layout, flow at 4a0d789, RTL at 6b4c49c, views written again at 1547555, the same bytes) |
 | tile layout to GDS | one detailed route with 0 router violations; repair margins before routing in ps (setup 10 ps, 60 ps on the global routes, hold 10 ps), so the ECO stages found nothing to mend on the extracted wires; fill, GDS, LEF abstract with the L outline, Liberty views of both modes a corner (each checked for both modes' arcs), netlist, chain file | seventh layout (runs/tile_layout.rst) |
 | top layout to GDS | from RTL in the release run: LVT taps in every row, notch leaf buffers inside their notch regions, port registers balanced at the tree stage, shift clocks buffered and balanced to the tiles, hold of both modes repaired by delay cells on the global routes with a second slew repair after them, global route without overflow, one detailed route (1 router marker, moved by the patch), 87 threshold swaps for setup on the extracted route, a hold patch of 58 functional and 1 shift delay cells (13 at SRAM pins, each with a drive buffer) and 1 slew buffer, their nets routed around the other nets held as they are, six rounds of the router's check (9, 3, 12, 2, 1, 0 markers); fill, GDS merged with the tile's, 188 chain definitions; 140,838 instances; 2 h 13 min on 8 threads | release run; the same databases as the t10 run (runs/top_layout.rst) |
-| top sign-off | open: `SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros`; passed design, bench (12 runs), coverage (476 of 476 lines, 244 of 244 branches), mutants (30 of 30, control 20 of 20), gatesim, size, structure, equiv, rtl, crossings, grid, routing (0 violations), power (171.0 mW, 147.8 mW of it the SRAM estimate), ir (VDD 0.959%, VSS 0.929%), drc (258 rules, 242 of 1,209 windows), lvs, corners, parasitics, electrical (worst slew 0.289 ns), sdc, constrained (19 of 19), exceptions, slack, clocks, levels, goals, record | release run |
+| top sign-off | open: `SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros`; passed design, bench (12 runs), coverage (476 of 476 lines, 244 of 244 branches), mutants (30 of 30, control 20 of 20), gatesim, size, structure, equiv, rtl, crossings, grid, routing (0 violations), power (171.0 mW, 147.8 mW of it the eight tiles and the eight SRAMs, 24.0 mW the SRAMs), ir (VDD 0.959%, VSS 0.929%), drc (258 rules, 242 of 1,209 windows), lvs, corners, parasitics, electrical (worst slew 0.289 ns), sdc, constrained (19 of 19), exceptions, slack, clocks, levels, goals, record | release run |
 | RTL | bench passes all 12 runs at both levels and the tile's late-event testbench its 2 runs; coverage 100% of lines and branches at both levels; mutants caught: tile 30 of 30 and 19 of 20 in control logic (survivor 106, a state that the spill rules exclude, asserted never to occur by `make assert-sim`), top 30 of 30 and 20 of 20 | release run |
 | RTL freeze | declared at cdc147e | |
 | hand-off views | `make handoff` on the release run's build: the top's GDS (the one sign-off judged), LEF abstract, Liberty of each corner (functional, and shift at SS and FF), ports-only SDC, netlists and SPEF of both levels, 188 chain definitions, databases and the IR results of both modes with their activity; 51 files, 1,041.5 MB, 18 of 18 read-backs pass; run again at 7a791e2, where make wrote the missing tile VCD itself | release run (runs/handoff.rst, doc/integration.rst) |
