@@ -126,10 +126,11 @@ Second round
        and while a spill-first waits, never during the read or a plain
        spill wait. The peak workload's spread is 1,024 ticks, where the
        model gives 995 and the bench 991. The figure falls below 990 past
-       about 1,250 ticks (945 at 2,048), which stays a limit of the design
-       at depth 48.
+       about 1,250 ticks (945 at 2,048). Partial refills (third round) then
+       lifted the model's figure to 994.8 at 4,096 ticks and 827.8 at 6,144
+       ticks, where the 32 slots run out.
      - model throughput table; bench run ``test=workload``
-       (``inserts_per_kcycle``)
+       (``inserts_per_kcycle`` and ``inserts_per_kcycle_spread4096``)
    * - S2
      - Under steady inserts the tail zone is seldom clear, and with inserts
        paused the last travelling entry needs up to about 40 cycles to leave
@@ -163,3 +164,86 @@ Second round
        edge it relies on the model's check.
      - bench run ``test=window`` (insert at the largest lead against a head
        at the lateness limit)
+
+Third round: partial refills
+----------------------------
+
+Partial refills, the compaction and the fixed refill latency change the
+shard's spill and refill rules, so the changed sections of the
+specification (Shard tile and Budgets) were reviewed again in the same way,
+against the requirements alone. The reviewer worked the cases of a partial
+block beside a newly spilled one, every slot in use and none free, a release,
+a copy and a stop in one cycle and in consecutive cycles, the window's edges
+with the wrapping compare, the capacity claims, and the refill latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A partial refill reserved no cells. With ``S`` = 47 and a travelling
+       entry holding the copy back, an insert in the pick cycle filled the
+       sorter, the first entry found no room in cycle 5, and the refill
+       stopped with nothing merged. The block's first entry reached ``T[0]``
+       15 to 16 cycles after the first pick, over the limit of 8.
+     - medium
+     - A partial refill is picked only with ``S`` at most ``D - 5``, and a
+       pick blocks the insert in its own cycle, so at most four inserts
+       enter before the first entry. Reserving one cell from the pick, as
+       the reviewer proposed, was measured too and cost 70 inserts per
+       1,000 cycles at 4,096 ticks (runs/throughput.rst).
+     - assertion run (first entry in cycle 6 after every pick, never
+       stopped before it); model self test (a one-cell pick gap stops a
+       refill before its first entry)
+   * - P2
+     - The claim that a spill leaves the cells ahead of the keep line in the
+       sorter is false when travelling entries make up part of ``S``: with
+       25 residents and 8 travelling entries a copy takes cells 9 to 24.
+     - low
+     - The keep line is now the first resident that the next copy would
+       take (``R[n - 16]``), so the entries merged ahead of it stay in the
+       sorter in every case. It also gave the model 999.5 inserts per 1,000
+       cycles at 4,096 ticks in place of 994.8, and the tile no longer needs
+       a mux for it. Order and conservation do not depend on the line.
+     - model throughput table; model order checks
+   * - P3
+     - Partial refills pin slots. When one insert in 20 leads by nearly
+       2^18 ticks, each block keeps one far entry, a partial refill merges
+       the rest and stops at it, and the slot is not picked again for up to
+       2^18 cycles. After about 31 rounds a shard holds 79 entries and the
+       insert stream stalls.
+     - high
+     - Compaction: with at most one slot free and nothing due, the lowest
+       block of at most eight entries is refilled whole. The capacity floor
+       is 320 entries, and the model with 5% far leads gives 995.2 at
+       1,024 ticks (482.2 without the compaction).
+     - model self test (``compaction`` fault pins the slots); model far-lead
+       runs; bench run ``test=full``
+   * - P4
+     - The budget still gave an eight-input AND for the release decision,
+       which now has nine terms.
+     - low
+     - Budget corrected. The new term (the stopped block's held entry) is a
+       compare side by side with the others.
+     - tile placement timing (release decision path)
+
+The reviewer also marked four passages as ambiguous rather than wrong, and
+each now reads exactly: in a release cycle a refill neither takes an entry
+nor stops; the stopped block's entry is held from the stop until the tree
+shows the slot, as for a spill; until the words arrive, release condition 6
+compares with the slot's first deadline (the tree's minimum for a
+compaction); and the claims that a free slot exists whenever ``S > D - 16``
+hold outside a whole refill.
+
+Checked and found sound: both orders of a stopped block and a new spill with
+both held entries live, progress with every slot in use, a copy after a
+stop and a pick after a stop, every compared value near the wrap, the
+capacity maximum of 544 with partial blocks and a whole refill of a partial
+block, the six-cycle latency for every rotation, and both ends of the mark
+range.
+

@@ -227,12 +227,13 @@ spilled again, so that at a spread of 4,096 ticks a shard refilled three
 times for every 16 releases and was closed to inserts for 400 of every 1,000
 cycles.
 
-The keep line ``K`` is the high-water mark less 16 (16 at the reset marks).
-A spill at the high mark usually leaves the residents ahead of cell ``K`` in
-the sorter, so an entry that merges ahead of ``R[K]`` is seldom spilled again
-by the next copy. (A copy can take cells ahead of ``K`` when travelling
-entries make up part of ``S``, which costs throughput and nothing else.) The
-tile registers ``R[K]`` in every cycle, one cycle behind the residents.
+The keep line is the first resident that the next copy would take,
+``R[n - 16]`` with ``n`` residents, which the spill already selects for the
+block's first deadline. An entry that merges ahead of it stays in the sorter
+when the next copy takes the 16 tail residents, so a partial refill brings in
+only entries that the next spill leaves alone. The tile registers the keep
+line in every cycle, one cycle behind the residents, and it is empty while
+fewer than 16 cells hold residents.
 
 A partial refill is picked only when ``S`` is at most ``D - 5``, and a whole
 refill only when ``S`` is at most ``D - 16``. A pick blocks the insert path
@@ -242,8 +243,8 @@ without a release, the next entry of a partial refill enters ``T[0]`` when
 
 1. ``S`` is below the room, which is ``D`` while a slot is free and
    ``D - 16`` once none is, and
-2. it is the refill's first entry, or the registered ``R[K]`` is empty, or
-   the entry is earlier than the registered ``R[K]``.
+2. it is the refill's first entry, or the registered keep line is empty,
+   or the entry is earlier than it.
 
 Otherwise the refill stops. Its slot becomes stored again with the entry
 that did not enter as its first entry, and the tile holds that entry's
