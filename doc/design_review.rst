@@ -127,8 +127,8 @@ Second round
        spill wait. The peak workload's spread is 1,024 ticks, where the
        model gives 995 and the bench 991. The figure falls below 990 past
        about 1,250 ticks (945 at 2,048). Partial refills (third round) then
-       lifted the model's figure to 994.8 at 4,096 ticks and 827.8 at 6,144
-       ticks, where the 32 slots run out.
+       lifted the model's figure to 999.5 at 4,096 ticks and 896.7 at 6,144
+       ticks, where the partial blocks fill the 32 slots.
      - model throughput table; bench run ``test=workload``
        (``inserts_per_kcycle`` and ``inserts_per_kcycle_spread4096``)
    * - S2
