@@ -125,8 +125,9 @@ A shard holds up to ``SORTER_DEPTH`` + 512 - 16 entries (544) in its sorter
 and spill store, and two more in its insert buffer, so ``OCCUPANCY`` reads at
 most 546 and the shard's queue in the steering then fills. A block that a
 partial refill has taken entries from keeps its slot with fewer entries, so a
-shard can also fill at fewer entries. It then takes no insert until a
-release or a whole refill frees room, and ``OCCUPANCY`` shows what it holds.
+shard can also fill at fewer entries. Once at most one slot is free, the
+shard refills its blocks of eight entries or fewer whole, one at a time, so
+a full shard comes to hold at least 320 entries before it refuses inserts.
 
 AHB-Lite registers
 ------------------
