@@ -80,7 +80,8 @@ Partial refills
 
 The release 1.0 rules meet the target only up to a spread of about 1,250
 ticks. At 2,048 and 4,096 ticks the reference model's counters show where the
-inserts are lost (30,000 cycles, seed 1, per shard and 1,000 cycles):
+inserts are lost (30,000 cycles, seed 1, per shard and 1,000 cycles, with the
+model of release 1.0):
 
 ==================================  =========  =========
 counter                             2,048      4,096
@@ -104,6 +105,9 @@ every 16 releases. Every refill closes the shard for 16 cycles and usually
 needs a spill-first, so the shard is closed for 40% of all cycles and its
 8-entry queue overflows.
 
+Merge rule
+~~~~~~~~~~
+
 Three rules for a partial refill were tried in the model, each leaving the
 unmerged entries in their slot with an advanced rotation, a smaller size and
 a new first deadline (figures at 30,000 cycles, seed 1):
@@ -121,71 +125,107 @@ below ``D`` (one free cell at the pick)
 
 The last resident is no use as a line, because the tail holds recent inserts
 from far in the window, so nearly every entry is earlier than it (13 of 16
-merged). ``R[high - 16]`` is the resident that stays after the next spill, so
-an entry merged ahead of it is not spilled again. The 16 free cells of a
-whole refill then made refills wait for a spill-first, and a partial refill
-that stops at the room needs only one. With no free slot a refill is whole,
-because a partial stop could leave the sorter above the 16 cells that the
-next refill needs, and the model deadlocks without that rule
-(``--fault whole_when_full``).
+merged). ``R[high - 16]`` is about the resident that stays after the next
+spill, so an entry merged ahead of it is seldom spilled again. The 16 free
+cells of a whole refill then made refills wait for a spill-first, and a
+partial refill that stops at the room needs only one. With no free slot a
+refill is whole, because a partial stop could leave the sorter above the 16
+cells that the next refill needs (``--fault whole_when_full``).
 
-Holding the refill latency to the limit took two more rules. A release could
-delay the first entry while earlier heads left (12 cycles at high 46 and
-low 30), so the first entry now goes ahead of a release. Inserts during the
-reads can fill the sorter, so the first entry can find no room. Three ways to
-handle that were measured at spreads of 1,024 and 4,096 ticks (seed 1):
-reserving one cell from the pick (988.5 and 924.5), picking only with five
-free cells (997.6 and 990.5, seeds 2 to 5 down to 983.6 at 4,096), and
-withdrawing the refill, which then merges nothing (992.9 and 994.9, seeds 2
-to 5 at least 992.5 and 995.5). Withdrawal lets the inserts take the cells,
-and the spill that is due at that fill makes room for the next pick, so it is
-the rule in the specification. A copy cycle holds a stop, because the copy
-and the stop write the slot table through one port.
+Refill latency
+~~~~~~~~~~~~~~
+
+A release could delay the first entry while earlier heads left (12 cycles at
+high 46 and low 30), so the first entry now goes ahead of a release. Inserts
+during the reads can also fill the sorter, so that the first entry finds no
+room. Three ways to handle that were measured at 1,024 and 4,096 ticks
+(seed 1): reserving one cell from the pick (988.5 and 924.5), withdrawing the
+refill so that it merges nothing (992.9 and 994.9), and picking a partial
+refill only with five free cells, since a pick blocks the insert in its own
+cycle and at most four inserts enter before the first entry (997.6 and
+990.5). The design review showed that withdrawal breaks the limit of eight
+cycles from the pick (its finding P1), so the specification takes the pick
+gap, and every refill's first entry enters six cycles after its pick. A copy
+cycle holds a stop, because the copy and the stop write the slot table
+through one port.
+
+Review findings
+~~~~~~~~~~~~~~~
+
+The review's finding P3 showed that partial blocks can pin the slots: with
+one insert in 20 leading by nearly 2^18 ticks, each block keeps one far entry
+and its slot is not picked again for up to 2^18 cycles. The compaction
+refills the lowest block of at most eight entries whole once at most one slot
+is free and nothing is due. In the model, with 5% of the inserts at the
+largest lead (``--far-share 0.05``, 40,000 cycles):
+
+================================  ======  ======
+rules                             1,024   4,096
+================================  ======  ======
+final rules                       995.2   834.1
+without the compaction            482.2   553.1
+================================  ======  ======
+
+Without it the shard fills at 128 entries on average at 1,024 ticks. At
+4,096 ticks with far leads the shard holds about 350 entries, near its
+capacity, which no rule changes.
+
+Finding P2 showed that ``R[high - 16]`` is not always kept by a spill,
+because ``S`` counts travelling entries. The keep line is therefore the first
+resident that the next copy would take, ``R[n - 16]``, which is also the
+spill's own first deadline in the tile, so the 30-way mux of the line goes.
+At 4,096 ticks the figure rose from 994.8 to 999.5 (seed 1).
+
+Final rules
+~~~~~~~~~~~
 
 With the final rules (``python3 model/tq_model.py --workload peak --cycles
 30000 --window W``, seed 1, depth 48, high 32, low 8; per shard and 1,000
-cycles):
+cycles; the release 1.0 row from that release's model):
 
 =================================  ======  ======  ======  ======  ======
 spread (ticks)                     1,024   2,048   4,096   6,144   8,192
 =================================  ======  ======  ======  ======  ======
-inserts per 1,000 cycles           992.9   996.9   994.9   811.2   701.8
+inserts per 1,000 cycles           994.2   998.4   999.5   896.7   801.4
 release 1.0 rules                  991.7   940.2   623.9   575.3   529.9
-refill picks                       8.6     21.9    38.1    33.2    28.9
-withdrawn                          0.4     1.9     3.1     4.1     4.7
-whole refills                      0.0     0.0     0.1     6.3     9.1
-refills per 16 releases            1.1     2.8     4.9     5.2     5.2
-entries merged per pick            9.2     5.2     3.5     5.0     6.0
-spills                             4.9     7.1     8.4     10.2    10.8
-slots in use (mean of 32)          2.7     9.8     26.2    30.7    31.2
-entries held (mean)                63      128     257     313     360
-longest refill latency (cycles)    7       7       7       7       6
+refill picks                       14.2    28.7    45.3    43.8    39.3
+partial stops                      9.9     22.6    38.1    33.5    27.3
+whole refills                      0.0     0.0     0.0     5.0     8.5
+compactions                        0.0     0.0     0.0     3.2     4.3
+refills per 16 releases            1.8     3.7     5.8     6.2     6.2
+entries merged per pick            4.8     3.4     2.5     3.8     5.0
+spills                             4.3     6.1     7.2     10.2    12.1
+slots in use (mean of 32)          3.1     9.8     24.9    30.4    30.8
+entries held (mean)                64      129     258     347     415
+longest refill latency (cycles)    6       6       6       6       6
 =================================  ======  ======  ======  ======  ======
 
-The order and conservation checks ran in every cycle of every row and passed.
-Over seeds 1 to 5 the figure is 992.5 to 998.5 at 1,024 ticks and 994.9 to
-997.9 at 4,096 ticks, and an 80,000-cycle run at 4,096 ticks gives 997.3 with
-26.0 slots in use, so the slot use does not creep up. The longest latency of
-seven cycles is the first entry that meets a copy at the room.
+The order and conservation checks ran in every cycle of every row and
+passed. Over seeds 1 to 5 the figure is 994.2 to 999.9 at 1,024 ticks and
+999.5 to 1,000.0 at 4,096 ticks, and an 80,000-cycle run at 4,096 ticks
+gives 999.7 with 24.8 slots in use, so the slot use does not creep up.
 
-At 6,144 ticks, the case of review row S1, a shard holds about 310 entries in
-31 of its 32 slots, because a partial block keeps its slot with fewer
-entries. Whole refills return once the slots run out, and the figure falls to
-811, which is still 236 above the release 1.0 rules. Meeting it there would
-take more slots or a deeper sorter, and the tile's outline is fixed.
+At 6,144 ticks, the case of review row S1, a shard holds about 350 entries in
+30 of its 32 slots, because partial blocks keep their slots with fewer
+entries. Whole refills and compactions return once the slots run short, and
+the figure falls to 897, which is still 321 above the release 1.0 rules.
+Meeting it there would take more slots or a deeper sorter, and the tile's
+outline is fixed.
 
 Other settings at the final rules (30,000 cycles, seed 1):
 
 ================================  ======  ======
 options                           1,024   4,096
 ================================  ======  ======
-``--high 17 --low 1``             1000.0  1000.0
-``--high 46 --low 30``            987.4   937.2
-``--depth 64 --high 48 --low 8``  997.9   976.8
-``--depth 32 --high 17 --low 1``  1000.0  1000.0
+``--high 17 --low 1``             996.5   999.2
+``--high 46 --low 30``            991.7   998.8
+``--depth 64 --high 48 --low 8``  998.9   995.0
+``--depth 32 --high 17 --low 1``  988.3   587.1
 ================================  ======  ======
 
-A high mark of 46 leaves two cells above the mark, so the sorter fills while
-a spill waits for a clear tail zone, and a partial refill's merges add to
-that (987.4 against 994.6 with whole refills at 1,024 ticks). The target
-is stated at the reset marks.
+Depth 32 holds too few cells for the partial merges at a wide spread, which
+is one more reason to keep depth 48.
+
+Without the move of a spill-first's travelling entries (``--fault
+relocation``) the figure is 992.6 to 994.6 at 1,024 ticks but 967.8 to 976.5
+at 4,096 ticks, so the move stays.
