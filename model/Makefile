@@ -9,10 +9,12 @@ TIME_LIMIT := 300
 # Each fault must give a counterexample. LIVE_STATE is expected to pass,
 # because only one refill runs at a time and a refill outlasts the tree's lag.
 # RELOCATION is expected to pass, because it falls back to waiting for a clear
-# tail zone.
+# tail zone. ROOM passes at this size only: with two-entry blocks the entry
+# that it lets in is always the last of its block, and that frees the slot.
 PIPELINE_FAULTS := TAIL_ZONE RELOCATE_COLLIDE HELD_ENTRY CAPACITY ENTRY0 UNMERGED \
-                   SPILL_FIRST COPY_AFTER_PICK
-PIPELINE_PASS := real LIVE_STATE RELOCATION
+                   SPILL_FIRST COPY_AFTER_PICK STOP_HELD WHOLE_WHEN_FULL \
+                   FIRST_PRIORITY STOP_ROTATION STOP_IN_COPY
+PIPELINE_PASS := real LIVE_STATE RELOCATION ROOM
 HANDSHAKE_FAULTS := DATA_RESET NO_RESEND CORE_IGNORES_FABRIC_RESET
 HANDSHAKE_PASS := real
 
