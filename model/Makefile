@@ -64,8 +64,12 @@ $(MURPHI_BUILD)/%.fail: $(MURPHI_BUILD)/%.log
 # peak-workload settings of the throughput table in README.rst
 PEAK_SETTINGS := "--seed 1" "--seed 2" "--seed 3" "--high 17 --low 1" "--high 46 --low 30" \
                  "--depth 64 --high 48 --low 8" "--depth 32 --high 17 --low 1" \
-                 "--window 1280" "--window 1536" "--window 2048" "--window 4096" \
-                 "--fault relocation"
+                 "--variant whole" "--fault relocation" \
+                 "--window 4096" "--window 4096 --seed 2" "--window 4096 --seed 3" \
+                 "--window 4096 --high 17 --low 1" "--window 4096 --high 46 --low 30" \
+                 "--window 4096 --depth 64 --high 48 --low 8" "--window 4096 --depth 32 --high 17 --low 1" \
+                 "--window 4096 --variant whole" "--window 4096 --fault relocation" \
+                 "--window 2048" "--window 6144" "--window 8192"
 
 throughput:
 	@mkdir -p $(BUILD)
