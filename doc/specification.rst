@@ -252,8 +252,10 @@ deadline from the stop until the tree shows the slot again, three cycles,
 in the same way as condition 4 (release condition 5). In a release cycle the
 refill neither takes an entry nor stops. An insert may enter ``T[0]`` in the
 stop cycle. A stop is not taken in a copy cycle, because the copy and the
-stop write the slot table through one port, so the refill waits for one
-cycle with no entry entering. The room rule covers a spill that takes the
+stop write a slot's first deadline, rotation and size through one port, so
+the refill waits for one cycle with no entry entering. The last entry of a
+refill may free its slot in a copy cycle, since that changes only the slot's
+state. The room rule covers a spill that takes the
 last free slot while a partial refill runs. The refill then stops at
 ``D - 16``, which leaves the room that the next refill needs, since that one
 is whole.
@@ -310,10 +312,12 @@ With ``F`` free slots and ``U`` the entries of a whole refill that have not
 yet entered the sorter (its size from the pick cycle on, then one fewer for
 each entry that enters), the insert path takes a new entry when
 ``S + U < D - 16``, or when ``F >= 1`` and ``S + U < D``. Counting ``U`` from
-the pick matters, because new inserts go on during the refill's read and
-would otherwise take the cells that the refill needs. A partial refill
-counts no ``U``, because its pick leaves room for its first entry and its
-merge stops at the room. The first rule keeps 16 cells free for a whole
+the pick matters for a compaction, which can run with one slot free, because
+new inserts go on during the refill's read and would otherwise take the
+cells that the refill needs. A whole refill runs only with no slot free,
+where the first rule already keeps ``S`` below ``D - 16``, so there ``U``
+only adds margin. A partial refill counts no ``U``, because its pick leaves
+room for its first entry and its merge stops at the room. The first rule keeps 16 cells free for a whole
 refill once every slot is in use. Without a free slot, and outside a whole
 refill, ``S`` is at most ``D - 16``, because only a whole refill raises it
 further and that refill frees its slot. So whenever a refill is due with
