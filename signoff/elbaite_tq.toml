@@ -120,6 +120,11 @@ load_ff = 5
 # 0.05 mW at the workload's six to nine spills and refills per 1,000 cycles.
 macro_mw.fakeram7_64x256 = 0.45
 
+# Count the activity of the workload's measurement window alone, not its
+# warm-up and drain
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 # Bump feed points: the points on the M9 straps under each bump's pad. These
 # lines are written by flow/top/power_sources.py from the power grid
 # (make top-power-sources), so edit the generator rather than them.

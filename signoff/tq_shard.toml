@@ -45,3 +45,9 @@ output_ns = [0.0, 0.666]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 against = "mean"
+
+# Count the activity of the workload's measurement window alone, not its
+# warm-up and drain
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
