@@ -23,6 +23,7 @@ module elbaite_tq_tb;
   localparam int SLOTS = 32;
   localparam int BLOCK = 16;
   localparam int QUEUE_DEPTH = 8;
+  localparam int STEER_BUFFER = 2;
   localparam int HIGH_RESET = 32;
   localparam int LOW_RESET = 8;
   localparam logic [23:0] ID_BASE = 24'h45_5451;
@@ -208,6 +209,7 @@ module elbaite_tq_tb;
   int gen_lead_lo;
   int gen_lead_hi;
   int gen_pct;
+  int gen_far_pct;
   logic [19:0] gen_quantum;
   request_t requests [$];
   logic insert_held;
@@ -625,6 +627,8 @@ module elbaite_tq_tb;
       end else if (live && gen_on && core_rand(100) < gen_pct) begin
         s = pick_shard(gen_mask);
         lead = gen_lead_lo + core_rand(gen_lead_hi - gen_lead_lo + 1);
+        if (gen_far_pct > 0 && core_rand(100) < gen_far_pct)
+          lead = int'(LEAD_LIMIT) - core_rand(64);
         deadline = (tn_model + 20'(lead)) & ~gen_quantum;
         insert_data = make_insert(s, deadline);
         insert_valid = 1'b1;
@@ -976,6 +980,25 @@ module elbaite_tq_tb;
     wait_cycles(40);
   endtask
 
+  // Bound a settled shard's refills by its spills. A block leaves its slot after one refill or more, and a slot in
+  // use keeps at least one pending entry. Every refill merges one entry or more, and the entries that the
+  // sorter, the insert buffer and the steering can't hold are still in the store.
+  function automatic void check_refill_count(int s, int spills, int refills);
+    int in_use;
+    int stored;
+
+    in_use = (pending[s].size() < SLOTS) ? pending[s].size() : SLOTS;
+    stored = pending[s].size() - depth - INSERT_BUFFER - QUEUE_DEPTH - STEER_BUFFER;
+    if (stored < 0)
+      stored = 0;
+    if (refills < spills - in_use)
+      fail($sformatf("shard %0d holds %0d entries after %0d spills and only %0d refills", s, pending[s].size(), spills,
+                     refills));
+    if (refills > BLOCK * spills - stored)
+      fail($sformatf("shard %0d: %0d refills, more than the %0d entries that have left its %0d blocks", s, refills,
+                     BLOCK * spills - stored, spills));
+  endfunction
+
   // Compare the core registers with the model, with time stopped and nothing in flight
   task automatic check_registers(logic settled);
     logic [31:0] spills;
@@ -991,10 +1014,7 @@ module elbaite_tq_tb;
         reg_expect(REG_OCCUPANCY + base, 32'(pending[s].size()), 32'h3FF, $sformatf("OCCUPANCY[%0d]", s));
         reg_read(REG_SPILLS + base, spills);
         reg_read(REG_REFILLS + base, refills);
-        if (pending[s].size() == 0 && spills != refills)
-          fail($sformatf("shard %0d is empty with %0d spills and %0d refills", s, spills, refills));
-        if (refills > spills || spills - refills > SLOTS)
-          fail($sformatf("shard %0d: %0d spills and %0d refills", s, spills, refills));
+        check_refill_count(s, int'(spills), int'(refills));
       end
       reg_expect(REG_LATE_COUNT + base, 32'(exp_late[s]), 32'hFFFF_FFFF, $sformatf("LATE_COUNT[%0d]", s));
     end
@@ -1163,11 +1183,11 @@ module elbaite_tq_tb;
     phase("workload: measurement window");
     measure_inserts(16000, "window", "inserts_per_kcycle", "the window");
 
-    // Widen the spread with the traffic running, and drop the wait bound of the peak workload, because at this
-    // spread due entries queue behind the refills of interleaved blocks. The warm-up outlasts the spread.
+    // Widen the spread with the traffic running, with the wait bound of the peak workload still on. The warm-up
+    // outlasts the spread.
     phase($sformatf("workload: longest wait after due %0d cycles, warm-up at deadlines up to 4095 ahead", latency_worst));
     show_occupancy("at the change of spread");
-    latency_check = 1'b0;
+    latency_worst = 0;
     gen_lead_hi = 4095;
     wait_cycles(6000);
     show_occupancy("after the warm-up");
@@ -1175,8 +1195,9 @@ module elbaite_tq_tb;
     phase("workload: measurement window at deadlines up to 4095 ahead");
     measure_inserts(16000, "window4096", "inserts_per_kcycle_spread4096", "the spread 4096 window");
     show_occupancy("after the window");
+    latency_check = 1'b0;
 
-    phase("workload: drain");
+    phase($sformatf("workload: longest wait after due %0d cycles at deadlines up to 4095 ahead, drain", latency_worst));
     drain(8000, 1'b0);
     check_registers(1'b1);
   endtask
@@ -1264,6 +1285,190 @@ module elbaite_tq_tb;
 
     for (int pass = 0; pass < 4; pass++)
       earliest_block(pass % 2 == 0 ? 8 : SLOTS - 1, pass < 2 ? 17 : 31);
+    whole_refill();
+    compaction();
+  endtask
+
+  // Store a block in every slot of shards 0 to 3 and two blocks in shards 4 to 7, each behind six early entries
+  // and an anchor entry that stay in the sorter. When the early entries leave, every shard refills its earliest
+  // block, whole in shards 0 to 3 and partial in the others. A refill takes six cycles from its pick whether it is
+  // whole or partial, so the first entry must follow the last early entry by the same number of cycles in every
+  // shard, and a whole refill merges the block in one.
+  task automatic whole_refill();
+    logic [19:0] base;
+    logic [19:0] later;
+    logic [19:0] line;
+    logic [31:0] spills_start [SHARDS];
+    logic [31:0] refills_start [SHARDS];
+    int blocks;
+    int gap [SHARDS];
+
+    phase("full: every slot in use in shards 0 to 3, two blocks in shards 4 to 7");
+    set_marks(17, 1);
+    tick_mode = TICK_OFF;
+    all_ready(READY_HIGH);
+    base = tn_model;
+    later = base + 20'd2000;
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills_start[s]);
+      read_counter(REG_REFILLS, s, refills_start[s]);
+    end
+
+    // Spill the earliest block behind the early entries and the anchor
+    for (int j = 0; j < BLOCK; j++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd101 + 20'(j));
+    wait_inserts(400);
+    wait_cycles(depth + 20);
+    for (int i = 0; i < 6; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd100);
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+    for (int s = 0; s < SHARDS; s++)
+      insert_at(s, base + 20'd1000);
+
+    // Spill the later blocks
+    for (int k = 1; k < SLOTS; k++)
+      for (int j = 0; j < BLOCK; j++)
+        for (int s = 0; s < SHARDS; s++)
+          if (s < 4 || k == 1)
+            insert_at(s, later + 20'(64 * k) + 20'(4 * j));
+    wait_inserts(40000);
+    wait_cycles(depth + 100);
+    for (int s = 0; s < SHARDS; s++) begin
+      blocks = (s < 4) ? SLOTS : 2;
+      reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 32'(blocks), 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] with %0d blocks stored", s, blocks));
+      reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(7 + BLOCK * blocks), 32'h3FF, $sformatf("OCCUPANCY[%0d] with %0d blocks stored", s, blocks));
+    end
+
+    // Let the early entries and the earliest block fall due, and time each shard's refill from its last early entry
+    phase("full: the earliest block refilled whole with no slot free and partial with slots free");
+    tick_to(base + 20'd99);
+    for (int s = 0; s < SHARDS; s++)
+      offer_cycles[s].delete();
+    spacing_watch = 1'b1;
+    tick_by(40);
+    wait_cycles(40);
+    spacing_watch = 1'b0;
+    for (int s = 0; s < SHARDS; s++) begin
+      gap[s] = (offer_cycles[s].size() > 6) ? offer_cycles[s][6] - offer_cycles[s][5] : -1;
+      if (gap[s] < 0)
+        fail($sformatf("shard %0d offered %0d entries, expected the six early ones and its block", s, offer_cycles[s].size()));
+      else if (gap[s] != gap[0])
+        fail($sformatf("shard %0d offered its block's first entry %0d cycles after its last early entry, shard 0 after %0d",
+                       s, gap[s], gap[0]));
+    end
+    $display("first block entry after the last early entry: %0d %0d %0d %0d cycles (whole), %0d %0d %0d %0d cycles (partial)",
+             gap[0], gap[1], gap[2], gap[3], gap[4], gap[5], gap[6], gap[7]);
+    show_counts("after the earliest block", spills_start, refills_start);
+    for (int s = 0; s < 4; s++)
+      reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after a whole refill", s));
+
+    // Fill the freed slot of shards 0 to 3 again. Then every shard takes 31 entries around its next block, whose
+    // eighth entry is the last ahead of the keep line at cell 15 once the anchor leaves. A partial refill must
+    // stop there, and a whole one merges all 16, which takes the sorter over the mark and spills.
+    phase("full: a refill among sorter entries with no slot free and with slots free");
+    line = later + 20'd64;
+    for (int j = 0; j < BLOCK; j++)
+      for (int s = 0; s < 4; s++)
+        insert_at(s, later + 20'(64 * SLOTS) + 20'(4 * j));
+    for (int s = 0; s < 4; s++)
+      insert_at(s, line + 20'd1);
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+    set_marks(depth - 2, 1);
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills_start[s]);
+      read_counter(REG_REFILLS, s, refills_start[s]);
+      if (s >= 4)
+        insert_at(s, line + 20'd1);
+    end
+    for (int i = 1; i < 15; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, line + 20'd1 + 20'(i + i / 3));
+    for (int s = 0; s < SHARDS; s++)
+      insert_at(s, line + 20'd29);
+    for (int i = 0; i < 15; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, line + 20'd100 + 20'(i));
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+    tick_to(base + 20'd1000);
+    wait_cycles(depth + 100);
+    show_counts("after the refill", spills_start, refills_start);
+    for (int s = 0; s < SHARDS; s++) begin
+      reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 32'(s < 4), 32'hFFFF_FFFF,
+                 $sformatf("SPILLS[%0d] after a %s refill", s, s < 4 ? "whole" : "partial"));
+      reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 1, 32'hFFFF_FFFF,
+                 $sformatf("REFILLS[%0d] after a %s refill", s, s < 4 ? "whole" : "partial"));
+      reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(pending[s].size()), 32'h3FF, $sformatf("OCCUPANCY[%0d] after the refill", s));
+    end
+    drain(8000, 1'b0);
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
+  endtask
+
+  // Send shard 3 inserts with a few deadlines near the largest lead mixed in. Its partial refills stop ahead of
+  // those entries and leave a few of them in each slot, until the slots run short. Then fill it with time
+  // stopped, so that only a compaction can refill a block. The shard must go on taking inserts while it compacts
+  // its small blocks, and hold at least 320 entries before it refuses one. A core reset then clears it.
+  task automatic compaction();
+    logic [31:0] spills_start [SHARDS];
+    logic [31:0] refills_start [SHARDS];
+    logic [31:0] refills;
+    logic [31:0] held;
+    int n;
+
+    phase("full: shard 3 takes inserts with deadlines near the largest lead mixed in");
+    set_marks(HIGH_RESET, 1);
+    tick_mode = TICK_ALWAYS;
+    all_ready(READY_HIGH);
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills_start[s]);
+      read_counter(REG_REFILLS, s, refills_start[s]);
+    end
+    gen_mask = 8'h08;
+    gen_lead_lo = 0;
+    gen_lead_hi = 400;
+    gen_far_pct = 10;
+    gen_quantum = '0;
+    gen_pct = 100;
+    gen_on = 1'b1;
+    wait_cycles(3000);
+    stop_traffic();
+    gen_far_pct = 0;
+    show_counts("after the traffic", spills_start, refills_start);
+
+    phase("full: fill shard 3 with time stopped");
+    tick_mode = TICK_OFF;
+    wait_cycles(100);
+    read_counter(REG_REFILLS, 3, refills_start[3]);
+    gen_lead_lo = 1000;
+    gen_lead_hi = 3000;
+    gen_on = 1'b1;
+    n = 0;
+    while (ready_low_run < 400 && n < 8000) begin
+      wait_cycles(1);
+      n++;
+    end
+    gen_on = 1'b0;
+    show_counts("when full", spills_start, refills_start);
+    read_counter(REG_REFILLS, 3, refills);
+    read_counter(REG_OCCUPANCY, 3, held);
+    if (ready_low_run < 400)
+      fail("insert_ready did not stay low with shard 3 full");
+    if (held[9:0] < 10'(depth - BLOCK + SLOTS * 9 + INSERT_BUFFER) || held[9:0] > 10'(capacity + INSERT_BUFFER))
+      fail($sformatf("shard 3 refuses inserts holding %0d entries, expected %0d to %0d", held[9:0],
+                     depth - BLOCK + SLOTS * 9 + INSERT_BUFFER, capacity + INSERT_BUFFER));
+    if (refills == refills_start[3])
+      fail("shard 3 compacted no block while it filled");
+    $display("shard 3 full with %0d entries after %0d compactions", held[9:0], refills - refills_start[3]);
+    core_reset(reset_core_min());
+    wait_core_live();
+    wait_marks_sent();
+    gen_mask = 8'hFF;
+    check_registers(1'b1);
   endtask
 
   // Fill every slot a block at a time, the given slot with the earliest block, and the sorter with high - 15
@@ -2188,6 +2393,221 @@ module elbaite_tq_tb;
     end
     set_marks(HIGH_RESET, LOW_RESET);
     check_registers(1'b1);
+
+    keep_line_stop();
+  endtask
+
+  // Print each shard's spill and refill counts since the given start, with its OCCUPANCY register
+  task automatic show_counts(string label, logic [31:0] spills_start [SHARDS], logic [31:0] refills_start [SHARDS]);
+    logic [31:0] spills;
+    logic [31:0] refills;
+    logic [31:0] held;
+    string text;
+
+    text = "";
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills);
+      read_counter(REG_REFILLS, s, refills);
+      read_counter(REG_OCCUPANCY, s, held);
+      text = {text, $sformatf(" %0d/%0d/%0d", spills - spills_start[s], refills - refills_start[s], held[9:0])};
+    end
+    $display("%s: SPILLS/REFILLS/OCCUPANCY%s", label, text);
+  endtask
+
+  // Place a stored block against the keep line, the first resident that the next copy would take. The block
+  // spills at high mark 17 behind a few early entries, and with the mark at 45 the sorter then takes 39 entries,
+  // 23 of them among the block's first six entries and the 24th just after them. Once the early entries leave,
+  // the block is earlier than the head and its refill must stop after six entries, because no change reaches
+  // cell 23 before the seventh is judged. A seventh entry would raise the sorter over the mark and spill. The
+  // entries then fall due behind stalled ports. When the ports open, the later entries must wait for the
+  // stopped block, whose second refill merges the rest.
+  task automatic keep_line_stop();
+    logic [19:0] base;
+    logic [31:0] spills_start [SHARDS];
+    logic [31:0] refills_start [SHARDS];
+    int early;
+
+    all_ready(READY_HIGH);
+    for (int pass = 0; pass < 3; pass++) begin
+      early = 2 + 2 * pass;
+      phase($sformatf("review: a refill stops at the keep line, %0d entries ahead of the block", early));
+      set_marks(17, 1);
+      tick_mode = TICK_OFF;
+      base = tn_model;
+      for (int s = 0; s < SHARDS; s++) begin
+        read_counter(REG_SPILLS, s, spills_start[s]);
+        read_counter(REG_REFILLS, s, refills_start[s]);
+      end
+
+      // Spill the block behind the early entries
+      for (int j = 0; j < BLOCK; j++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd200 + 20'(10 * j));
+      wait_inserts(400);
+      wait_cycles(depth + 20);
+      for (int i = 0; i < early; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd10 + 20'(i));
+      wait_inserts(400);
+      wait_cycles(depth + 40);
+
+      // Place the keep line between the block's sixth and seventh entries
+      set_marks(depth - 3, 1);
+      for (int i = 0; i < 23; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd201 + 20'(2 * i));
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd255);
+      for (int i = 0; i < 15; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd400 + 20'(i));
+      wait_inserts(400);
+      wait_cycles(depth + 40);
+
+      // Release the early entries
+      tick_to(base + 20'd10 + 20'(early - 1));
+      wait_cycles(depth + 40);
+      show_counts("after the stop", spills_start, refills_start);
+      for (int s = 0; s < SHARDS; s++) begin
+        reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after a stop at the keep line", s));
+        reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after a stop at the keep line", s));
+        reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(pending[s].size()), 32'h3FF, $sformatf("OCCUPANCY[%0d] after a stop at the keep line", s));
+      end
+
+      // Let everything fall due behind stalled ports, then open them
+      all_ready(READY_LOW);
+      tick_to(base + 20'd500);
+      wait_cycles(20);
+      all_ready(READY_HIGH);
+      wait_cycles(300);
+      show_counts("after the second refill", spills_start, refills_start);
+      for (int s = 0; s < SHARDS; s++) begin
+        if (pending[s].size() != 0)
+          fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
+        reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after the stopped block's refill", s));
+        reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 2, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after the stopped block's refill", s));
+      end
+    end
+
+    // Repeat near the time base with time running, so that entries fall due and leave around the refill and its
+    // stop. An insert just behind the keep line moves the line when it settles, and each pass sends it at another
+    // delay. Each shard stands a tick later than the one before.
+    for (int pass = 0; pass < 8; pass++) begin
+      phase($sformatf("review: a refill near the keep line with releases around it, insert in cycle %0d, time from cycle 40",
+                      6 * pass));
+      set_marks(17, 1);
+      tick_mode = TICK_OFF;
+      base = tn_model;
+      for (int s = 0; s < SHARDS; s++) begin
+        read_counter(REG_SPILLS, s, spills_start[s]);
+        read_counter(REG_REFILLS, s, refills_start[s]);
+      end
+      for (int j = 0; j < BLOCK; j++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd20 + 20'(s) + 20'(4 * j));
+      wait_inserts(400);
+      wait_cycles(depth + 20);
+      for (int i = 0; i < 2; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd10 + 20'(i));
+      wait_inserts(400);
+      wait_cycles(depth + 40);
+      set_marks(depth - 2, 1);
+      for (int i = 0; i < 23; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd21 + 20'(s) + 20'(i));
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd47 + 20'(s));
+      for (int i = 0; i < 15; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd200 + 20'(s) + 20'(i));
+      wait_inserts(400);
+      wait_cycles(depth + 40);
+      for (int t = 0; t < 48; t++) begin
+        if (t == 6 * pass)
+          for (int s = 0; s < SHARDS; s++)
+            insert_at(s, base + 20'd50 + 20'(s));
+        if (t == 40)
+          tick_mode = TICK_ALWAYS;
+        wait_cycles(1);
+      end
+      wait_cycles(260);
+      tick_mode = TICK_OFF;
+      wait_cycles(40);
+      show_counts("after the releases", spills_start, refills_start);
+      for (int s = 0; s < SHARDS; s++)
+        if (pending[s].size() != 0)
+          fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
+    end
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
+    stop_hold();
+  endtask
+
+  // Leave 16 residents after two early entries, so that the keep line is the head itself, and store a block whose
+  // second entry falls between the first two residents. With time running, the early entries leave, the refill
+  // merges the block's first entry and stops at its second, and the block's first entry and the old head leave
+  // next. The second resident then heads the sorter in the last cycle before the tree shows the stopped block,
+  // and only the held first entry of that block keeps it back. Each pass moves the block's later entries.
+  task automatic stop_hold();
+    logic [19:0] base;
+    logic [31:0] spills_start [SHARDS];
+    logic [31:0] refills_start [SHARDS];
+
+    for (int pass = 0; pass < 2; pass++) begin
+      phase($sformatf("review: the held first entry of a stopped block against a due head, pass %0d", pass));
+      set_marks(17, 1);
+      tick_mode = TICK_OFF;
+      all_ready(READY_HIGH);
+      base = tn_model + 20'd100;
+      for (int s = 0; s < SHARDS; s++) begin
+        read_counter(REG_SPILLS, s, spills_start[s]);
+        read_counter(REG_REFILLS, s, refills_start[s]);
+      end
+
+      // Spill the block behind the early entries
+      for (int s = 0; s < SHARDS; s++) begin
+        insert_at(s, base + 20'd1);
+        insert_at(s, base + 20'd3);
+      end
+      for (int j = 2; j < BLOCK; j++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd100 + 20'(pass) + 20'(j));
+      wait_inserts(400);
+      wait_cycles(depth + 20);
+      for (int s = 0; s < SHARDS; s++) begin
+        insert_at(s, base - 20'd1);
+        insert_at(s, base);
+      end
+      wait_inserts(400);
+      wait_cycles(depth + 40);
+
+      // Place the 16 residents
+      set_marks(depth - 2, 1);
+      for (int s = 0; s < SHARDS; s++) begin
+        insert_at(s, base + 20'd2);
+        insert_at(s, base + 20'd4);
+      end
+      for (int i = 2; i < BLOCK; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd200 + 20'(i));
+      wait_inserts(400);
+      wait_cycles(depth + 40);
+
+      // Let time run through the early entries and the first entries of the block
+      tick_to(base - 20'd2);
+      tick_mode = TICK_ALWAYS;
+      wait_cycles(60);
+      tick_mode = TICK_OFF;
+      tick_to(base + 20'd300);
+      wait_cycles(60);
+      show_counts("after the block", spills_start, refills_start);
+      for (int s = 0; s < SHARDS; s++)
+        if (pending[s].size() != 0)
+          fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
+    end
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
   endtask
 
   task automatic test_mixed();
@@ -2380,6 +2800,7 @@ module elbaite_tq_tb;
     gen_lead_lo = 0;
     gen_lead_hi = 4095;
     gen_pct = 100;
+    gen_far_pct = 0;
     gen_quantum = '0;
     requests.delete();
     insert_held = 1'b0;
@@ -2473,7 +2894,7 @@ module elbaite_tq_tb;
   // Stop a run that hangs
   task automatic watchdog();
     int limit;
-    limit = (test_name == "window") ? 320000 : (test_name == "review") ? 120000 : (test_name == "full") ? 120000 : 60000;
+    limit = (test_name == "window") ? 320000 : (test_name == "review") ? 160000 : (test_name == "full") ? 120000 : 60000;
     while (cycle < limit)
       #(core_period * 1000);
     $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);

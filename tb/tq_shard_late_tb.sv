@@ -6,6 +6,7 @@ module tq_shard_late_tb;
 
   localparam int SLOTS = 32;
   localparam int TREE_LATENCY = 3;
+  localparam int REFILL_EVENT_DELAY = 5;
   localparam int NEVER = 32'h7FFF_FFFF;
   localparam int RESET_CYCLES = 16;
   localparam int WATCHDOG_CYCLES = 200000;
@@ -114,6 +115,9 @@ module tq_shard_late_tb;
   logic late_before;
   logic [19:0] recent_release [4];
   int recent_fill;
+  logic read_before;
+  logic refill_open;
+  int first_read;
 
   function automatic logic earlier(logic [19:0] a, logic [19:0] b);
     logic [19:0] diff;
@@ -199,9 +203,10 @@ module tq_shard_late_tb;
 
   // Sample the ports at each edge, where every output still shows the cycle that the edge ends. A spill's
   // first write comes two cycles after its copy, so the slot is stored from the cycle before that write. A
-  // pick shows one cycle later as ev_refill together with its first read. The tree shows a slot three cycles
-  // after its state, the tile's time base is the now port registered once, and ev_late follows its condition
-  // by two registers.
+  // pick shows one cycle later as its first read, and the refill's first entry enters the sorter five cycles
+  // after that read, in cycle 6 of the refill, which ev_refill shows one cycle later. The tree shows a slot
+  // three cycles after its state, the tile's time base is the now port registered once, and ev_late follows
+  // its condition by two registers.
   always @(posedge clk) begin
     logic block_valid;
     logic [19:0] block_deadline;
@@ -214,6 +219,8 @@ module tq_shard_late_tb;
       reset_run++;
       held.delete();
       recent_fill = 0;
+      read_before = 1'b0;
+      refill_open = 1'b0;
       if (reset_run >= 3) begin
         armed = 1'b1;
         n = 0;
@@ -246,14 +253,28 @@ module tq_shard_late_tb;
         end
       end
 
-      // End a block's stored state at its pick
-      if (ev_refill) begin
-        if (!mem_ce || mem_we)
-          fail("refill event without its first read");
-        else if (stored_until[mem_addr[5:1]] != NEVER || stored_from[mem_addr[5:1]] == NEVER)
+      // End a block's stored state at its pick. A partial refill can stop and leave the rest of its block in the
+      // slot, so a slot may be read again with no write between, and the first deadline of that rest is not
+      // judged.
+      if (mem_ce && !mem_we && !read_before) begin
+        if (stored_from[mem_addr[5:1]] == NEVER)
           fail($sformatf("refill of slot %0d, which holds no stored block", mem_addr[5:1]));
-        else
+        else if (stored_until[mem_addr[5:1]] == NEVER)
           stored_until[mem_addr[5:1]] = n - 1;
+        if (refill_open)
+          fail("refill read before the previous refill's first entry");
+        refill_open = 1'b1;
+        first_read = n;
+      end
+      read_before = mem_ce && !mem_we;
+
+      // Check the refill latency at the ports
+      if (ev_refill) begin
+        if (!refill_open)
+          fail("refill event without a refill read");
+        else if (n - first_read != REFILL_EVENT_DELAY)
+          fail($sformatf("refill event %0d cycles after the first read, expected %0d", n - first_read, REFILL_EVENT_DELAY));
+        refill_open = 1'b0;
       end
 
       // Judge the event against the condition two cycles back
@@ -427,6 +448,9 @@ module tq_shard_late_tb;
     events = 0;
     block_first = 0;
     recent_fill = 0;
+    read_before = 1'b0;
+    refill_open = 1'b0;
+    first_read = 0;
     rst_n = 1'b0;
     ins_valid = 1'b0;
     ins_entry = '0;
