@@ -84,7 +84,10 @@ Shard ``k`` offers its entries on ``release_valid[k]`` and
   at least one cycle after it left.
 - A shard releases at most one entry a cycle. An entry that is due leaves
   within a bounded time while its port is ready: the release of a stored
-  block waits for its refill (about 8 to 30 cycles).
+  block waits for its refill. A shard with nothing else to do shows the
+  block's first entry 9 cycles after the last entry ahead of it, and under
+  the peak workload the testbench's longest wait after the deadline is 41
+  cycles at a deadline spread of 1,024 ticks and 102 cycles at 4,096.
 
 Each entry taken at the insert port leaves exactly once, unless a core reset
 clears it.
