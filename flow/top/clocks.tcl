@@ -136,6 +136,7 @@ proc notch_leaf_place {buffer group xs ys} {
 # covers its notch, so these buffers were left on the spine's edge up to
 # 47 um from their registers. A leaf that mixes regions gets a copy of its
 # buffer for each region that holds two or more of its registers.
+set notch_copies 0
 proc home_notch_leaves {} {
     set block [ord::get_db_block]
     set moved 0
@@ -186,7 +187,11 @@ proc home_notch_leaves {} {
         set out_pin [[$driver getMTerm] getName]
         dict for {group iterms} $by_group {
             if {[llength $iterms] < 2} continue
-            set name "clknotch_[incr split]_[regsub -all {\W} [$group getName] _]"
+
+            # Number the copies across calls, since the stage homes the leaves
+            # twice and a second split of one region would reuse a name
+            incr split
+            set name "clknotch_[incr ::notch_copies]_[regsub -all {\W} [$group getName] _]"
             set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_$name]
             set copy_net [odb::dbNet_create $block clknet_$name]
             $copy_net setSigType CLOCK
