@@ -13,16 +13,21 @@ elbaite_tq,setup_slack_ns,0.015457
 elbaite_tq,synth_cells,32654
 elbaite_tq,timed_endpoints,44990
 elbaite_tq,wire_length_um,556833
-tq_shard,bench_inserts_per_kcycle,994
-tq_shard,cell_area_um2,5405.86
+tq_shard,bench_inserts_per_kcycle,998
+tq_shard,bench_inserts_per_kcycle_spread4096,999
+tq_shard,bench_window4096_end_ns,49978
+tq_shard,bench_window4096_start_ns,32186
+tq_shard,bench_window_end_ns,24758
+tq_shard,bench_window_start_ns,6966
+tq_shard,cell_area_um2,5692.89
 tq_shard,core_area_um2,12481.6
 tq_shard,die_area_um2,12727.8
 tq_shard,excepted_endpoints,0
 tq_shard,exceptions,4
-tq_shard,hold_slack_ns,0.002213
+tq_shard,hold_slack_ns,0.006858
 tq_shard,period_ns,1.111
-tq_shard,power_mw,15.472
-tq_shard,setup_slack_ns,0.020655
-tq_shard,synth_cells,38325
-tq_shard,timed_endpoints,23848
-tq_shard,wire_length_um,252250
+tq_shard,power_mw,16.0782
+tq_shard,setup_slack_ns,0.037302
+tq_shard,synth_cells,40562
+tq_shard,timed_endpoints,24584
+tq_shard,wire_length_um,268788
