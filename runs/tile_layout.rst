@@ -395,3 +395,99 @@ chains of 286 to 293 flops covering all 5,795 scan flops pass. The tile's
 views were written afterwards with the views of both modes (see the record
 of the tile timing views). DRC ran on the 36 windows that signoff draws by
 default, not on all 140.
+
+Eighth layout, partial refills
+------------------------------
+
+The eighth layout rebuilt the tile from synthesis for the partial-refill
+RTL (1258fa2), with the seventh layout's floorplan, pins and repair margins
+(flow at 97e3103, 8 threads). The outline is now a setting
+(``tile_outline``), because the floorplan used to size it from the netlist
+and the larger netlist had grown it to 96.768 x 138.240 um in a first
+placement run. With the frozen outline the pins stand exactly where they
+stood on the seventh layout::
+
+    tile: scan netlist 5464 um2, at the end 5682 um2, 59.5% of the L (target 58%)
+    tile: outline 95.040 x 133.920 um, notch 47.520 x 66.960 um at the lower left, L 9546 um2
+
+Three versions of the RTL were placed first, each from synthesis. The
+placed slack and the synthesized area moved more with the synthesis mapping
+than with the logic itself:
+
+=================================================  =========  ==========  ===========
+RTL                                                synthesis  placed WNS  L at the end
+                                                   (um2)      (ps)        (estimate)
+=================================================  =========  ==========  ===========
+keep line by a 30-way mux, reserves looked up      4,979.1    +2.2        59.0%
+after the compaction decision (873bc03)
+the same with the reserves from registered state   5,213.9    +19.0       61.6%
+(591ea55)
+keep line from the spill's first deadline, with    5,103.1    -4.1        60.3%
+the reserves of 591ea55
+keep line from the spill's first deadline, with    5,027.9    +10.9       59.5%
+the reserves of 873bc03 (1258fa2, built)
+=================================================  =========  ==========  ===========
+
+The worst placed paths of the built version run from the sorter into the
+spill buffer's words (+10.9 ps) and through the release decision into the
+cells (+28.8 ps, against +91.1 ps on the seventh layout), whose fan-out tree
+is slower at 59.5% of the L than at 56.6%.
+
+The stages, seventh layout against the eighth (``tile:`` lines of each
+stage's log):
+
+==========================  ====================  ====================
+stage                       seventh layout        eighth layout
+==========================  ====================  ====================
+placement, WNS              +72.6 ps              +10.9 ps
+clock tree, after repair    +14.7 ps              -2.6 ps
+global route, routed        -4.1 ps               -31.7 ps
+global route, repaired      +59.6 ps              +57.8 ps
+detailed route              0 violations          0 violations, 58 min
+ECO on the route            none needed           none needed (setup
+                                                  +37.3 ps, hold 7.5 ps)
+==========================  ====================  ====================
+
+Sign-off (whole run with ``--record``)::
+
+    SIGNOFF PASS tq_shard: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+==============================  ==============  ==============
+figure                          seventh layout  eighth layout
+==============================  ==============  ==============
+setup, func, SS / TT / FF       +20.7 ps        +37.3 / +173.4 /
+                                                +230.1 ps, TNS 0
+hold, func, SS / TT / FF        +2.2 / +5.5 /   +12.4 / +11.2 /
+                                +5.5 ps         +6.9 ps
+setup, shift, SS / TT / FF      +1,001 ps       +966.6 / +1,066.9 /
+                                                +1,120.6 ps
+hold, shift, SS / TT / FF       +15.1 / +15.0   +18.6 / +12.6 /
+                                / +7.4 ps       +7.5 ps
+router violations, DRC          0, 0            0, 0
+IR drop, VDD / VSS              0.191 / 0.178%  0.315 / 0.233%
+power, workload window          15.47 mW        16.08 mW
+                                (whole run)
+placed cells                    38,877          41,373
+hold buffers, cell area share   943, 1.27%      935, 1.20%
+SLVT share                      17.2%           11.1%
+cell area                       5,406 um2       5,692.9 um2
+utilization of the L            56.6%           59.6%
+chains                          20, 286 to 293  20, 291 to 313
+die area                        12,727.8 um2    12,727.8 um2
+==============================  ==============  ==============
+
+The bench figures in this run were 998 inserts per 1,000 cycles at a
+deadline spread of 1,024 ticks and 999 at 4,096 ticks. The functional hold
+minimum at FF lies on ``mem_rdata[16]`` into the refill buffer, and the
+setup minimum at SS runs from ``over_room`` into a sorter cell. The worst
+IR node moved to a clock buffer of phase 3 at the tile's right edge
+(93.5, 68.3 um), which is why the drop rose more than the power. It stays
+under the tile's share of 0.4%.
+
+Own checks on the eighth layout: hold buffers 935 (1.20%, under 8%), SLVT
+4,583 of 41,373 cells (11.1%), utilization 59.6% of the L (within 2 points
+of 58%, with 0.4 points to spare), shift phases 24.4 to 26.1% with every
+flop behind a shift-clock mux, and 20 chains of 291 to 313 flops covering
+all 5,979 scan flops. These ran on the tile with the release 1.0 top beside
+it, whose chain check fails until the top is rebuilt on this tile. DRC ran
+on the 36 windows that signoff draws by default, not on all 140.
