@@ -18,67 +18,69 @@ The run records are in [runs/](runs/README.rst); the release run is
 
 ## Targets
 
-Figures from the release run (runs/release.rst) unless the row names
-another run. The top's own checks ran on the release run's databases.
+The tile's figures come from its eighth layout (release 1.1 work,
+runs/tile_layout.rst), built from the partial-refill RTL at 1258fa2 with the
+flow at 97e3103. The top has not yet been rebuilt on that tile, so its
+figures are still those of the release 1.0 run (runs/release.rst) on the
+seventh tile layout. Each row names its run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +20.7 ps (SS, TNS 0), hold +2.2 ps (SS) and +5.5 ps (FF); top: setup +15.5 ps (SS, TNS 0), +133.8 ps (TT), +197.3 ps (FF), hold +17.3 ps (SS), +15.6 ps (TT), +9.2 ps (FF); flat: setup +7.0 ps (SS), hold +17.3 ps (SS) and +7.4 ps (FF) | release run |
-| shift clock | 10 ns, 200 ps | tile: setup +1,001 ps, hold +7.4 ps (FF); top: setup +420.3 ps (SS), hold +17.3 ps (SS) and +10.1 ps (FF), the tiles' scan pins judged; flat: setup +409.1 ps (SS), hold +17.3 ps (SS) and +7.4 ps (FF) | release run |
-| slew | 0.32 ns | tile: 0 pins over; top: 0 pins over, worst 0.289 ns at SS | release run |
-| insert throughput, peak workload | at least 990 per 1,000 cycles | 994 (bench, with the push register), 995.4 (model) | release run bench; runs/throughput.rst |
-| refill latency | at most 8 cycles | 6 (7 or 8 when a release delays the merge) | tile's own directed test, edb044e |
+| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +37.3 ps (SS, TNS 0), +173.4 ps (TT), +230.1 ps (FF), hold +12.4 ps (SS), +11.2 ps (TT), +6.9 ps (FF) | tile eighth layout |
+| core clock, top | the same | top: setup +15.5 ps (SS, TNS 0), +133.8 ps (TT), +197.3 ps (FF), hold +17.3 ps (SS), +15.6 ps (TT), +9.2 ps (FF); flat: setup +7.0 ps (SS), hold +17.3 ps (SS) and +7.4 ps (FF) | release 1.0 run |
+| shift clock | 10 ns, 200 ps | tile: setup +966.6 ps (SS), hold +18.6 ps (SS) and +7.5 ps (FF); top (release 1.0): setup +420.3 ps (SS), hold +17.3 ps (SS) and +10.1 ps (FF) | tile eighth layout; release 1.0 run |
+| slew | 0.32 ns | tile: 0 pins over, worst 0.274 ns at SS; top: 0 pins over, worst 0.289 ns at SS | tile eighth layout; release 1.0 run |
+| insert throughput, peak workload | at least 990 per 1,000 cycles, deadlines over 1,024 ticks | 998 (bench), 994.2 (model, seed 1) | tile eighth layout's sign-off bench; runs/throughput.rst |
+| insert throughput, wide spread | at least 990 per 1,000 cycles, deadlines over 4,096 ticks | 999 (bench), 999.5 (model, seed 1) | tile eighth layout's sign-off bench; runs/throughput.rst |
+| refill latency | at most 8 cycles | 6 for every refill (first entry ahead of a release, five free cells at a partial pick) | `make assert-sim` and the tile's late-event testbench |
 | cells, first estimate | tile 24,000, top's own 15,000 | tile 38,136 and top's own 31,842 at the first synthesis, depth 48 | tile and top synthesis on edb044e |
-| cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 38,325, top's own 32,654 synthesized | release run |
-| tile utilization | 58% of the L at the end | 56.6% (5,406 um2 of 9,546 um2) | release run, own check |
-| SLVT share | at most 35% per level | tile 17.2%, top 0.05% (21 of 43,692 cells) | release run, own check |
-| shift edge share | at most 30% of the flops | tile 24.7 to 25.2%, top 24.6 to 25.4% | release run, own check |
-| static IR drop, func | tile 0.4%, top 2.0% | tile 0.19% at the peak workload (15.47 mW); top VDD 0.959%, VSS 0.929% at 171.0 mW, each tile counted with its own run's 15.47 mW | release run |
-| static IR drop, shift | tile 0.4%, top 2.0% | tile 0.053% VDD, 0.047% VSS at 3.53 mW; top 0.353% VDD, 0.364% VSS at 36.7 mW (own check) | release run |
-| hold buffers | under 8% of tile cell area | 1.27% (943 buffers, both modes) | release run, own check |
-| chains | at most 320 flops, within 10% | tile 20 chains of 286 to 293 flops; top 28 own chains of 304 to 314, traced on the final database with the 160 tile chains | release run, own check |
-| top clock tree | port registers near the mean | port skew at most 37.0 ps in func mode at SS (limit 55.6), 412 port registers; shift scan_clk2 228 ps (limit 500); clock-pin slew at most 41.4 ps at TT (limit 60) | release run, sign-off of clocks |
-| tile clock tree | four subtrees balanced | phase means within 10.1 ps (SS) and 6.2 ps (FF), insertion 290 to 300 ps (SS), skew in a phase at most 32.5 ps, at the tree stage | tile seventh layout (reports/7_cts_clock.rpt) |
-| die area | tile at most 12,730 um2, top at most 116,300 um2 | tile 12,727.8 um2 (95.040 x 133.920 um); top 116,294 um2 (386.640 x 300.780 um) | release run |
+| cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 40,562 synthesized with partial refills (38,325 in release 1.0), top's own 32,654 | tile eighth layout; release 1.0 run |
+| tile utilization | 58% of the L at the end, within 2 points | 59.6% (5,692.9 um2 of 9,546 um2) | tile eighth layout, own check |
+| SLVT share | at most 35% per level | tile 11.1% (4,583 of 41,373 cells), top 0.05% (21 of 43,692) | tile eighth layout; release 1.0 run |
+| shift edge share | at most 30% of the flops | tile 24.4 to 26.1%, top 24.6 to 25.4% | tile eighth layout; release 1.0 run |
+| static IR drop, func | tile 0.4%, top 2.0% | tile VDD 0.315%, VSS 0.233% at 16.08 mW over the workload's measurement window; top VDD 0.959%, VSS 0.929% at 171.0 mW (whole workload run) | tile eighth layout; release 1.0 run |
+| static IR drop, shift | tile 0.4%, top 2.0% | tile 0.053% VDD, 0.047% VSS at 3.53 mW; top 0.353% VDD, 0.364% VSS at 36.7 mW (own check) | release 1.0 run |
+| hold buffers | under 8% of tile cell area | 1.20% (935 buffers, both modes) | tile eighth layout, own check |
+| chains | at most 320 flops, within 10% | tile 20 chains of 291 to 313 flops; top (release 1.0) 28 own chains of 304 to 314 | tile eighth layout; release 1.0 run |
+| top clock tree | port registers near the mean | port skew at most 37.0 ps in func mode at SS (limit 55.6); clock-pin slew at most 41.4 ps at TT (limit 60) | release 1.0 run |
+| tile clock tree | port registers near the mean | port skew at most 16.7 ps at SS (limit 55.6), clock-pin slew at most 34.0 ps at TT | tile eighth layout's sign-off |
+| die area | tile at most 12,730 um2, top at most 116,300 um2 | tile 12,727.8 um2 (95.040 x 133.920 um); top 116,294 um2 (386.640 x 300.780 um) | tile eighth layout; release 1.0 run |
 
 ## Status
 
-**The tile is signed off; the top is open only on two `tool:` rows.**
-Release 1.0 (below) was judged whole by `make signoff` in a clean
-checkout at 1547555 (the release run, runs/release.rst):
+**Release 1.1 is in progress: its tile is signed off, its top is not yet
+rebuilt.** Release 1.1 changes the shard's spill and refill rules so that
+the block takes one insert per cycle at deadline spreads of 4,096 ticks as
+well as 1,024 (specification, sections Refill and Capacity and
+back-pressure; design review, third round; runs/throughput.rst).
 
-- `SIGNOFF PASS tq_shard: 27 passed` on the tile's seventh layout.
-- `SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros`.
-  Both open checks are rows in `signoff/pending` whose reason starts with
-  `tool:`: `signoff` reads the L-shaped tile as its bounding box, so every
-  notch instance counts as a macro overlap (59,645), and check_placement
-  stops with a vector range error (index 614 of 613) on this floorplan's
-  rows. The own check `own-notch-overlap` stands in for both (0 instances
-  on a tile's L body), and the flow legalizes with detailed placement at
-  every stage.
-- Timing passes in both modes at every corner, with shift mode judged into
-  the tiles (constrained 19 of 19); routing has 0 violations, drc (258
-  rules) and lvs pass, IR drop is under 1% on each rail, and no pin misses
-  the slew limit.
-- Flat timing of both netlists and every own check pass in both modes, and
-  the shift simulation (188 chains), the four-state reset simulation and the
-  assertion runs pass on the final netlists.
-- The one project row left in `signoff/pending` is throughput_spread: the
-  peak workload meets 990 inserts per 1,000 cycles up to a deadline spread
-  of 1,024 ticks (bench 991, model 995.4) and not past about 1,250 ticks
-  (model 989.5 at 1,280), a limit of the sorter's depth of 48.
-- The release run's `signoff` found no locked files beside the clean
-  checkout, so its lock check was not applicable there; `signoff lock` in
-  the project's checkout passes (0 of 2 locked files missing or changed).
-- runs/signoff.csv holds the recorded figures of the t9 run; the release
-  run's figures lie within 2% of them (`record` passed, 16 of 16).
-
-RTL freeze is declared at cdc147e.
+- Tile: `SIGNOFF PASS tq_shard: 27 passed` on its eighth layout (whole run
+  with `--record` at 4078e9d's inputs). Its own checks pass (hold buffers,
+  SLVT, utilization, shift phases, chains); the shift simulation, reset
+  simulation and shift-mode IR of the new tile are in runs/tile_layout.rst
+  where they ran.
+- Top: not rebuilt on the eighth tile in this work. Its build from the
+  clock tree on was started at 97e3103 (placement reused, the same stage
+  inputs) and had not finished. Until it is rebuilt and signed off, the
+  top's figures above are release 1.0's, on the seventh tile.
+- The two `tool:` rows in `signoff/pending` (placement legality and macro
+  overlap of the L-shaped tile) stay, with their release 1.0 figures.
+  `throughput_spread` now names the case that the partial refills do not
+  reach: a spread of 6,144 ticks, about 24 stored blocks a shard (model
+  896.7 inserts per 1,000 cycles).
+- Not yet run for release 1.1: the top's sign-off, flat timing of both
+  netlists, the top's own checks and simulations, one whole `make signoff`
+  from a clean checkout, and `make handoff`.
+- The RTL freeze declared at cdc147e is lifted for the shard's spill and
+  refill logic (review row S1 and the pending row `throughput_spread`); the
+  top's RTL is unchanged.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. Its flow, RTL and constraints are those of
-1547555, at which the release run ran; later commits up to the tag change
+Release 1.0 is commit f3f2b66 on main (`git checkout f3f2b66`, then
+`make signoff NUM_CORES=8` and `make handoff`). Its flow, RTL and
+constraints are those of 1547555, at which the release run ran; later
+commits up to f3f2b66 change
 only records, documents, the `signoff-top` prerequisite (dd86bdc, so
 that `make signoff` runs the tile's sign-off once) and the hand-off's rule
 for a missing shift VCD (7a791e2).
@@ -177,14 +179,28 @@ The open items are listed in `signoff/pending`.
   only in a spill copy with the sorter full and an entry passing into the
   last cell, which the spill rules exclude. `make assert-sim` asserts that
   state never occurs in every bench run (it fires on a forced case); the
-  exclusion rests on that and on a hand argument, not a proof. The
+  exclusion rests on that and on a hand argument, not a proof, and the
+  argument was made for the release 1.0 rules (sim/README.rst). The
   lateness sign-bit mutant is caught only by the tile's late-event
   testbench, which sign-off counts for mutants but not at a release.
 - The tile's scan chains inherit phase from the clock mux by tracing; the
   top takes them from the timer in shift mode, because an AND gate stands in
   front of two of its muxes.
-- The peak workload's margin is small (994 against 990 in the bench), and a
-  deadline spread past about 1,250 ticks misses the target.
+- With partial refills the bench gives 998 and 999 inserts per 1,000 cycles
+  at spreads of 1,024 and 4,096 ticks, but the model falls to 896.7 at
+  6,144 ticks, where partial blocks fill the 32 slots (`throughput_spread`
+  in `signoff/pending`).
+- The tile's synthesized area moves by up to 5% with small RTL changes (the
+  mapping), and the eighth layout ends at 59.6% of the L, 0.4 points inside
+  its tolerance (runs/tile_layout.rst).
+- The top bench cannot see the refill latency at its ports, since the pick
+  and the SRAM read lie inside the block. The bound assertions
+  (`make assert-sim`) and the tile's late-event testbench check the six
+  cycles; that testbench no longer judges the lateness of the entries that
+  a stopped block keeps in its slot.
+- The pipeline model's fault ROOM gives no counterexample at its size (two
+  entries a block), so that rule rests on the reference model, the bench
+  and the assertion runs (model/README.rst).
 - `make signoff` leaves no shift VCD behind: the plain `shift-sim` step
   after `own-checks` deletes the dump that `own-shift-ir` wrote, so that no
   stale dump is read. From 7a791e2 `make handoff` runs the same simulation
@@ -214,8 +230,8 @@ early checks at both levels. It takes about 13 minutes on 15 cores.
 `make tile-views tile-gds tile-image` takes the tile from its RTL to its GDS,
 its LEF abstract with the L outline, one Liberty view a corner that serves
 both modes (and shift-mode views at SS and FF, which only the top flow
-reads), its netlist, parasitics and chain definitions, about 70 minutes on
-8 threads (one detailed route of 36 minutes on the seventh layout).
+reads), its netlist, parasitics and chain definitions, 93 minutes on 8
+threads for the eighth layout (one detailed route of 58 minutes).
 `make top-gds top-views top-image` then takes the top from its RTL to its
 merged GDS, netlist, chain definitions and routed picture: 2 h 13 min on 8
 threads in the release run (4 minutes of synthesis, 36 minutes to global
