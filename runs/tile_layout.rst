@@ -491,3 +491,10 @@ flop behind a shift-clock mux, and 20 chains of 291 to 313 flops covering
 all 5,979 scan flops. These ran on the tile with the release 1.0 top beside
 it, whose chain check fails until the top is rebuilt on this tile. DRC ran
 on the 36 windows that signoff draws by default, not on all 140.
+
+On the eighth layout's final netlist the shift simulation passed through
+all 20 chains (``SHIFT PASS: tq_shard, 20 chains``, longest 313), the
+four-state reset simulation passed (``XCHECK PASS: tq_shard, 10 control
+outputs known for 400 cycles after the reset``), and the shift-mode IR check
+gave 3.596 mW with VDD 0.077% and VSS 0.057% (limit 0.4%), its worst node at
+the same clock buffer as in functional mode.

@@ -39,7 +39,7 @@ seventh tile layout. Each row names its run.
 | SLVT share | at most 35% per level | tile 11.1% (4,583 of 41,373 cells), top 0.05% (21 of 43,692) | tile eighth layout; release 1.0 run |
 | shift edge share | at most 30% of the flops | tile 24.4 to 26.1%, top 24.6 to 25.4% | tile eighth layout; release 1.0 run |
 | static IR drop, func | tile 0.4%, top 2.0% | tile VDD 0.315%, VSS 0.233% at 16.08 mW over the workload's measurement window; top VDD 0.959%, VSS 0.929% at 171.0 mW (whole workload run) | tile eighth layout; release 1.0 run |
-| static IR drop, shift | tile 0.4%, top 2.0% | tile 0.053% VDD, 0.047% VSS at 3.53 mW; top 0.353% VDD, 0.364% VSS at 36.7 mW (own check) | release 1.0 run |
+| static IR drop, shift | tile 0.4%, top 2.0% | tile 0.077% VDD, 0.057% VSS at 3.60 mW; top (release 1.0) 0.353% VDD, 0.364% VSS at 36.7 mW (own check) | tile eighth layout; release 1.0 run |
 | hold buffers | under 8% of tile cell area | 1.20% (935 buffers, both modes) | tile eighth layout, own check |
 | chains | at most 320 flops, within 10% | tile 20 chains of 291 to 313 flops; top (release 1.0) 28 own chains of 304 to 314 | tile eighth layout; release 1.0 run |
 | top clock tree | port registers near the mean | port skew at most 37.0 ps in func mode at SS (limit 55.6); clock-pin slew at most 41.4 ps at TT (limit 60) | release 1.0 run |
@@ -55,10 +55,10 @@ well as 1,024 (specification, sections Refill and Capacity and
 back-pressure; design review, third round; runs/throughput.rst).
 
 - Tile: `SIGNOFF PASS tq_shard: 27 passed` on its eighth layout (whole run
-  with `--record` at 4078e9d's inputs). Its own checks pass (hold buffers,
-  SLVT, utilization, shift phases, chains); the shift simulation, reset
-  simulation and shift-mode IR of the new tile are in runs/tile_layout.rst
-  where they ran.
+  with `--record`). Its own checks pass (hold buffers, SLVT, utilization,
+  shift phases, chains), and so do the shift simulation through its 20
+  chains, the four-state reset simulation and the shift-mode IR check
+  (runs/tile_layout.rst).
 - Top: not rebuilt on the eighth tile in this work. Its build from the
   clock tree on was started at 97e3103 (placement reused, the same stage
   inputs) and had not finished. Until it is rebuilt and signed off, the
