@@ -449,3 +449,36 @@ commit is the one whose sources the run read.
      - 140,838 instances
      - 1547555 (top built at bc01ce6, same stage inputs)
      - release.rst
+   * - power and IR over the workload's measurement window, release 1.0 databases
+     - both
+     - power and ir checks only: tile 15.73 mW (15.47 whole run), IR 0.192%; top 173.2 mW with the windowed tile power, IR 0.962%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7a791e2 (release 1.0 checkout, window lines added)
+     - power_window.rst
+   * - tile placement trials of the partial-refill RTL (four versions)
+     - tq_shard
+     - detailed placement, ideal clocks
+     - +2.2, +19.0, -4.1, +10.9
+     - 0, 0, -6.2, 0
+     - -
+     - -
+     - -
+     - 4,979 to 5,214 um2 synthesized, 59.0 to 61.6% of the L estimated
+     - 873bc03, 591ea55 and two copies
+     - tile_layout.rst
+   * - tile eighth layout, partial refills
+     - tq_shard
+     - whole sign-off run with --record: SIGNOFF PASS tq_shard (27 passed); own checks, shift and reset simulations, shift IR pass
+     - +37.3
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0; router violations 0
+     - 41,373 cells, 5,692.9 um2, 59.6% of the L
+     - 1258fa2 (flow at 97e3103)
+     - tile_layout.rst
