@@ -154,3 +154,38 @@ Only the power and ir checks ran, so each report says SIGNOFF PARTIAL. The
 bench, coverage, mutants and the lock were not run with the two new lines,
 and the shift simulations were not run again. A complete tile run would be
 needed before the top picks up the windowed tile power by itself.
+
+Partial-refill tile
+-------------------
+
+The tile's eighth layout (runs/tile_layout.rst) was measured over each of
+the workload's two windows. Its sign-off run counts the first window, at a
+deadline spread of 1,024 ticks, as the configurations now say. A run of the
+power and ir checks alone, with a scratch copy of the configuration that
+names the second window (``window4096_start_ns`` to ``window4096_end_ns``,
+32,186 to 49,978 ns), gave the second column:
+
+=====================  ==============  ==============
+figure                 1,024 ticks     4,096 ticks
+=====================  ==============  ==============
+total                  16.078 mW       16.543 mW
+internal               10.971          11.141
+switching              5.030           5.331
+leakage                0.076           0.071
+clock                  5.935           5.935
+sequential             7.612           7.702
+combinational          2.531           2.905
+VDD drop               0.3149 %        0.3134 %
+                       2.204 mV        2.194 mV
+VSS drop               0.2327 %        0.2333 %
+                       1.63 mV         1.63 mV
+=====================  ==============  ==============
+
+The wider spread refills about three times as often, which adds 2.9% of
+power, most of it in the combinational logic, but the worst nodes lie at
+two clock buffers whose current does not change, so the drop is the same
+within 0.002 points. The sign-off window therefore stays at the first
+window. Against release 1.0 (0.191% and 0.178% over the whole run) the drop
+rose because the worst node moved to a phase-3 clock buffer at the tile's
+right edge, not because of the window. The top has not yet been measured on
+this tile.
