@@ -198,8 +198,9 @@ with the wrapping compare, the capacity claims, and the refill latency.
        the reviewer proposed, was measured too and cost 70 inserts per
        1,000 cycles at 4,096 ticks (runs/throughput.rst).
      - assertion run (first entry in cycle 6 after every pick, never
-       stopped before it); model self test (a one-cell pick gap stops a
-       refill before its first entry)
+       stopped before it); the tile's late-event testbench (every refill
+       event five cycles after its first read); model self test (a one-cell
+       pick gap stops a refill before its first entry)
    * - P2
      - The claim that a spill leaves the cells ahead of the keep line in the
        sorter is false when travelling entries make up part of ``S``: with
@@ -223,14 +224,15 @@ with the wrapping compare, the capacity claims, and the refill latency.
        is 320 entries, and the model with 5% far leads gives 995.2 at
        1,024 ticks (482.2 without the compaction).
      - model self test (``compaction`` fault pins the slots); model far-lead
-       runs; bench run ``test=full``
+       runs; bench run ``test=full`` (its compaction phase holds at least
+       322 entries with far leads)
    * - P4
      - The budget still gave an eight-input AND for the release decision,
        which now has nine terms.
      - low
      - Budget corrected. The new term (the stopped block's held entry) is a
        compare side by side with the others.
-     - tile placement timing (release decision path)
+     - tile sign-off timing (eighth layout, setup +37.3 ps at SS)
 
 The reviewer also marked four passages as ambiguous rather than wrong, and
 each now reads exactly: in a release cycle a refill neither takes an entry
