@@ -59,10 +59,12 @@ back-pressure; design review, third round; runs/throughput.rst).
   shift phases, chains), and so do the shift simulation through its 20
   chains, the four-state reset simulation and the shift-mode IR check
   (runs/tile_layout.rst).
-- Top: not rebuilt on the eighth tile in this work. Its build from the
-  clock tree on was started at 97e3103 (placement reused, the same stage
-  inputs) and had not finished. Until it is rebuilt and signed off, the
-  top's figures above are release 1.0's, on the seventh tile.
+- Top: not yet rebuilt on the eighth tile. Its build from the clock tree
+  on ran at 97e3103 (placement reused, the same stage inputs) and reached
+  detailed routing: global routes repaired to +0.5 ps of setup and
+  -9.9 ps of hold before the hold stages (release 1.0: -14.5 and -20.8 ps).
+  Until it is rebuilt and signed off, the top's figures above are release
+  1.0's, on the seventh tile.
 - The two `tool:` rows in `signoff/pending` (placement legality and macro
   overlap of the L-shaped tile) stay, with their release 1.0 figures.
   `throughput_spread` now names the case that the partial refills do not
@@ -201,6 +203,12 @@ The open items are listed in `signoff/pending`.
 - The pipeline model's fault ROOM gives no counterexample at its size (two
   entries a block), so that rule rests on the reference model, the bench
   and the assertion runs (model/README.rst).
+- Of the pipeline model's new counterexamples, STOP_HELD, WHOLE_WHEN_FULL
+  and FIRST_PRIORITY have tests (the bench's `stop_hold` and
+  `whole_refill` phases, the tile's late-event testbench and the bound
+  assertions); STOP_ROTATION is reached only through the bench's
+  `keep_line_stop` phase, and STOP_IN_COPY and ROOM have no directed test
+  yet.
 - `make signoff` leaves no shift VCD behind: the plain `shift-sim` step
   after `own-checks` deletes the dump that `own-shift-ir` wrote, so that no
   stale dump is read. From 7a791e2 `make handoff` runs the same simulation
