@@ -61,8 +61,11 @@ back-pressure; design review, third round; runs/throughput.rst).
   (runs/tile_layout.rst).
 - Top: not yet rebuilt on the eighth tile. Its build from the clock tree
   on ran at 97e3103 (placement reused, the same stage inputs) and reached
-  detailed routing: global routes repaired to +0.5 ps of setup and
-  -9.9 ps of hold before the hold stages (release 1.0: -14.5 and -20.8 ps).
+  the hold patch: global routes repaired to +0.5 ps of setup and -9.9 ps
+  of hold before the hold stages (release 1.0: -14.5 and -20.8 ps), one
+  detailed route of 87 minutes (1 router marker left for the patch), and
+  101 threshold swaps to +16.5 ps of setup on the extracted route, with
+  hold at -6.0 ps for the patch to mend.
   Until it is rebuilt and signed off, the top's figures above are release
   1.0's, on the seventh tile.
 - The two `tool:` rows in `signoff/pending` (placement legality and macro
