@@ -1286,6 +1286,7 @@ module elbaite_tq_tb;
     for (int pass = 0; pass < 4; pass++)
       earliest_block(pass % 2 == 0 ? 8 : SLOTS - 1, pass < 2 ? 17 : 31);
     whole_refill();
+    room_after_last_slot();
     compaction();
   endtask
 
@@ -1302,6 +1303,7 @@ module elbaite_tq_tb;
     logic [31:0] refills_start [SHARDS];
     int blocks;
     int gap [SHARDS];
+    string kind;
 
     phase("full: every slot in use in shards 0 to 3, two blocks in shards 4 to 7");
     set_marks(17, 1);
@@ -1398,13 +1400,103 @@ module elbaite_tq_tb;
     wait_cycles(depth + 100);
     show_counts("after the refill", spills_start, refills_start);
     for (int s = 0; s < SHARDS; s++) begin
+      kind = "partial";
+      if (s < 4)
+        kind = "whole";
       reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 32'(s < 4), 32'hFFFF_FFFF,
-                 $sformatf("SPILLS[%0d] after a %s refill", s, s < 4 ? "whole" : "partial"));
+                 $sformatf("SPILLS[%0d] after a %s refill", s, kind));
       reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 1, 32'hFFFF_FFFF,
-                 $sformatf("REFILLS[%0d] after a %s refill", s, s < 4 ? "whole" : "partial"));
+                 $sformatf("REFILLS[%0d] after a %s refill", s, kind));
       reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(pending[s].size()), 32'h3FF, $sformatf("OCCUPANCY[%0d] after the refill", s));
     end
     drain(8000, 1'b0);
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
+  endtask
+
+  // Store a block at lane 14 and 30 later blocks, so that one slot is free, and fill the sorter to 43 entries
+  // between them. Once the early entries leave, the block is refilled partially, and its third entry takes the
+  // sorter over the high mark of 45. The copy takes the last free slot, and the merge, whose entries all lie
+  // ahead of the keep line, must then stop when the sorter reaches D - 16 with 11 entries left in the slot. With
+  // no slot free the shard then refuses inserts, and the rest is refilled whole when the merged entries leave.
+  task automatic room_after_last_slot();
+    logic [19:0] base;
+    logic [31:0] spills_start [SHARDS];
+    logic [31:0] refills_start [SHARDS];
+    logic [31:0] held_start [SHARDS];
+
+    phase("full: a spill takes the last free slot during a partial refill");
+    set_marks(29, 1);
+    tick_mode = TICK_OFF;
+    all_ready(READY_HIGH);
+    base = tn_model;
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills_start[s]);
+      read_counter(REG_REFILLS, s, refills_start[s]);
+    end
+
+    // Spill the block behind 14 early entries, so that its first entry stands in lane 14
+    for (int i = 0; i < 14; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd10 + 20'(i));
+    for (int j = 0; j < BLOCK; j++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd100 + 20'(j));
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+    tick_to(base + 20'd21);
+    wait_cycles(40);
+
+    // Spill the later blocks one at a time
+    set_marks(17, 1);
+    for (int k = 1; k < SLOTS - 1; k++) begin
+      for (int i = 0; i < BLOCK; i++)
+        for (int s = 0; s < SHARDS; s++)
+          insert_at(s, base + 20'd3000 + 20'(BLOCK * k) + 20'(i));
+      wait_inserts(400);
+      wait_cycles(depth + 40);
+    end
+
+    // Fill the sorter between the blocks
+    set_marks(45, 1);
+    for (int i = 0; i < depth - 5; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd200 + 20'(i));
+    wait_inserts(800);
+    wait_cycles(depth + 40);
+    show_counts("with one slot free", spills_start, refills_start);
+    for (int s = 0; s < SHARDS; s++)
+      reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 32'(SLOTS - 1), 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] with one slot free", s));
+
+    // Release the last early entries
+    tick_to(base + 20'd23);
+    wait_cycles(depth + 100);
+    show_counts("after the partial refill", spills_start, refills_start);
+    for (int s = 0; s < SHARDS; s++) begin
+      reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 32'(SLOTS), 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after the partial refill", s));
+      reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after the partial refill", s));
+      reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(pending[s].size()), 32'h3FF, $sformatf("OCCUPANCY[%0d] after the partial refill", s));
+      read_counter(REG_OCCUPANCY, s, held_start[s]);
+    end
+
+    // Offer more inserts, which only the insert buffer may take
+    for (int i = 0; i < 8; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd2500 + 20'(i));
+    wait_inserts(400);
+    wait_cycles(100);
+    show_counts("after eight more inserts", spills_start, refills_start);
+    for (int s = 0; s < SHARDS; s++)
+      reg_expect(REG_OCCUPANCY + 12'(32 * s), held_start[s] + 32'(INSERT_BUFFER), 32'h3FF,
+                 $sformatf("OCCUPANCY[%0d] with the sorter at D - 16 and no slot free", s));
+
+    // Release the merged entries, so that the rest of the block is refilled
+    tick_to(base + 20'd150);
+    wait_cycles(depth + 100);
+    show_counts("after the rest of the block", spills_start, refills_start);
+    for (int s = 0; s < SHARDS; s++)
+      reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 2, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after the rest of the block", s));
+    drain(12000, 1'b0);
     set_marks(HIGH_RESET, LOW_RESET);
     check_registers(1'b1);
   endtask
@@ -2395,6 +2487,7 @@ module elbaite_tq_tb;
     check_registers(1'b1);
 
     keep_line_stop();
+    first_entry_priority();
   endtask
 
   // Print each shard's spill and refill counts since the given start, with its OCCUPANCY register
@@ -2421,16 +2514,29 @@ module elbaite_tq_tb;
   // cell 23 before the seventh is judged. A seventh entry would raise the sorter over the mark and spill. The
   // entries then fall due behind stalled ports. When the ports open, the later entries must wait for the
   // stopped block, whose second refill merges the rest.
+  //
+  // The last two passes lower the mark to 44, so that the sixth entry makes a spill due and its copy falls in
+  // the cycle in which the seventh meets the keep line. The stop must wait a cycle for the copy, because both
+  // write the slot table. A stop written over by the copy leaves the slot naming the copied block's first
+  // entry, rotation and size, and its second refill then merges the wrong lanes.
   task automatic keep_line_stop();
     logic [19:0] base;
     logic [31:0] spills_start [SHARDS];
     logic [31:0] refills_start [SHARDS];
     int early;
+    int high;
+    int spills;
 
     all_ready(READY_HIGH);
-    for (int pass = 0; pass < 3; pass++) begin
-      early = 2 + 2 * pass;
-      phase($sformatf("review: a refill stops at the keep line, %0d entries ahead of the block", early));
+    for (int pass = 0; pass < 5; pass++) begin
+      early = (pass < 3) ? 2 + 2 * pass : 2 * pass - 4;
+      high = (pass < 3) ? depth - 3 : depth - 4;
+      spills = (pass < 3) ? 1 : 2;
+      if (pass < 3)
+        phase($sformatf("review: a refill stops at the keep line, %0d entries ahead of the block", early));
+      else
+        phase($sformatf("review: a keep-line stop in a copy cycle at high mark %0d, %0d entries ahead of the block",
+                        high, early));
       set_marks(17, 1);
       tick_mode = TICK_OFF;
       base = tn_model;
@@ -2452,7 +2558,7 @@ module elbaite_tq_tb;
       wait_cycles(depth + 40);
 
       // Place the keep line between the block's sixth and seventh entries
-      set_marks(depth - 3, 1);
+      set_marks(high, 1);
       for (int i = 0; i < 23; i++)
         for (int s = 0; s < SHARDS; s++)
           insert_at(s, base + 20'd201 + 20'(2 * i));
@@ -2469,7 +2575,7 @@ module elbaite_tq_tb;
       wait_cycles(depth + 40);
       show_counts("after the stop", spills_start, refills_start);
       for (int s = 0; s < SHARDS; s++) begin
-        reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after a stop at the keep line", s));
+        reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 32'(spills), 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after a stop at the keep line", s));
         reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after a stop at the keep line", s));
         reg_expect(REG_OCCUPANCY + 12'(32 * s), 32'(pending[s].size()), 32'h3FF, $sformatf("OCCUPANCY[%0d] after a stop at the keep line", s));
       end
@@ -2484,8 +2590,8 @@ module elbaite_tq_tb;
       for (int s = 0; s < SHARDS; s++) begin
         if (pending[s].size() != 0)
           fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
-        reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after the stopped block's refill", s));
-        reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 2, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after the stopped block's refill", s));
+        reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 32'(spills), 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after the stopped block's refill", s));
+        reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 32'(spills + 1), 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after the stopped block's refill", s));
       end
     end
 
@@ -2606,6 +2712,93 @@ module elbaite_tq_tb;
         if (pending[s].size() != 0)
           fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
     end
+    set_marks(HIGH_RESET, LOW_RESET);
+    check_registers(1'b1);
+  endtask
+
+  // Leave 30 entries of one deadline in each sorter above a stored block of later ones, at marks 30 and 14, and let
+  // them fall due together. They leave one a cycle, and the low mark starts a partial refill while a few of them
+  // are still due. The cycle in which the refill's first entry is ready belongs to that entry, so exactly one
+  // release cycle must be lost among the 30. A head that takes it delays the first entry past its sixth cycle.
+  task automatic first_entry_priority();
+    logic [19:0] base;
+    logic [31:0] spills_start [SHARDS];
+    logic [31:0] refills_start [SHARDS];
+    int lost;
+    int after;
+
+    phase("review: a refill's first entry against heads that fall due together");
+    set_marks(17, 1);
+    tick_mode = TICK_OFF;
+    all_ready(READY_HIGH);
+    base = tn_model + 20'd100;
+    for (int s = 0; s < SHARDS; s++) begin
+      read_counter(REG_SPILLS, s, spills_start[s]);
+      read_counter(REG_REFILLS, s, refills_start[s]);
+    end
+
+    // Spill the block behind two entries of the common deadline
+    for (int i = 0; i < 2; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base);
+    for (int j = 0; j < BLOCK; j++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base + 20'd1 + 20'(j));
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+
+    // Bring each sorter to 30 entries, raising the marks on the way
+    for (int i = 0; i < 15; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base);
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+    set_marks(30, 14);
+    for (int i = 0; i < 13; i++)
+      for (int s = 0; s < SHARDS; s++)
+        insert_at(s, base);
+    wait_inserts(400);
+    wait_cycles(depth + 40);
+    show_counts("before the releases", spills_start, refills_start);
+
+    // Release the 30 and time them
+    tick_to(base - 20'd1);
+    for (int s = 0; s < SHARDS; s++)
+      offer_cycles[s].delete();
+    spacing_watch = 1'b1;
+    tick_by(1);
+    wait_cycles(100);
+    spacing_watch = 1'b0;
+    for (int s = 0; s < SHARDS; s++) begin
+      if (offer_cycles[s].size() != 30) begin
+        fail($sformatf("shard %0d offered %0d entries at the common deadline, expected 30", s, offer_cycles[s].size()));
+        continue;
+      end
+      lost = 0;
+      after = 0;
+      for (int i = 1; i < 30; i++) begin
+        lost += offer_cycles[s][i] - offer_cycles[s][i-1] - 1;
+        if (offer_cycles[s][i] - offer_cycles[s][i-1] > 1)
+          after = i;
+      end
+      if (s == 0)
+        $display("shard 0: %0d release cycle lost among the 30 entries, ahead of release %0d", lost, after + 1);
+      if (lost != 1)
+        fail($sformatf("shard %0d: the 30 entries at the common deadline lost %0d release cycles, expected 1 for the refill's first entry",
+                       s, lost));
+    end
+    show_counts("after the refill", spills_start, refills_start);
+    for (int s = 0; s < SHARDS; s++) begin
+      reg_expect(REG_SPILLS + 12'(32 * s), spills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("SPILLS[%0d] after the refill", s));
+      reg_expect(REG_REFILLS + 12'(32 * s), refills_start[s] + 1, 32'hFFFF_FFFF, $sformatf("REFILLS[%0d] after the refill", s));
+    end
+
+    // Release the block
+    tick_to(base + 20'd40);
+    wait_cycles(100);
+    for (int s = 0; s < SHARDS; s++)
+      if (pending[s].size() != 0)
+        fail($sformatf("shard %0d kept %0d entries with every entry due", s, pending[s].size()));
     set_marks(HIGH_RESET, LOW_RESET);
     check_registers(1'b1);
   endtask
@@ -2894,7 +3087,7 @@ module elbaite_tq_tb;
   // Stop a run that hangs
   task automatic watchdog();
     int limit;
-    limit = (test_name == "window") ? 320000 : (test_name == "review") ? 160000 : (test_name == "full") ? 120000 : 60000;
+    limit = (test_name == "window") ? 320000 : (test_name == "review") ? 200000 : (test_name == "full") ? 150000 : 60000;
     while (cycle < limit)
       #(core_period * 1000);
     $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
