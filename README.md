@@ -206,12 +206,12 @@ The open items are listed in `signoff/pending`.
 - The pipeline model's fault ROOM gives no counterexample at its size (two
   entries a block), so that rule rests on the reference model, the bench
   and the assertion runs (model/README.rst).
-- Of the pipeline model's new counterexamples, STOP_HELD, WHOLE_WHEN_FULL
-  and FIRST_PRIORITY have tests (the bench's `stop_hold` and
-  `whole_refill` phases, the tile's late-event testbench and the bound
-  assertions); STOP_ROTATION is reached only through the bench's
-  `keep_line_stop` phase, and STOP_IN_COPY and ROOM have no directed test
-  yet.
+- Each of the pipeline model's new counterexamples has a bench test that
+  fails with the fault planted in a copy of the RTL: `stop_hold`
+  (STOP_HELD), `whole_refill` (WHOLE_WHEN_FULL), `keep_line_stop`
+  (STOP_ROTATION, and STOP_IN_COPY in its two passes at high mark 44),
+  `first_entry_priority` (FIRST_PRIORITY) and `room_after_last_slot`
+  (ROOM). The planted copies were scratch runs and are not kept.
 - `make signoff` leaves no shift VCD behind: the plain `shift-sim` step
   after `own-checks` deletes the dump that `own-shift-ir` wrote, so that no
   stale dump is read. From 7a791e2 `make handoff` runs the same simulation
