@@ -160,7 +160,8 @@ $(TOP_BUILD)/floorplan.png: $(TOP_BUILD)/4_pins.odb $(TOP_BUILD)/bumps.toml $(TO
 	QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) -gui -log $(TOP_BUILD)/image.log $(TOP_ROOT)/flow/top/image.tcl
 
 # Global placement
-$(TOP_BUILD)/stamps/5_1_global.sum: $(TOP_BUILD)/4_pins.odb $(TOP_ROOT)/flow/top/global.tcl $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) FORCE
+$(TOP_BUILD)/stamps/5_1_global.sum: $(TOP_BUILD)/4_pins.odb $(TOP_ROOT)/flow/top/global.tcl $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) \
+  $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 
 $(TOP_BUILD)/5_1_global.odb: $(TOP_BUILD)/stamps/5_1_global.sum
@@ -176,7 +177,7 @@ $(TOP_BUILD)/5_2_stitch.odb: $(TOP_BUILD)/stamps/5_2_stitch.sum
 
 # Port buffers, repair and legal placement
 $(TOP_BUILD)/stamps/5_place.sum: $(TOP_BUILD)/5_2_stitch.odb $(TOP_ROOT)/flow/top/place.tcl $(TOP_ROOT)/flow/top/place_check.py \
-  $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) FORCE
+  $(TOP_MACROS) $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_TILE_LIBS) FORCE
 	$(call top_stamp)
 
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/stamps/5_place.sum
