@@ -45,6 +45,30 @@ puts "top: setup ECO on $source, worst slack [sta::format_time [sta::worst_slack
 # counted over the tiles' registers too: on the f1 run time_tick into the
 # time base kept +6.2 ps at sign-off and -5.4 ps flat.
 set margin 15
+# Paths from the input ports take more: flat timing's budgets count from a
+# register nearest the mean over the tiles' registers too, and on the t11
+# top that register's arrival stood 18.7 ps after sign-off's at SS, so
+# release_ready[7] into shard 7's release port kept +10.9 ps at sign-off
+# and -7.8 ps flat. Output budgets move the other way and need nothing more.
+set port_margin 35
+# The worst setup slack over every path group, from the paths themselves:
+# after the first search for hold paths, sta::worst_slack_cmd max read
+# -1043.1 ps on t11, where the worst core_clk path kept +10.7 ps, and the
+# hold swaps below were then judged against that figure
+proc worst_setup {{from {}}} {
+    set options [list -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {$from ne ""} { lappend options -from $from }
+    set worst 1e9
+    foreach path_end [find_timing_paths {*}$options] {
+        set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
+    return [expr {$worst * 1e-12}]
+}
+proc port_setup {} { worst_setup [all_inputs -no_clocks] }
+proc setup_met {} {
+    global margin port_margin
+    expr {[worst_setup] >= $margin * 1e-12 && [port_setup] >= $port_margin * 1e-12}
+}
 set swaps [open $build/reports/$target.swaps.tcl w]
 set swapped 0
 # The next faster and the next slower flavour of a master, or "" where the
@@ -90,13 +114,20 @@ proc path_cells {path_end} {
     return $cells
 }
 for {set pass 1} {$pass <= 8} {incr pass} {
-    if {[sta::worst_slack_cmd max] >= $margin * 1e-12} break
+    if {[setup_met]} break
     # Each failing path's RVT cells go to LVT; a path with none left takes
     # its LVT cells to SLVT
     set candidates {}
-    set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin]
-    foreach path_end $paths {
-        set cells [path_cells $path_end]
+    # Each search frees the path ends of the one before, so each path's
+    # cells are taken before the next search
+    set path_cell_lists {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        lappend path_cell_lists [path_cells $path_end]
+    }
+    foreach path_end [find_timing_paths -path_delay max -from [all_inputs -no_clocks] -group_path_count 1000 -endpoint_path_count 1 -slack_max $port_margin] {
+        lappend path_cell_lists [path_cells $path_end]
+    }
+    foreach cells $path_cell_lists {
         set rvt [lmap inst $cells { expr {[string match *_ASAP7_75t_R [[$inst getMaster] getName]] && [faster [[$inst getMaster] getName]] ne "" ? $inst : [continue]} }]
         foreach inst [expr {[llength $rvt] ? $rvt : $cells}] {
             set next [faster [[$inst getMaster] getName]]
@@ -120,11 +151,11 @@ for {set pass 1} {$pass <= 8} {incr pass} {
         swap $inst_name $cell setup
         incr swapped
     }
-    puts "top: setup ECO pass $pass swapped [dict size $candidates] cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
-      hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+    puts "top: setup ECO pass $pass swapped [dict size $candidates] cells, worst slack [sta::format_time [worst_setup] 1] ps,\
+      from the inputs [sta::format_time [port_setup] 1] ps, hold [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 }
-puts "top: setup ECO swapped $swapped cells, worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps,\
-  total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+puts "top: setup ECO swapped $swapped cells, worst slack [sta::format_time [worst_setup] 1] ps,\
+  from the inputs [sta::format_time [port_setup] 1] ps, total [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 
 # A few long nets come out of the route over the libraries' 320 ps slew
 # limit at SS, since repair on the global routes sees no coupling (164 pins
@@ -148,7 +179,7 @@ foreach pin [get_pins *] {
     }
 }
 puts "top: $slow_pins input pins at 300 ps of slew or more, $slew_swaps drivers swapped to LVT,\
-  worst slack [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  worst slack [sta::format_time [worst_setup] 1] ps"
 
 # Hold after the swaps: they speed up data paths, which moved one
 # release-port endpoint of the e2 run to -2.1 ps. Each path under the hold
@@ -185,10 +216,11 @@ for {set round 1} {$round <= 20 && [sta::worst_slack_cmd min] < $hold_margin_ps 
         }
         foreach entry [lsort -real -decreasing -index 0 $ranked] {
             lassign $entry room inst
-            set setup_before [sta::worst_slack_cmd max]
+            set setup_before [worst_setup]
+            set port_before [port_setup]
             set master [[$inst getMaster] getName]
             swap [$inst getName] [slower $master] "hold ($end)"
-            if {[sta::worst_slack_cmd max] < min($setup_before, $margin * 1e-12)} {
+            if {[worst_setup] < min($setup_before, $margin * 1e-12) || [port_setup] < min($port_before, $port_margin * 1e-12)} {
                 swap [$inst getName] $master "undo, setup"
                 continue
             }
@@ -198,11 +230,11 @@ for {set round 1} {$round <= 20 && [sta::worst_slack_cmd min] < $hold_margin_ps 
         }
     }
     puts "top: hold round $round, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
-      setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+      setup [sta::format_time [worst_setup] 1] ps"
     if {!$fixed} break
 }
 puts "top: $hold_swaps cells swapped one flavour slower for hold, worst hold [sta::format_time [sta::worst_slack_cmd min] 1] ps,\
-  setup [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+  setup [sta::format_time [worst_setup] 1] ps, from the inputs [sta::format_time [port_setup] 1] ps"
 set slvt 0
 foreach inst [$block getInsts] { if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} { incr slvt } }
 puts "top: $slvt SLVT cells in the top's own logic"
