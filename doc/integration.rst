@@ -362,9 +362,12 @@ Known limits
   detailed placement at every stage. Shift-mode timing into the tiles'
   scan pins is judged by sign-off (the tiles' views serve both modes) and
   by the project's flat timing of both netlists.
-- Insert throughput meets 990 per 1,000 cycles in the peak workload at a
-  deadline spread of 1,024 ticks, but not past about 1,250 ticks. This is a
-  limit of the design at a sorter depth of 48.
+- Insert throughput meets 990 per 1,000 cycles in the peak workload at
+  deadline spreads of 1,024 and 4,096 ticks (the bench gives 998 and 999),
+  but not at 6,144 ticks, about 24 stored blocks a shard, where the
+  reference model gives 896.7 and 801.4 at 8,192 ticks: partial blocks
+  then fill the 32 slots. This is a limit of the slot count at a sorter
+  depth of 48.
 - The SRAM has a typical view only. Timing on SRAM paths rests on that view
   with a 10% derate, and SRAM power and every IR figure are estimates.
 - Hold margins at the fast corner are small: +9.2 ps functional and
