@@ -482,3 +482,25 @@ commit is the one whose sources the run read.
      - 41,373 cells, 5,692.9 um2, 59.6% of the L
      - 1258fa2 (flow at 97e3103)
      - tile_layout.rst
+   * - top t11 on the eighth tile, project build (placement of t10)
+     - elbaite_tq
+     - whole sign-off: SIGNOFF FAIL on record alone (release 1.0 figures in runs/signoff.csv) and the two tool rows; flat timing FAIL at SS (-7.8 ps, release_ready[7])
+     - +10.9
+     - 0
+     - +8.2 (FF)
+     - 0
+     - drc passed; routing 0 violations; patch check 6, 4, 0 markers
+     - 141,627 instances
+     - 97e3103, last stages at 19a1fa8
+     - top_layout.rst
+   * - t11's last stages again with the input-port setup margin (scratch folder)
+     - elbaite_tq
+     - setup ECO, patch, final; signoff slack and electrical; flat timing at SS and FF pass (+7.0 ps setup, +8.0 ps hold at FF)
+     - +19.5
+     - 0
+     - +10.0 (FF)
+     - -
+     - patch check 7, 4, 0 markers
+     - 141,633 instances
+     - 3c33e9b
+     - top_layout.rst
