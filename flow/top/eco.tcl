@@ -105,9 +105,13 @@ if {$mode eq "func"} {
 }
 
 # Buffer the nets still over the slew limit
-# The setup stage took the RVT drivers of these pins to LVT. A pin that is
-# still over gets a strong buffer at its driver, in front of every load, so
-# that the long wire keeps its route and only the driver's stub is new.
+# The setup stage took the drivers of these pins one flavour faster up to
+# SLVT. A pin that is still over gets a strong buffer in front of every
+# load, at the loads' centre, so that the driver's long wire carries one
+# pin. A buffer at the driver cannot help a net whose wire sets its slew:
+# on the release 1.1 top the scan enable net of shard 2's queue, 66 loads
+# behind a BUFx24, read 307.5 ps in LVT and 305.8 ps in SLVT, and a BUFx6f
+# at that driver gave 327.6 ps at sign-off.
 if {$mode eq "func"} {
     set done {}
     set index 0
@@ -118,8 +122,16 @@ if {$mode eq "func"} {
         dict set done [$net getName] 1
         set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
         if {[llength $drivers] != 1} continue
-        lassign [[lindex $drivers 0] getAvgXY] found x y
         set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+        }
+        set x [expr {round($sum_x / double([llength $loads]))}]
+        set y [expr {round($sum_y / double([llength $loads]))}]
         set slew [get_property $pin slew_max]
         insert_buffer -buffer_cell $patch_slew_buffer -load_pins $loads -buffer_name "eco_slew_[incr index]" \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -132,7 +144,7 @@ if {$mode eq "func"} {
         join_regions
         set moved [place_on_free_sites $inst $patch_reach $wired 0]
         lappend added [$inst getName]
-        puts [format "top: %s buffers %s (%.1f ps at SS), %.2f um from its driver" [$inst getName] [$net getName] $slew $moved]
+        puts [format "top: %s buffers %s (%.1f ps at SS, %d loads), %.2f um from the loads' centre" [$inst getName] [$net getName] $slew [llength $loads] $moved]
     }
     puts "top: $index nets over $patch_slew_limit ps of slew buffered"
 }

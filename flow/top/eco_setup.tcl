@@ -160,25 +160,34 @@ puts "top: setup ECO swapped $swapped cells, worst slack [sta::format_time [wors
 # A few long nets come out of the route over the libraries' 320 ps slew
 # limit at SS, since repair on the global routes sees no coupling (164 pins
 # on the first routed top, 35 on the c1 top after the extracted repair).
-# Each such net's RVT driver goes to LVT, whose stronger output keeps the
-# same footprint and wires. Pins are taken from 300 ps up, and the hold
-# patch buffers any that stay there.
+# Each such net's driver goes one flavour faster (RVT to LVT, LVT to
+# SLVT), whose stronger output keeps the same footprint and wires. Pins are
+# taken from 300 ps up, a driver goes on while its pin stays there, and the
+# hold patch buffers any that stay there after SLVT. On
+# the release 1.1 top the scan enable net of shard 2's queue, 66 loads
+# behind a BUFx24 already in LVT, stayed at 307.5 ps; the patch's BUFx6f at
+# that driver then drove it at 327.6 ps at sign-off, over the 320 ps limit.
 set slew_swaps 0
 set slow_pins 0
+set slew_done {}
 foreach pin [get_pins *] {
     if {[get_property $pin direction] ne "input"} continue
     if {[get_property $pin slew_max] < 300} continue
     incr slow_pins
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set inst [sta::sta_to_db_inst [$driver instance]]
-        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-        if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} continue
-        if {[[ord::get_db] findMaster ${stem}L] eq "NULL"} continue
-        swap [$inst getName] ${stem}L "slew ([get_full_name $pin])"
-        incr slew_swaps
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $slew_done [$inst getName]]} continue
+        dict set slew_done [$inst getName] 1
+        # One flavour at a time while the pin stays at 300 ps or more
+        while {[get_property $pin slew_max] >= 300} {
+            set next [faster [[$inst getMaster] getName]]
+            if {$next eq ""} break
+            swap [$inst getName] $next "slew ([get_full_name $pin])"
+            incr slew_swaps
+        }
     }
 }
-puts "top: $slow_pins input pins at 300 ps of slew or more, $slew_swaps drivers swapped to LVT,\
+puts "top: $slow_pins input pins at 300 ps of slew or more, $slew_swaps drivers swapped one flavour faster,\
   worst slack [sta::format_time [worst_setup] 1] ps"
 
 # Hold after the swaps: they speed up data paths, which moved one
