@@ -11,12 +11,12 @@ meet its port budgets, shift its scan chains and feed its supply. What the
 ports and registers do is given in the interface guide (Elbaite-TQ interface
 guide), and the design behind them in the specification.
 
-This guide describes release 1.0. Its tile is signed off, and the top's
+This guide describes release 1.1. Its tile is signed off, and the top's
 sign-off is open only on two checks that the ``signoff`` command can't
 judge on an L-shaped tile (section Known limits). Every figure in this
-guide comes from the release run (``make signoff`` in a clean checkout at
-commit 1547555, the top built from its RTL with the same stage inputs) and
-from the hand-off views that ``make handoff`` built from it.
+guide comes from the release 1.1 run (``make signoff`` in a clean checkout
+at commit ea143d3, the top built there from its RTL) and from the hand-off
+views that ``make handoff`` built from it.
 
 Hand-off files
 --------------
@@ -137,12 +137,12 @@ as a sink with this insertion delay, early to late with the 5% derates:
 ==========================  ==============  ==============  ==============
 arrival at the register     slow            typical         fast
 ==========================  ==============  ==============  ==============
-``core_clk``                747.2-859.4 ps  547.2-629.7 ps  436.0-497.1 ps
-``hclk``                    96.1-116.5 ps   72.5-86.6 ps    59.2-70.2 ps
-``scan_clk0``, shift mode   511.1-588.9 ps                  292.9-335.6 ps
-``scan_clk1``, shift mode   655.4-754.5 ps                  387.5-443.2 ps
-``scan_clk2``, shift mode   563.3-649.9 ps                  300.1-344.3 ps
-``scan_clk3``, shift mode   651.7-747.0 ps                  382.2-437.3 ps
+``core_clk``                772.3-889.7 ps  565.6-649.2 ps  448.2-512.1 ps
+``hclk``                    95.4-115.7 ps   71.8-85.8 ps    58.5-69.3 ps
+``scan_clk0``, shift mode   610.6-707.5 ps                  327.2-374.5 ps
+``scan_clk1``, shift mode   685.1-789.8 ps                  386.3-441.3 ps
+``scan_clk2``, shift mode   567.1-657.4 ps                  299.5-344.1 ps
+``scan_clk3``, shift mode   691.8-797.6 ps                  411.9-473.1 ps
 ==========================  ==============  ==============  ==============
 
 These arrivals are measured from the clock pin with no driver in front of
@@ -230,11 +230,11 @@ one in a minimum delay, so one file serves one corner. Use them to time the bloc
 your context, or to check your own paths against the block's budgets.
 
 With no driver in front of the inputs, the view sessions read a worst
-hold of +17.3 ps at slow, +14.2 ps at typical and +7.5 ps at fast in
-functional mode, and +17.3 ps and +10.1 ps in shift mode; sign-off, with
-its ``BUFx4`` drivers, reads +17.3, +15.6 and +9.2 ps functional and
-+17.3, +15.6 and +10.1 ps in shift mode over the whole block, the fast
-corner's worst on ``release_ready[7]`` into shard 7's release register.
+hold of +14.4 ps at slow, +17.1 ps at typical and +10.1 ps at fast in
+functional mode, and +26.4 ps and +10.1 ps in shift mode; sign-off, with
+its ``BUFx4`` drivers, reads +19.6, +19.9 and +10.1 ps functional and
++30.3, +19.9 and +10.1 ps in shift mode over the whole block, the fast
+corner's worst inside the block, into shard 6's SRAM write data.
 Your drivers and wires into the block must give at least the delay that
 the views' hold arcs ask for.
 
@@ -254,7 +254,7 @@ port                dir    width  use
 The block has 188 chains, each on one shift phase, with no lockup latch.
 Chains 0 to 159 run through the tiles (tile chain ``i`` of shard ``k`` is
 chain ``20k + i``, and five of each tile's chains are on each phase), and
-chains 160 to 187 are the top's own, seven on each phase. A chain holds 286
+chains 160 to 187 are the top's own, seven on each phase. A chain holds 291
 to 314 flops. Every stage is an ``SDFH`` flop, which has only QN, so each
 stage inverts the bit it passes on.
 
@@ -289,7 +289,9 @@ Power and IR drop
 
 The functional figures come from sign-off's run of the peak workload on the
 final netlist (inserts every cycle with random deadlines, every shard
-releasing, spilling and refilling). The shift figures come from the
+releasing, spilling and refilling), counted over the workload's measurement
+window alone (6,966 to 24,758 ns of the run, where the bench measures the
+insert rate at a spread of 1,024 ticks), so warm-up and drain are left out. The shift figures come from the
 project's own shift-mode check, with the activity of a random-fill shift.
 Drops are static, at the typical corner (0.7 V), with the bump feed points
 as ideal supplies for the top and the M6 pins for the tile.
@@ -297,8 +299,8 @@ as ideal supplies for the top and the M6 pins for the tile.
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
 mode   top total   top's cells  eight SRAMs  one tile    top VDD     top VSS      tile worst
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
-func   171.00 mW   23.23 mW     24.00 mW     15.47 mW    0.959%      0.929%       0.191%
-shift  36.75 mW    5.25 mW      3.24 mW      3.53 mW     0.353%      0.364%       0.053%
+func   176.13 mW   23.49 mW     24.01 mW     16.08 mW    0.887%      0.944%       0.315%
+shift  37.30 mW    5.29 mW      3.24 mW      3.60 mW     0.341%      0.374%       0.077%
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
 
 The drops of the two levels add. The specification allows 3% per rail at
@@ -309,8 +311,8 @@ rail of each level takes this much:
 =====  =======  =======  ===========  ===========
 mode   top      tile     both levels  left of 3%
 =====  =======  =======  ===========  ===========
-func   1.198%   0.239%   1.437%       1.563%
-shift  0.455%   0.066%   0.521%       2.479%
+func   1.180%   0.394%   1.573%       1.427%
+shift  0.468%   0.096%   0.564%       2.436%
 =====  =======  =======  ===========  ===========
 
 The drop of your bumps, package and board is not in these figures. If your
@@ -324,11 +326,11 @@ column is yours.
    :alt: static drop of the top in shift mode, VDD and VSS
 
 The drop is largest along the lower edge of the lower row's notch
-regions, near y = 69 um (VSS worst at (242.5, 68.9) um, and in shift mode
-both rails near (95 to 98, 69 to 70) um), and at one clock buffer on the
-spine's right end, where VDD has its worst node, (338.1, 166.3) um. Each
-tile is one sink at the top, so the maps show its drop at one node, and its
-own drop is in the table above.
+regions, near y = 69 um (VSS worst at (262.4, 69.4) um, and in shift mode
+VDD near (99.2, 70.2) um and VSS near (91.1, 69.4) um), and at one clock
+buffer on the spine's right end, where VDD has its worst functional node,
+(338.1, 166.3) um. Each tile is one sink at the top, so the maps show its
+drop at one node, and its own drop is in the table above.
 
 The activity behind the figures, as transitions per cycle of the fastest
 register clock:
@@ -336,15 +338,14 @@ register clock:
 =====  ==========  =================  ========================  ============
 mode   level       register outputs   registers that toggled    other pins
 =====  ==========  =================  ========================  ============
-func   top         0.019              74.6%                     0.073
-func   tile        0.076              66.7%                     0.088
-shift  top         0.504              100%                      0.448
-shift  tile        0.502              100%                      0.413
+func   top         0.022              73.4%                     0.078
+func   tile        0.083              66.2%                     0.091
+shift  top         0.504              100%                      0.452
+shift  tile        0.502              100%                      0.406
 =====  ==========  =================  ========================  ============
 
-The functional rates are averages over the whole workload run, warm-up and
-drain included, so a register that toggles every cycle in the busiest
-window (0.967 at most) weighs little. Each SRAM is charged 3 mW in
+The functional rates are averages over the workload's measurement window,
+where the busiest registers toggle in every cycle (1.000 at most). Each SRAM is charged 3 mW in
 functional mode, the specification's estimate at full rate: its Liberty
 view gives 2.55 mW (clock, pins and leakage) and sign-off adds 0.45 mW. In
 shift mode each SRAM counts only its Liberty view, 0.41 mW. The SRAM has a
@@ -356,7 +357,7 @@ Known limits
 - The top is not signed off in full. Its sign-off run gave
   ``SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement,
   macros``: both checks take the tile's bounding box, so every notch cell
-  counts as a macro overlap (59,645), and check_placement stops with a
+  counts as a macro overlap (59,697), and check_placement stops with a
   range error on this floorplan's rows. The own check ``own-notch-overlap``
   stands in (0 instances on a tile's L body), and the flow legalizes with
   detailed placement at every stage. Shift-mode timing into the tiles'
@@ -370,8 +371,8 @@ Known limits
   depth of 48.
 - The SRAM has a typical view only. Timing on SRAM paths rests on that view
   with a 10% derate, and SRAM power and every IR figure are estimates.
-- Hold margins at the fast corner are small: +9.2 ps functional and
-  +10.1 ps in shift mode at sign-off, and +7.4 ps in both modes in flat
+- Hold margins at the fast corner are small: +10.1 ps in both modes at
+  sign-off, and +8.0 ps functional and +8.3 ps in shift mode in flat
   timing of both netlists.
 - The shift-mode views depend on the tiles' shift-mode views, which only
   the top flow reads and sign-off does not judge.

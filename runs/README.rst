@@ -504,3 +504,25 @@ commit is the one whose sources the run read.
      - 141,633 instances
      - 3c33e9b
      - top_layout.rst
+   * - release 1.1 top, first build in the clean checkout
+     - elbaite_tq
+     - whole sign-off: SIGNOFF FAIL on electrical (13 scan-enable pins up to 327.6 ps behind the patch's slew buffer) and the two tool rows; flat timing passed
+     - +14.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - drc passed; routing 0 violations; patch check 9, 1, 0 markers
+     - 141,237 instances
+     - 3c33e9b (placement at 19a1fa8)
+     - top_layout.rst
+   * - release run: make signoff in a clean checkout, top from RTL (release 1.1)
+     - both
+     - whole sign-off of both levels: SIGNOFF PASS tq_shard (27 passed), SIGNOFF OPEN elbaite_tq (27 passed; open placement and macros, tool rows); own checks, flat timing, shift, reset and assertion simulations pass; hand-off written again
+     - +14.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - drc passed; routing 0 violations; patch check 10, 1, 0 markers
+     - 141,237 instances, top's SLVT 95 cells
+     - ea143d3 (top rebuilt from its setup ECO; earlier stages at 3c33e9b)
+     - release.rst

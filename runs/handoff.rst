@@ -253,3 +253,51 @@ before, and ended with ``handoff: wrote build/handoff/MANIFEST, 51 files,
 
 Not run here: no tool but OpenROAD and OpenSTA read the views; the GDS was
 not streamed again; the LEF was not tried by a router.
+
+Hand-off of the release 1.1 run
+===============================
+
+``make handoff HANDOFF_THREADS=8`` was run in the release 1.1 run's clean
+checkout at ea143d3 after its ``make signoff`` (runs/release.rst), with
+the default source folders, 19:54 to 20:10. The plain ``shift-sim`` step
+of ``make signoff`` had deleted the shift VCDs, so the target wrote them
+again itself (``SHIFT PASS: tq_shard, 20 chains`` and ``SHIFT PASS:
+elbaite_tq, 188 chains``, about 13 minutes for the top), and ended::
+
+    handoff: wrote build/handoff/MANIFEST, 51 files, 1079.4 MB, checkout ea143d3
+
+The manifest says ``the checkout holds no uncommitted work``. The GDS and
+the top's database carry the checksums that the release 1.1 sign-off
+recorded for its inputs (``00f67152...`` and ``73b3d3f0...``), so the
+hand-off holds the layout that sign-off judged.
+
+Each view session's own slack, with no input driver:
+
+=============  ==========  =========
+view           setup (ps)  hold (ps)
+=============  ==========  =========
+func, SS       +14.3       +14.4
+func, FF       +193.3      +10.1
+func, TT       +130.2      +17.1
+shift, SS      +324.3      +26.4
+shift, FF      +699.3      +10.1
+=============  ==========  =========
+
+The arrivals at the reference registers, which each ports-only SDC
+carries::
+
+    handoff: core_clk reaches its reference register g_shard[0].u_spill_ram.wdata_q[137]$_DFF_P_/CLK at 772.3 to 889.7 ps
+    handoff: hclk reaches its reference register u_ahb.hrdata[2]$_DFFE_PP_/CLK at 95.4 to 115.7 ps
+
+All 18 read-back items passed, and every toggle-rate session annotated
+100.0% of its pins. The functional rates now come from sign-off's
+activity over the measurement window: 0.022 toggles a cycle at the top's
+registers and 0.083 at the tile's (release 1.0, whole run: 0.019 and
+0.076). The IR summary (``ir/summary.txt``) and the two maps are the
+figures and pictures of the integration notes: functional top VDD 0.887%
+and VSS 0.944% at 176.13 mW, shift top VDD 0.341% and VSS 0.374% at 37.30
+mW; at 1.25 times the workload the block takes 1.573% (functional) and
+0.564% (shift) of the 3% budget.
+
+Not run here: no tool but OpenROAD and OpenSTA read the views; the GDS was
+not streamed again; the LEF was not tried by a router.

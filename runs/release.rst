@@ -1,3 +1,134 @@
+Release run (release 1.1)
+=========================
+
+The release 1.1 run is ``make signoff`` in a clean checkout of main, on 8
+threads, with the build folder a link to an empty folder outside the
+checkout. It decided release 1.1.
+
+What was run
+------------
+
+1. A clean clone of main at 19a1fa8, ``build/`` a link to an empty folder.
+   The tile's build folder of its eighth layout (the landed whole run,
+   RTL at 1258fa2, flow at 97e3103) was copied into it, as the closure
+   plan splits the whole run at the level boundary. ``make tile-gds
+   tile-views`` took every tile stage as built (the content stamps
+   matched) and wrote the tile's LEF abstract and its five Liberty views
+   again; each came out byte for byte the same as the signed-off views, and
+   the tile's SPEF differs only in its date line.
+2. ``make top-gds top-views top-image NUM_CORES=8`` built the top from its
+   RTL in the empty top folder, 14:24 to 16:20 (1 h 56 min). The checkout
+   was moved to 3c33e9b while the detailed route ran, before the setup
+   ECO's stamp was taken, so the setup ECO ran with the input-port margin
+   (runs/top_layout.rst, t11).
+3. ``make signoff NUM_CORES=8`` gave ``SIGNOFF PASS tq_shard`` and
+   ``SIGNOFF FAIL elbaite_tq (not signed off): 26 passed; failed:
+   electrical; open: placement, macros``: 13 scan-enable pins over the slew
+   limit behind the patch's own slew buffer (runs/top_layout.rst, the
+   release 1.1 top's first build). The run was stopped in its own checks.
+4. The checkout was moved to ea143d3, which changes the setup ECO's and
+   the patch's slew repair, and ``make signoff NUM_CORES=8`` was run again,
+   17:42 to 19:53 (2 h 11 min). It ran the tile's sign-off, rebuilt the top from
+   its setup ECO on (the earlier stages' stamps matched), ran the top's
+   sign-off, the own checks and the simulations.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS tq_shard: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check was not applicable in the clean checkout, which has no
+locked files beside it to compare; ``signoff lock`` in the project's own
+checkout prints ``LOCK PASS``. The record check passed (21 of 21 items):
+runs/signoff.csv held the t11 run's bench and power figures and release
+1.0's others, each within 2%.
+
+Excerpt of the top's run (seconds are the run's clock)::
+
+    OPEN  placement    3 of 4 items passed, 224 s
+            error legal: check_placement gave no verdict [...] [open: tool: ...]
+    PASS  electrical   13 of 13 items passed, 226 s
+    PASS  slack        36 of 36 items passed, 229 s
+    OPEN  macros       10 of 11 items passed, 343 s
+            fail overlap: 59697 overlaps: g_shard[0].u_shard and g_shard[0].u_spill_ram.u_sram at (61.814, 166.56), [...] [open: tool: ...]
+    PASS  bench        16 of 16 items passed, 365 s
+    PASS  power        4 of 4 items passed, 432 s
+    PASS  constrained  19 of 19 items passed, 490 s
+    PASS  lvs          7 of 7 items passed, 639 s
+    PASS  ir           2 of 2 items passed, 677 s
+    PASS  routing      5 of 5 items passed, 871 s
+    PASS  mutants      2 of 2 items passed, 1174 s
+    PASS  drc          3 of 3 items passed, 1713 s
+    PASS  record       21 of 21 items passed, 0 s
+
+=================================  ==========================================
+figure                             release 1.1 run, top
+=================================  ==========================================
+functional setup WNS / TNS         +14.3 ps SS (TNS 0), +130.2 TT, +193.3 FF
+functional hold WNS                +19.6 ps SS, +19.9 TT, +10.1 FF
+shift setup WNS / TNS              +309.8 ps SS (TNS 0), +556.7 TT, +693.2 FF
+shift hold WNS                     +30.3 ps SS, +19.9 TT, +10.1 FF
+slew, capacitance                  0 pins over; worst slew 0.291 ns at SS
+                                   (``_29380_/B``)
+port skew, core_clk                31.9 ps SS (limit 55.6), 412 registers
+port skew, shift clocks            at most 238.9 ps (scan_clk2, limit 500)
+clock-pin slew                     42.8 ps at TT (limit 60)
+routing                            0 opens, 0 shorts, 0 violations
+drc                                258 rules on 242 of 1,209 windows, passed
+lvs                                passed, 0 of 812 ports unlabelled
+IR drop, func, measurement window  VDD 0.887%, VSS 0.944% (limit 2%)
+power at TT, measurement window    176.13 mW (152.64 mW the eight tiles and
+                                   SRAMs), 6,966 to 24,758 ns
+placed cells, die                  44,241 cells; 116,294 um2
+final database                     141,237 instances
+=================================  ==========================================
+
+The tile's figures equal its eighth layout's: setup +37.3 ps SS, +173.4
+TT, +230.1 FF; hold +12.4 SS, +11.2 TT, +6.9 FF; shift setup +966.6 SS,
+hold +18.6 SS and +7.5 FF; 0 router violations; IR VDD 0.315%, VSS
+0.233% at 16.08 mW over the window; 41,373 cells.
+
+Own checks and simulations
+--------------------------
+
+``make signoff`` then ran ``own-checks`` (``own-checks: every check
+passed``), ``shift-sim``, ``xcheck-sim`` and ``assert-sim`` on the release
+run's databases and netlists::
+
+    hold_buffers: PASS hold_buffers: 935 hold buffers of 68.2 um2, 1.20% of the cell area (under 8%)
+    slvt_share: PASS tq_shard slvt: 4583 of 41373 cells are SLVT (11.1%, at most 35%); LVT 9028, RVT 27762
+    slvt_share: PASS elbaite_tq slvt: 95 of 44241 cells are SLVT (0.2%, at most 35%); LVT 2921, RVT 41225
+    chains: PASS length: longest 314 flops (elbaite_tq chain 175), at most 320
+    chains: PASS balance: shortest 291 flops (tq_shard chain 0), 92.7% of the longest, at least 90%
+    chains: 60 passed, 0 failed
+    shift_phases: 10 passed, 0 failed
+    utilization: PASS utilization: 41373 cells, 5692.9 um2, 59.6% of the L (target 58% within 2 points)
+    channels: 7 passed, 0 failed
+    notch_overlap: PASS bodies: 0 overlaps with a tile's L body, 59697 instances in the notches
+    flat: PASS setup func SS: WNS 13.6 ps, TNS 0.0 ps, 0 endpoints failing
+    flat: PASS hold func SS: WNS 18.6 ps, TNS 0.0 ps, 0 endpoints failing
+    flat: PASS hold func FF: WNS 8.0 ps, TNS 0.0 ps, 0 endpoints failing
+    flat: PASS setup shift SS: WNS 268.5 ps, TNS 0.0 ps, 0 endpoints failing
+    flat: PASS hold shift SS: WNS 18.6 ps, TNS 0.0 ps, 0 endpoints failing
+    flat: PASS hold shift FF: WNS 8.3 ps, TNS 0.0 ps, 0 endpoints failing
+    shift_ir: PASS ir VDD: 0.537 mV, 0.077% of 0.7 V (limit 0.4%) [tile, 3.596 mW]
+    shift_ir: PASS ir VSS: 0.398 mV, 0.057% of 0.7 V (limit 0.4%) [tile]
+    shift_ir: PASS ir VDD: 2.390 mV, 0.341% of 0.7 V (limit 2.0%) [top, 37.297 mW]
+    shift_ir: PASS ir VSS: 2.615 mV, 0.374% of 0.7 V (limit 2.0%) [top]
+    SHIFT PASS: tq_shard, 20 chains
+    SHIFT PASS: elbaite_tq, 188 chains
+    XCHECK PASS: tq_shard, 10 control outputs known for 400 cycles after the reset
+    XCHECK PASS: elbaite_tq, 5 control outputs known for 400 cycles after the reset
+    ASSERT PASS: 12 of 12 runs
+    signoff: every level and every own check passed
+
+The shift-IR lines are cut short here; each names its worst node in the
+log. The boundary items of flat timing passed too (at least +27.5 ps of
+functional setup across a tile pin at SS, +17.8 ps of hold at FF).
+
 Release run (release 1.0)
 =========================
 
