@@ -8,7 +8,7 @@ shard tile (`tq_shard`), hardened once and placed eight times, and a top level
 (`elbaite_tq`) that holds the SRAMs, the insert steering, the release ports,
 the time base and an AHB-Lite slave on a 500 MHz fabric clock.
 
-![routed top of release 1.0: eight tiles in two rows along the spine, each tile's SRAM in its notch](doc/images/elbaite_tq_routed.png)
+![routed top of release 1.1: eight tiles in two rows along the spine, each tile's SRAM in its notch](doc/images/elbaite_tq_routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 ports and registers in [the interface guide](doc/interface.rst), and the
@@ -18,67 +18,82 @@ The run records are in [runs/](runs/README.rst); the release run is
 
 ## Targets
 
-The tile's figures come from its eighth layout (release 1.1 work,
-runs/tile_layout.rst), built from the partial-refill RTL at 1258fa2 with the
-flow at 97e3103. The top has not yet been rebuilt on that tile, so its
-figures are still those of the release 1.0 run (runs/release.rst) on the
-seventh tile layout. Each row names its run.
+Figures come from the release 1.1 run (runs/release.rst): `make signoff`
+in a clean checkout at ea143d3, on 8 threads, with the tile's eighth
+layout (built from the partial-refill RTL at 1258fa2, flow at 97e3103)
+and the top built there from its RTL. Each row names its run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 1.111 ns at SS, 5% OCV, 35 ps | tile: setup +37.3 ps (SS, TNS 0), +173.4 ps (TT), +230.1 ps (FF), hold +12.4 ps (SS), +11.2 ps (TT), +6.9 ps (FF) | tile eighth layout |
-| core clock, top | the same | top: setup +15.5 ps (SS, TNS 0), +133.8 ps (TT), +197.3 ps (FF), hold +17.3 ps (SS), +15.6 ps (TT), +9.2 ps (FF); flat: setup +7.0 ps (SS), hold +17.3 ps (SS) and +7.4 ps (FF) | release 1.0 run |
-| shift clock | 10 ns, 200 ps | tile: setup +966.6 ps (SS), hold +18.6 ps (SS) and +7.5 ps (FF); top (release 1.0): setup +420.3 ps (SS), hold +17.3 ps (SS) and +10.1 ps (FF) | tile eighth layout; release 1.0 run |
-| slew | 0.32 ns | tile: 0 pins over, worst 0.274 ns at SS; top: 0 pins over, worst 0.289 ns at SS | tile eighth layout; release 1.0 run |
-| insert throughput, peak workload | at least 990 per 1,000 cycles, deadlines over 1,024 ticks | 998 (bench), 994.2 (model, seed 1) | tile eighth layout's sign-off bench; runs/throughput.rst |
-| insert throughput, wide spread | at least 990 per 1,000 cycles, deadlines over 4,096 ticks | 999 (bench), 999.5 (model, seed 1) | tile eighth layout's sign-off bench; runs/throughput.rst |
+| core clock, tile | 1.111 ns at SS, 5% OCV, 35 ps | setup +37.3 ps (SS, TNS 0), +173.4 ps (TT), +230.1 ps (FF); hold +12.4 ps (SS), +11.2 ps (TT), +6.9 ps (FF) | release 1.1 run (tile eighth layout) |
+| core clock, top | the same | setup +14.3 ps (SS, TNS 0), +130.2 ps (TT), +193.3 ps (FF); hold +19.6 ps (SS), +19.9 ps (TT), +10.1 ps (FF); flat: setup +13.6 ps (SS), hold +18.6 ps (SS) and +8.0 ps (FF) | release 1.1 run |
+| shift clock | 10 ns, 200 ps | tile: setup +966.6 ps (SS), hold +18.6 ps (SS) and +7.5 ps (FF); top: setup +309.8 ps (SS), +556.7 ps (TT), +693.2 ps (FF), hold +30.3 ps (SS), +19.9 ps (TT), +10.1 ps (FF) | release 1.1 run |
+| slew | 0.32 ns | tile: 0 pins over, worst 0.274 ns at SS; top: 0 pins over, worst 0.291 ns at SS | release 1.1 run |
+| insert throughput, peak workload | at least 990 per 1,000 cycles, deadlines over 1,024 ticks | 998 (bench, both levels), 994.2 (model, seed 1) | release 1.1 run; runs/throughput.rst |
+| insert throughput, wide spread | at least 990 per 1,000 cycles, deadlines over 4,096 ticks | 999 (bench, both levels), 999.5 (model, seed 1) | release 1.1 run; runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 for every refill (first entry ahead of a release, five free cells at a partial pick) | `make assert-sim` and the tile's late-event testbench |
 | cells, first estimate | tile 24,000, top's own 15,000 | tile 38,136 and top's own 31,842 at the first synthesis, depth 48 | tile and top synthesis on edb044e |
-| cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 40,562 synthesized with partial refills (38,325 in release 1.0), top's own 32,654 | tile eighth layout; release 1.0 run |
-| tile utilization | 58% of the L at the end, within 2 points | 59.6% (5,692.9 um2 of 9,546 um2) | tile eighth layout, own check |
-| SLVT share | at most 35% per level | tile 11.1% (4,583 of 41,373 cells), top 0.05% (21 of 43,692) | tile eighth layout; release 1.0 run |
-| shift edge share | at most 30% of the flops | tile 24.4 to 26.1%, top 24.6 to 25.4% | tile eighth layout; release 1.0 run |
-| static IR drop, func | tile 0.4%, top 2.0% | tile VDD 0.315%, VSS 0.233% at 16.08 mW over the workload's measurement window; top VDD 0.959%, VSS 0.929% at 171.0 mW (whole workload run) | tile eighth layout; release 1.0 run |
-| static IR drop, shift | tile 0.4%, top 2.0% | tile 0.077% VDD, 0.057% VSS at 3.60 mW; top (release 1.0) 0.353% VDD, 0.364% VSS at 36.7 mW (own check) | tile eighth layout; release 1.0 run |
-| hold buffers | under 8% of tile cell area | 1.20% (935 buffers, both modes) | tile eighth layout, own check |
-| chains | at most 320 flops, within 10% | tile 20 chains of 291 to 313 flops; top (release 1.0) 28 own chains of 304 to 314 | tile eighth layout; release 1.0 run |
-| top clock tree | port registers near the mean | port skew at most 37.0 ps in func mode at SS (limit 55.6); clock-pin slew at most 41.4 ps at TT (limit 60) | release 1.0 run |
-| tile clock tree | port registers near the mean | port skew at most 16.7 ps at SS (limit 55.6), clock-pin slew at most 34.0 ps at TT | tile eighth layout's sign-off |
-| die area | tile at most 12,730 um2, top at most 116,300 um2 | tile 12,727.8 um2 (95.040 x 133.920 um); top 116,294 um2 (386.640 x 300.780 um) | tile eighth layout; release 1.0 run |
+| cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 40,562 synthesized with partial refills (38,325 in release 1.0), top's own 32,654 | release 1.1 run |
+| tile utilization | 58% of the L at the end, within 2 points | 59.6% (5,692.9 um2 of 9,546 um2) | release 1.1 run, own check |
+| SLVT share | at most 35% per level | tile 11.1% (4,583 of 41,373 cells), top 0.2% (95 of 44,241) | release 1.1 run, own check |
+| shift edge share | at most 30% of the flops | tile 24.4 to 26.1%, top 24.6 to 25.4% | release 1.1 run, own check |
+| static IR drop, func | tile 0.4%, top 2.0% | over the workload's measurement window: tile VDD 0.315%, VSS 0.233% at 16.08 mW; top VDD 0.887%, VSS 0.944% at 176.13 mW | release 1.1 run |
+| static IR drop, shift | tile 0.4%, top 2.0% | tile VDD 0.077%, VSS 0.057% at 3.60 mW; top VDD 0.341%, VSS 0.374% at 37.30 mW (own check) | release 1.1 run |
+| hold buffers | under 8% of tile cell area | 1.20% (935 buffers, both modes) | release 1.1 run, own check |
+| chains | at most 320 flops, within 10% | tile 20 chains of 291 to 313 flops; top 28 own chains, longest 314, shortest of all 291 (92.7%) | release 1.1 run, own check |
+| top clock tree | port registers near the mean | port skew at most 31.9 ps in func mode at SS (limit 55.6); clock-pin slew at most 42.8 ps at TT (limit 60) | release 1.1 run |
+| tile clock tree | port registers near the mean | port skew at most 16.7 ps at SS (limit 55.6), clock-pin slew at most 34.0 ps at TT | release 1.1 run |
+| die area | tile at most 12,730 um2, top at most 116,300 um2 | tile 12,727.8 um2 (95.040 x 133.920 um); top 116,294 um2 (386.640 x 300.780 um) | release 1.1 run |
 
 ## Status
 
-**Release 1.1 is in progress: its tile is signed off, its top is not yet
-rebuilt.** Release 1.1 changes the shard's spill and refill rules so that
-the block takes one insert per cycle at deadline spreads of 4,096 ticks as
-well as 1,024 (specification, sections Refill and Capacity and
-back-pressure; design review, third round; runs/throughput.rst).
+**Release 1.1 is commit 3a237c3 on main.** It changes the shard's
+spill and refill rules so that the block takes one insert per cycle at
+deadline spreads of 4,096 ticks as well as 1,024 (specification, sections
+Refill and Capacity and back-pressure; design review, third round;
+runs/throughput.rst), and it was rebuilt and signed off at both levels in
+one whole `make signoff` from a clean checkout (runs/release.rst):
 
-- Tile: `SIGNOFF PASS tq_shard: 27 passed` on its eighth layout (whole run
-  with `--record`). Its own checks pass (hold buffers, SLVT, utilization,
-  shift phases, chains), and so do the shift simulation through its 20
-  chains, the four-state reset simulation and the shift-mode IR check
-  (runs/tile_layout.rst).
-- Top: not yet rebuilt on the eighth tile. Its build from the clock tree
-  on ran at 97e3103 (placement reused, the same stage inputs) and reached
-  the hold patch: global routes repaired to +0.5 ps of setup and -9.9 ps
-  of hold before the hold stages (release 1.0: -14.5 and -20.8 ps), one
-  detailed route of 87 minutes (1 router marker left for the patch), and
-  101 threshold swaps to +16.5 ps of setup on the extracted route, with
-  hold at -6.0 ps for the patch to mend.
-  Until it is rebuilt and signed off, the top's figures above are release
-  1.0's, on the seventh tile.
-- The two `tool:` rows in `signoff/pending` (placement legality and macro
-  overlap of the L-shaped tile) stay, with their release 1.0 figures.
-  `throughput_spread` now names the case that the partial refills do not
-  reach: a spread of 6,144 ticks, about 24 stored blocks a shard (model
-  896.7 inserts per 1,000 cycles).
-- Not yet run for release 1.1: the top's sign-off, flat timing of both
-  netlists, the top's own checks and simulations, one whole `make signoff`
-  from a clean checkout, and `make handoff`.
-- The RTL freeze declared at cdc147e is lifted for the shard's spill and
-  refill logic (review row S1 and the pending row `throughput_spread`); the
-  top's RTL is unchanged.
+    SIGNOFF PASS tq_shard: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: every level and every own check passed
+
+- Tile: signed off (SIGNOFF PASS) on its eighth layout; its own checks,
+  the shift simulation through its 20 chains, the four-state reset
+  simulation and the shift-mode IR check pass.
+- Top: open only on the two `tool:` rows of `signoff/pending` (placement
+  legality and macro overlap of the L-shaped tile, tried again with
+  signoff 1.6d: still no verdict from check_placement, 59,697 notch
+  instances counted as overlaps); `own-notch-overlap` stands in (0 on the
+  tiles' L bodies). Flat timing of both netlists, the top's own checks, the
+  shift simulation through its 188 chains, the reset simulation and the
+  assertion runs pass.
+- The hand-off was written again from the release run (`make handoff`,
+  runs/handoff.rst, doc/integration.rst).
+- `throughput_spread` in `signoff/pending` names the case that the
+  partial refills do not reach: a spread of 6,144 ticks, about 24 stored
+  blocks a shard (model 896.7 inserts per 1,000 cycles).
+- The lock check is not applicable in the clean checkout, which has no
+  locked files beside it; `signoff lock` in the project's checkout prints
+  `LOCK PASS`.
+- The RTL freeze declared at cdc147e was lifted for the shard's spill and
+  refill logic (review row S1 and `throughput_spread`); the top's RTL is
+  unchanged since release 1.0.
+
+## Release 1.1
+
+Release 1.1 is commit 3a237c3 on main (`git checkout 3a237c3`,
+then `make signoff NUM_CORES=8` and `make handoff`). The release run ran
+at ea143d3; later commits up to 3a237c3 change only records,
+documents and `signoff/pending`'s reasons. Against release 1.0 it
+contains the partial refills and compaction (model, Murphi pipeline model,
+specification, review, RTL, assertions and bench tests), the peak
+window's power and IR at both levels, the tile's eighth layout, and three
+flow changes at the top: the placement stages hash the tile's views
+(19a1fa8), the setup ECO takes paths from the input ports to 35 ps for
+flat timing's port budgets and reads its hold swaps' setup guard from the
+paths (3c33e9b), and slow nets get a faster driver up to SLVT and the
+patch's slew buffer stands at the loads' centre (ea143d3).
 
 ## Release 1.0
 
@@ -169,10 +184,21 @@ The open items are listed in `signoff/pending`.
 - The release-port registers reach hold at FF with little setup room at
   SS, because their leaf is late against the `release_ready` budget. The
   patch stage puts their delay cells on the gate input that only the hold
-  path crosses; in the release run `release_data[24]` of shard 7 kept
-  +9.6 ps of hold at FF in the patch session against its 10 ps target
-  (its setup 39.7 ps, under the guard), and sign-off reads +9.2 ps there,
-  the block's worst hold.
+  path crosses where the endpoint has under 50 ps of setup; in the release
+  1.1 run the patch session ended at +10.2 ps of hold at FF, and sign-off
+  reads +10.1 ps there.
+- Flat timing counts the port budgets from the register nearest the mean
+  arrival over the tiles' registers too, sign-off from the top's own: on
+  the t11 top the two references stood 18.7 ps apart at SS, and
+  `release_ready[7]` into shard 7's release port read +10.9 ps at sign-off
+  and -7.8 ps flat (runs/top_layout.rst). The setup ECO now takes paths
+  from the input ports to 35 ps; the patch may still put a delay cell on
+  such an endpoint with 50 ps of setup, so the flat margin is small (+13.6
+  ps in the release 1.1 run). A trial that charged the 20 ps to the patch's
+  guard left hold at +1.3 ps and was not kept.
+- OpenSTA's `sta::worst_slack_cmd max` read -1,043.1 ps in the setup ECO
+  session after its first search for hold paths; the ECO's guards read the
+  worst path of each group instead.
 - The top's global router copies the tiles' M6 obstruction onto its top
   layer, so it runs up to M8 with no capacity there, and it still halves M7
   over the tiles. The AHB and scan pins therefore stand at the spine's
@@ -244,18 +270,20 @@ both modes (and shift-mode views at SS and FF, which only the top flow
 reads), its netlist, parasitics and chain definitions, 93 minutes on 8
 threads for the eighth layout (one detailed route of 58 minutes).
 `make top-gds top-views top-image` then takes the top from its RTL to its
-merged GDS, netlist, chain definitions and routed picture: 2 h 13 min on 8
-threads in the release run (4 minutes of synthesis, 36 minutes to global
-route, 16 more for the two global-route stages, one detailed route of 56
-minutes, then the setup swaps and the hold patch with six rounds of its
-patch route, about 50 minutes). Runs repeat exactly at a fixed thread
-count: the release run's top databases are byte for byte those of the
-t10 run.
+merged GDS, netlist, chain definitions and routed picture: 1 h 56 min on 8
+threads in the release 1.1 run (4 minutes of synthesis, 26 minutes to the
+tree's repairs, 15 for the two global-route stages, one detailed route of
+54 minutes, then the setup swaps and the hold patch with three rounds of
+its patch route, about 21 minutes). Runs repeat exactly at a fixed thread
+count: in release 1.0 the release run's top databases were byte for byte
+those of the t10 run, and in release 1.1 the patch stage gave the same
+cells and markers as the scratch trial on the same route
+(runs/top_layout.rst).
 `make signoff` rebuilds what is out of date at both levels and runs
 `signoff` on each, then the project's own checks (`own-checks`) and
 simulations (`shift-sim`, `xcheck-sim`, `assert-sim`); it fails at the end
 if any of them failed. `signoff` ends with exit 0 on SIGNOFF OPEN. In the
-release run it took 2 h 27 min after the top was built, with the tile's
-sign-off run twice (18 minutes each; from dd86bdc it runs once). `make handoff`
+release 1.1 run it took 2 h 11 min, the top's setup ECO, patch, GDS and
+views included (the tile's sign-off about 20 minutes, the top's 37). `make handoff`
 then writes the hand-off folder (doc/integration.rst). `make model` runs the
 Murphi models and the reference model's self test.
