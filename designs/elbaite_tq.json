@@ -1,27 +1,27 @@
 {
   "top": "elbaite_tq",
   "files": [
-    "rtl/tq_pkg.sv",
-    "rtl/tq_clock_mux.sv",
-    "rtl/tq_sync.sv",
-    "rtl/tq_reset_sync.sv",
-    "rtl/tq_sorter_cell.sv",
-    "rtl/tq_sorter.sv",
-    "rtl/tq_shard_skid.sv",
-    "rtl/tq_tracker_tree.sv",
-    "rtl/tq_tracker.sv",
-    "rtl/tq_spill_buffer.sv",
-    "rtl/tq_refill.sv",
-    "rtl/tq_shard.sv",
-    "rtl/tq_steer_queue.sv",
-    "rtl/tq_steer.sv",
-    "rtl/tq_release_port.sv",
-    "rtl/tq_spill_ram.sv",
-    "rtl/tq_time_base.sv",
-    "rtl/tq_ahb_counters.sv",
-    "rtl/tq_ahb_core.sv",
-    "rtl/tq_ahb.sv",
-    "rtl/elbaite_tq.sv"
+    "build/eco/src/rtl/tq_pkg.sv",
+    "build/eco/src/rtl/tq_clock_mux.sv",
+    "build/eco/src/rtl/tq_sync.sv",
+    "build/eco/src/rtl/tq_reset_sync.sv",
+    "build/eco/src/rtl/tq_sorter_cell.sv",
+    "build/eco/src/rtl/tq_sorter.sv",
+    "build/eco/src/rtl/tq_shard_skid.sv",
+    "build/eco/src/rtl/tq_tracker_tree.sv",
+    "build/eco/src/rtl/tq_tracker.sv",
+    "build/eco/src/rtl/tq_spill_buffer.sv",
+    "build/eco/src/rtl/tq_refill.sv",
+    "build/eco/src/rtl/tq_shard.sv",
+    "build/eco/src/rtl/tq_steer_queue.sv",
+    "build/eco/src/rtl/tq_steer.sv",
+    "build/eco/src/rtl/tq_release_port.sv",
+    "build/eco/src/rtl/tq_spill_ram.sv",
+    "build/eco/src/rtl/tq_time_base.sv",
+    "build/eco/src/rtl/tq_ahb_counters.sv",
+    "build/eco/src/rtl/tq_ahb_core.sv",
+    "build/eco/src/rtl/tq_ahb.sv",
+    "build/eco/src/rtl/elbaite_tq.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
   "bench": {
     "top": "elbaite_tq_tb",
     "files": [
-      "tb/elbaite_tq_tb.sv"
+      "build/eco/src/tb/elbaite_tq_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -15,9 +15,8 @@ HANDOFF_TILE_SHIFT_VCD ?= $(SIM_BUILD)/shift/tile/shift.vcd
 HANDOFF_TOP_SHIFT_VCD ?= $(SIM_BUILD)/shift/top/shift.vcd
 HANDOFF_OUT ?= $(BUILD)/handoff$(OWN_TOP_SUFFIX)
 
-# Bump feed points, die outline and tile bodies of the top. The ECO's folder
-# holds only its layout and views, so it takes release 1.1's, which the ECO leaves as they are.
-HANDOFF_TOP_FLOW ?= $(if $(filter elbaite_tq_eco,$(notdir $(HANDOFF_TOP))),$(BUILD)/elbaite_tq,$(HANDOFF_TOP))
+# Bump feed points, die outline and tile bodies of the top
+HANDOFF_TOP_FLOW ?= $(HANDOFF_TOP)
 
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN ?=
@@ -116,9 +115,8 @@ endef
 $(eval $(call handoff_vcd,$(HANDOFF_TOP_SHIFT_VCD),top,make own-shift-ir-top))
 $(eval $(call handoff_vcd,$(HANDOFF_TILE_SHIFT_VCD),tile,make own-shift-ir-tile))
 
-# Merged GDS: the top flow's or the ECO's own, streamed only when it is missing from that folder
-HANDOFF_GDS_TARGET = $(if $(filter $(abspath $(BUILD))/elbaite_tq,$(abspath $(HANDOFF_TOP))),top-gds,$(if \
-  $(filter $(abspath $(BUILD))/elbaite_tq_eco,$(abspath $(HANDOFF_TOP))),eco-gds))
+# Merged GDS: the top flow's own, streamed only when it is missing from that folder
+HANDOFF_GDS_TARGET = $(if $(filter $(abspath $(BUILD))/elbaite_tq,$(abspath $(HANDOFF_TOP))),top-gds)
 
 $(H)/gds/elbaite_tq.gds: $(wildcard $(HANDOFF_TOP)/final/6_final.gds)
 	@mkdir -p $(dir $@)

@@ -33,6 +33,7 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_ORFS) \
   NUM_CORES=$(NUM_CORES) \
   TOP_TILE_PORTS=$(TOP_BUILD)/tq_shard_ports.v \
+  TOP_RTL_DIR=$(ECO_SRC)/rtl \
   DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 TOP_ENV = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LEF) TOP_TILE_LIB=$(TOP_TILE_LIB) \
@@ -40,7 +41,10 @@ TOP_ENV = TOP_ROOT=$(TOP_ROOT) TOP_BUILD=$(TOP_BUILD) TOP_TILE_LEF=$(TOP_TILE_LE
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 NUM_CORES=$(NUM_CORES) PYTHON_EXE=$(PYTHON_EXE)
 TOP_OPENROAD = $(TOP_ENV) openroad -no_init -threads $(NUM_CORES)
 
-TOP_RTL = $(wildcard $(TOP_ROOT)/rtl/*.sv)
+# Release 1.2's RTL: the patched copies of eco/sources.mk. The tile's ports
+# come from release 1.1's tile RTL, which no patch touches.
+TOP_RTL = $(patsubst $(TOP_ROOT)/%,$(ECO_SRC)/%,$(wildcard $(TOP_ROOT)/rtl/*.sv))
+TOP_TILE_RTL = $(wildcard $(TOP_ROOT)/rtl/*.sv)
 TOP_SETUP = $(TOP_ROOT)/flow/top/settings.tcl $(TOP_ROOT)/rtl/tq_pkg.sv
 TOP_FUNC_SDC = $(TOP_ROOT)/constraints/elbaite_tq.func.sdc
 TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/elbaite_tq.shift.sdc
@@ -93,13 +97,17 @@ top-chains: $(TOP_BUILD)/views/elbaite_tq.chains.json
 top-views: $(TOP_BUILD)/views/elbaite_tq.v $(TOP_BUILD)/views/elbaite_tq.chains.json
 
 # Synthesis
-$(TOP_BUILD)/tq_shard_ports.v: $(TOP_RTL)
+$(TOP_BUILD)/tq_shard_ports.v: $(TOP_TILE_RTL)
 	mkdir -p $(TOP_BUILD)
 	cd $(TOP_ROOT) && yosys -q -l $(TOP_BUILD)/tq_shard_ports.log \
-	  -p "read_slang --top tq_shard rtl/tq_pkg.sv $(filter-out %/tq_pkg.sv,$(sort $(TOP_RTL))); blackbox tq_shard; write_verilog -blackboxes $@"
+	  -p "read_slang --top tq_shard rtl/tq_pkg.sv $(filter-out %/tq_pkg.sv,$(sort $(TOP_TILE_RTL))); blackbox tq_shard; write_verilog -blackboxes $@"
 
 # The flow stops at the netlist, because its own database step needs the tile's LEF.
-$(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/tq_shard_ports.v $(TOP_ROOT)/flow/top/config.mk $(TOP_FUNC_SDC)
+$(TOP_BUILD)/stamps/1_synth.sum: $(TOP_BUILD)/tq_shard_ports.v $(TOP_RTL) $(TOP_ROOT)/flow/top/config.mk $(TOP_FUNC_SDC) FORCE
+	$(call top_stamp)
+
+$(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/stamps/1_synth.sum
+	rm -rf $(TOP_RESULTS) $(TOP_ORFS)/objects/asap7/elbaite_tq
 	$(TOP_ORFS_MAKE) $(TOP_RESULTS)/1_2_yosys.v
 	mkdir -p $(TOP_BUILD)/synth
 	cp $(TOP_RESULTS)/1_2_yosys.v $@

@@ -17,12 +17,12 @@ gds = "$top/final/6_final.gds"
 # AHB-Lite inputs that the slave does not read. Every register is a word,
 # so the byte offset and the transfer size are not decoded; a transfer is
 # taken on htrans[1] (NONSEQ or SEQ), so htrans[0] only tells those apart;
-# the watermark register holds hwdata[13:8] and hwdata[5:0] (interface
-# guide, section AHB-Lite registers).
+# the watermark register holds hwdata[13:8] and hwdata[5:0], and an ERROR
+# clear reads hwdata[8:0] (interface guide, section AHB-Lite registers).
 [[allow]]
 what = "unread_input"
-names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize[0]", "hsize[1]", "hsize[2]", "hwdata[6]", "hwdata[7]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
-reason = "AHB byte offset, transfer size, htrans[0] and the data bits outside the watermark fields are not read"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hsize[0]", "hsize[1]", "hsize[2]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB byte offset, transfer size, htrans[0] and the data bits outside the watermark and ERROR fields are not read"
 
 # Crossings between the AHB fabric clock and the core clock (specification,
 # section Crossings)
@@ -30,6 +30,11 @@ reason = "AHB byte offset, transfer size, htrans[0] and the data bits outside th
 scheme = "synchroniser"
 from = ["u_ahb.mark_req", "u_ahb.snap_req", "u_ahb_core.mark_ack", "u_ahb_core.snap_ack"]
 reason = "four-phase request and acknowledge of the snapshot and watermark handshakes, two-stage synchronisers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.clear_req", "u_ahb_core.clear_ack"]
+reason = "four-phase request and acknowledge of the error clear handshake, two-stage synchronisers"
 
 [[crossing]]
 scheme = "reset"
@@ -59,6 +64,12 @@ scheme = "qualified"
 from = ["u_ahb.mark_data"]
 to = ["u_ahb_core.high_water", "u_ahb_core.low_water"]
 reason = "the watermark data is held while the request is up, and the core loads it on its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.clear_data"]
+to = ["u_ahb_core.clear_error"]
+reason = "the clear mask is held while the request is up, and the core registers it on its synchronised request"
 
 [[crossing]]
 scheme = "qualified"

@@ -80,10 +80,10 @@ xcheck-sim-tile: $(SIM_CELLS)
 	$(call sim_run,$(SIM_BUILD)/xcheck/tile/xcheck.vvp,,$(SIM_BUILD)/xcheck/tile/xcheck.log,XCHECK)
 
 # Reset the top and its tiles from an unknown state
-# The ECO top reads the new ID, so its bench is the patched copy that eco-sources writes
-XCHECK_TOP_BENCH ?= $(if $(filter elbaite_tq_eco,$(OWN_TOP_NAME)),$(BUILD)/eco/src/sim/xcheck/top_xcheck_tb.sv,sim/xcheck/top_xcheck_tb.sv)
+# Release 1.2's top reads the new ID, so its bench is the patched copy that eco-sources writes
+XCHECK_TOP_BENCH ?= $(BUILD)/eco/src/sim/xcheck/top_xcheck_tb.sv
 
-xcheck-sim-top: $(SIM_CELLS) $(if $(filter elbaite_tq_eco,$(OWN_TOP_NAME)),eco-sources)
+xcheck-sim-top: $(SIM_CELLS) eco-sources
 	$(call sim_require,$(XCHECK_TOP_NETLIST) $(XCHECK_TOP_TILE_NETLIST))
 	@mkdir -p $(SIM_BUILD)/xcheck/top
 	iverilog -g2012 -s top_xcheck_tb -o $(SIM_BUILD)/xcheck/top/xcheck.vvp \
@@ -103,12 +103,11 @@ ASSERT_RUN_TIMEOUT ?= 600
 ASSERT_BINDS := sim/assert/tq_sorter_assert.sv sim/assert/tq_shard_assert.sv
 ASSERT_CASE ?=
 
-# The ECO's bench and its error clear assertion are patched copies that eco-sources writes
-ASSERT_ECO = $(filter elbaite_tq_eco,$(OWN_TOP_NAME))
-ASSERT_ECO_BIND ?= $(BUILD)/eco/src/sim/assert/tq_ahb_clear_assert.sv
-ASSERT_BINDS += $(if $(ASSERT_ECO),$(ASSERT_ECO_BIND))
+# Release 1.2's bench and its error clear assertion are patched copies that eco-sources writes
+ASSERT_CLEAR_BIND ?= $(BUILD)/eco/src/sim/assert/tq_ahb_clear_assert.sv
+ASSERT_BINDS += $(ASSERT_CLEAR_BIND)
 
-assert-sim: $(if $(ASSERT_ECO),eco-sources)
+assert-sim: eco-sources
 	PYTHONDONTWRITEBYTECODE=1 $(SIM_PYTHON) sim/assert/bench_runs.py --design $(ASSERT_DESIGN) --model $(SIM_SRAM_MODEL) \
 		$(addprefix --bind ,$(ASSERT_BINDS) $(ASSERT_CASE)) --jobs $(ASSERT_JOBS) --timeout $(ASSERT_RUN_TIMEOUT) \
 		--out $(ASSERT_BUILD)

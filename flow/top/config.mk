@@ -11,8 +11,10 @@ export DESIGN_NICKNAME = elbaite_tq
 # of the tile's own source carries its local parameters.
 TOP_TILE_PORTS ?= $(TOP_ROOT)/build/elbaite_tq/tq_shard_ports.v
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(TOP_ROOT)/rtl/tq_pkg.sv \
-  $(filter-out %/tq_pkg.sv %/tq_shard.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))) \
+# The top's RTL: release 1.2's patched copies, which flow/top.mk names
+TOP_RTL_DIR ?= $(TOP_ROOT)/build/eco/src/rtl
+export VERILOG_FILES = $(TOP_RTL_DIR)/tq_pkg.sv \
+  $(filter-out %/tq_pkg.sv %/tq_shard.sv,$(sort $(wildcard $(TOP_RTL_DIR)/*.sv))) \
   $(TOP_TILE_PORTS)
 export SYNTH_BLACKBOXES = tq_shard
 export SDC_FILE = $(TOP_ROOT)/constraints/elbaite_tq.func.sdc

@@ -1,5 +1,5 @@
 include = "signoff/elbaite_tq.limits.toml"
-design = "designs/elbaite_tq_eco.json"
+design = "eco/signoff/elbaite_tq_eco.json"
 
 # The top holds eight tiles and eight SRAMs, about 207,000 placed instances
 # flat, so every tool gets three times its default time
