@@ -56,11 +56,23 @@ target shard's 8-entry queue is full. Inserts are taken in order, so an
 insert for a full shard holds the stream until its queue has room.
 
 The deadline is checked against ``time_now`` in the cycle after the transfer
-(the same value when ``time_tick`` was low at that edge). An insert whose
-deadline lies 2^18 or more ticks ahead is stored with deadline
-``time_now + 2^18 - 1``; one that is more than 2^18 ticks late is stored with
-``time_now - 2^18``. Either clamp increments ``WINDOW_COUNT`` and sets
+(the same value when ``time_tick`` was low at that edge), and clamped into
+the window below. Either clamp increments ``WINDOW_COUNT`` and sets
 ``ERROR[8]``.
+
+==========================================  ========================================
+deadline at the check                       stored deadline
+==========================================  ========================================
+0 to 2^17 - 1 ticks ahead of ``time_now``   as given
+2^17 to 2^19 - 1 ticks ahead                ``time_now + 2^17 - 1``
+1 to 2^16 ticks late                        as given
+2^16 + 1 to 2^19 ticks late                 ``time_now - 2^16``
+==========================================  ========================================
+
+An insert that waits behind others before it reaches its shard keeps its
+checked deadline. The window leaves room for that wait, so while every
+release port is ready, entries leave in deadline order and no late event is
+raised, however long an insert waits for a full shard.
 
 Release streams
 ---------------

@@ -28,36 +28,57 @@ The rule orders two deadlines correctly only while they lie within
 2^19 - 1 ticks of each other.
 
 The time base is a 20-bit counter that advances by one in each core cycle in
-which ``time_tick`` is high. The 2^19 - 1 span is shared between lead and
-lateness:
+which ``time_tick`` is high. The insert steering checks each insert against
+it once, in the cycle after the transfer, and clamps the deadline into a
+window that is much narrower than the compare's span:
 
-========================  ==========================================
+========================  ==================================================
 limit                     value
-========================  ==========================================
-lead of an insert         at most 2^18 - 1 ticks after ``time_now``
-lateness of an entry      at most 2^18 ticks past its deadline
-========================  ==========================================
+========================  ==================================================
+lead of an insert         at most 2^17 - 1 ticks after ``time_now``
+lateness of an insert     at most 2^16 ticks past its deadline
+lateness of an entry      at most 2^18 ticks past its deadline (integration
+                          rule for a stalled release port)
+========================  ==================================================
 
-With these limits an insert at the largest lead and a head at the largest
-lateness lie 2^19 - 1 ticks apart, which the compare still orders. The
-lateness limit is an integration rule: a release port must not stall so long
-that an entry waits 2^18 ticks past its deadline.
+The difference ``d = deadline - time_now`` (modulo 2^20) decides the action.
+Bit 19 of ``d`` tells a lead from a lateness:
 
-The insert steering checks each insert against the time base. The
-difference ``d = deadline - time_now`` (modulo 2^20) falls in one of four
-quarters by its bits 19 and 18:
-
-===========  =====================================  =============================
-bits 19:18   meaning                                action
-===========  =====================================  =============================
-``00``       lead of 0 to 2^18 - 1                  stored as given
-``11``       late by 1 to 2^18 ticks                stored as given, leaves late
-``01``       lead of 2^18 or more                   deadline set to ``time_now + 2^18 - 1``
-``10``       late by more than 2^18                 deadline set to ``time_now - 2^18``
-===========  =====================================  =============================
+=============================  =================================  ==========================================
+``d``                          meaning                            action
+=============================  =================================  ==========================================
+0 to 2^17 - 1                  lead of 0 to 2^17 - 1              stored as given
+2^17 to 2^19 - 1               lead of 2^17 or more               deadline set to ``time_now + 2^17 - 1``
+2^20 - 2^16 to 2^20 - 1        late by 1 to 2^16 ticks            stored as given, leaves late
+2^19 to 2^20 - 2^16 - 1        late by more than 2^16             deadline set to ``time_now - 2^16``
+=============================  =================================  ==========================================
 
 A clamped insert increments the window counter and sets the sticky window
 error bit. It is stored and released like any other entry.
+
+An entry goes on aging after its check while it waits in the steering, in
+its shard's queue, in the tile's insert buffer and in the sorter, so the
+window leaves room for that wait. Every entry that holds an insert back on
+its way to the sorter was checked before it: the insert ahead of it in the
+steering, the entries ahead of it in its shard's queue and insert buffer,
+and the entries of a full shard. Each of them is due at most 2^17 - 1 ticks
+after the insert's own check. With every release port ready, the insert
+therefore leaves within a drain time ``W`` after that, the time that the
+entries still ahead of it take to leave: at most 548 in the shard, 8 in its
+queue and one in the steering, at most one a cycle, and a refill wait for
+each of at most 32 stored blocks. Two entries that meet in one shard's
+compares then lie at most 2^16 + 2 (2^17 - 1) + ``W`` = 327,678 + ``W``
+ticks apart, which the compare orders while ``W`` is under 196,610 ticks.
+An entry's lateness stays at most 2^16 + 2^17 - 1 + ``W`` = 196,607 + ``W``
+ticks, which is under the late event's 2^18 - 2 while ``W`` is under 65,535
+ticks. ``W`` is a few hundred cycles, far inside
+both bounds, so with its ports ready a shard orders every entry correctly and
+raises no late event.
+
+The lateness limit is an integration rule: a release port must not stall so
+long that an entry waits 2^18 ticks past its deadline. Up to that limit a
+late entry and an insert at the largest lead lie at most 2^18 + 2^17 - 1
+ticks apart, which the compare still orders.
 
 A tile raises its late event when its head entry, or the earliest deadline
 of its stored blocks, has a lateness of 2^18 - 2 ticks or more by the tile's
@@ -266,7 +287,7 @@ late as the head, and a free slot always exists then (see Capacity).
 
 Partial refills leave blocks with fewer entries in their slots. A block
 whose entries lie far ahead (a slow shaper among fast ones) can be left with
-one entry in a slot that is not picked again for up to 2^18 ticks, and such
+one entry in a slot that is not picked again for up to 2^17 ticks, and such
 slots would in the end hold the shard to a few dozen entries. A compaction
 prevents that. In a cycle in which no refill is due or running, at most one
 slot is free, the spill buffer is empty, ``S`` is at most ``D - 16``, and
@@ -725,27 +746,22 @@ grid is M1 rails with M5 and M6 straps, no denser than its drop needs.
 Late changes
 ------------
 
-A change after release, such as the error clear of release 1.2, is made as
-an ECO on the released database and not by a rebuild. The released RTL,
-constraints and flow scripts stay as they are, so that make still rebuilds
-the released tile and top exactly. The change itself stands in ``eco/``:
+A change after release is made on copies of the released sources. The
+released RTL and testbench stay as they are, and the change stands in
+``eco/`` as patches to the RTL, the testbench, the assertions and the reset
+testbench, which make applies to copies in ``build/eco/src``. The flow, the
+sign-off configuration and the simulations of the changed level read the
+copies. A change that must keep a routed database is made as a scripted ECO
+on that database, with its own sign-off configuration that holds a
+``[frozen]`` table against it. A change that is laid out anew goes through
+the level's own flow.
 
-- the RTL and testbench changes as patches, which make applies to copies in
-  the build folder,
-- a scripted ECO stage that starts from the released routed top, brings the
-  changed registers' fan-in cones from the patched netlist into it, places
-  the new cells in free sites without moving a placed cell, stitches new
-  flops into the existing chains of their phase and routes the changed nets,
-- its own sign-off configuration, which includes the released limits
-  unchanged and holds a ``[frozen]`` table against the released database.
-
-The error clear adds 34 flops to the top, 22 on the fabric clock and 12 on
-the core clock. Each goes into an existing top chain of its own phase, in
-front of a member whose link from the flop before it stays on the new
-flop's own clock mux, so that no link crosses muxes and no lockup latch is
-needed. A chain may grow to 320 flops and to no more than the shortest chain
-of both levels over 0.9, so that every chain stays within 10% of the
-others.
+Release 1.2 is release 1.1 with two such changes, both in the top: the
+error clear (section Counters and status) and the deadline window (section
+Entries and the deadline window). The tile is release 1.1's, and the top is
+laid out anew from the patched RTL. The error clear adds 34 flops to the
+top, 22 on the fabric clock and 12 on the core clock, which the top's scan
+insertion stitches like every other flop.
 
 Budgets
 -------
