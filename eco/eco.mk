@@ -1,4 +1,7 @@
-# Elbaite-TQ release 1.2: functional ECO on the release 1.1 top
+# Elbaite-TQ error clear as a functional ECO on the release 1.1 top
+
+# Not part of the build. These stages ran at commit b698099, where the
+# Makefile included this file; release 1.2 is laid out anew instead.
 
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_BUILD := $(abspath $(BUILD))/elbaite_tq_eco

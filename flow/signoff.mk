@@ -14,7 +14,7 @@ OWN_TOP_PARASITICS ?= extracted
 OWN_REPORTS ?= $(BUILD)/own_checks$(OWN_TOP_SUFFIX)
 OWN_THREADS ?= 2
 
-# The ECO leaves release 1.1's grid as it is, so every top takes the release's bump feed points
+# Bump feed points of the top's grid
 OWN_TOP_BUMPS ?= $(BUILD)/elbaite_tq/bumps.toml
 
 OWN_PYTHON = FLOW_HOME=$(FLOW_HOME) openroad -python -no_splash -threads 1 -exit

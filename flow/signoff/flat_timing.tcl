@@ -24,7 +24,7 @@ proc flat_ps {seconds} {
 }
 
 # Netlist and parasitics of one level: an override, else signoff's own, else the flow's views.
-# FLAT_TOP_BUILD and FLAT_TOP_SIGNOFF point the top at other folders, such as the ECO's.
+# FLAT_TOP_BUILD and FLAT_TOP_SIGNOFF point the top at other folders.
 proc flat_sources {level design tag} {
   global build
   if {[info exists ::env(FLAT_${level}_NETLIST)]} {
