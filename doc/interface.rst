@@ -73,15 +73,17 @@ Shard ``k`` offers its entries on ``release_valid[k]`` and
 - Each shard takes its inserts in the order of the insert port. Of two
   entries of one shard, the one taken first at the insert port leaves first
   when its deadline is earlier. An entry leaves before every later entry of
-  its shard that was in the shard when it left. An insert that still waits in
-  its shard's queue is not yet in the shard, so an entry with a later deadline
-  can leave ahead of it. That wait is short unless the shard is full or
+  its shard that was in its sorter or spill store when it left the sorter.
+  An insert that still waits in its shard's queue or insert buffer is not
+  yet in the sorter, so an entry with a later deadline can leave ahead of it. That wait is short unless the shard is full or
   refilling.
 - Entries with equal deadlines leave in any order.
 - ``late`` is set when the shard's time base was strictly later than the
-  deadline in the cycle in which the entry left the shard. The shard's time
+  deadline in the cycle in which the entry left the sorter. The shard's time
   base is ``time_now`` two cycles earlier, and the entry appears on the port
-  at least one cycle after it left.
+  at least one cycle after it left. Up to four entries wait between the
+  sorter and the port, two in the shard's release register and two in the
+  port's skid buffer.
 - A shard releases at most one entry a cycle. An entry that is due leaves
   within a bounded time while its port is ready: the release of a stored
   block waits for its refill. A shard with nothing else to do shows the
