@@ -117,7 +117,11 @@ insert while a refill pauses the shard              queued in the shard's 8-entr
 spill and refill want the one SRAM port             the spill's two write cycles go first
 insert outside the window                           clamped to the window's edge and counted
 release port stalled past the lateness limit        ``ERROR[k]`` is set and ``LATE_COUNT[k]``
-                                                    increments. Order is no longer guaranteed.
+                                                    increments once the sorter's head or the
+                                                    earliest stored block reaches a lateness of
+                                                    2^18 - 2 ticks by the shard's time base. The
+                                                    entries past the sorter are not watched. Order
+                                                    is no longer guaranteed.
 ERROR clear and the bit's own event in one core     the bit stays set. The event's counter counts as
 cycle                                               usual
 ERROR clear while a clear is in flight              no wait state. Its bits join the next clear, which
