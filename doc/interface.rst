@@ -152,8 +152,9 @@ AHB access in the first cycle after a fabric reset  served normally
 ==================================================  ======================================================
 
 A shard holds up to ``SORTER_DEPTH`` + 512 - 16 entries (544) in its sorter
-and spill store, and two more in its insert buffer, so ``OCCUPANCY`` reads at
-most 546 and the shard's queue in the steering then fills. A block that a
+and spill store. ``OCCUPANCY`` also counts the two entries of its insert
+buffer and, behind a stalled port, the two of its release register, so it
+reads at most 548, and the shard's queue in the steering then fills. A block that a
 partial refill has taken entries from keeps its slot with fewer entries, so a
 shard can also fill at fewer entries. Once at most one slot is free, the
 shard refills its blocks of eight entries or fewer whole, one at a time, so
