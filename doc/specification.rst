@@ -64,7 +64,8 @@ of its stored blocks, has a lateness of 2^18 - 2 ticks or more by the tile's
 time base, which trails ``time_now`` by two cycles. The event is a one-cycle
 pulse when the condition starts. The condition counts as still present
 while the sorter's head is empty, so the gaps between refilled entries raise
-no new event, and it ends when a head that is not late is seen. A stall
+no new event, and it ends when a head whose lateness is under 2^18 - 2 is
+seen. A stall
 therefore gives one event while the late entries leave back to back, and one
 more each time a late entry becomes the head again after one that is not
 late. When the entries of a late refilled block interleave with later ones
