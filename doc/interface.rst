@@ -192,7 +192,9 @@ address   name               type  domain  contents
 The counters are 32 bits, wrap, and clear on a core reset. ``WATER`` resets to high 32 and low 8, and a
 write is clamped to the legal range (low 1 to ``SORTER_DEPTH - 18``, then
 high from low + 16 to ``SORTER_DEPTH - 2``), so a read returns the clamped
-value.
+value. ``STATUS[1]`` reads 1 from the data phase of a ``WATER`` write until
+the core has taken the marks, so a read of ``STATUS`` whose address phase is
+that data phase sees it.
 
 The revision in ``ID[11:8]`` is 2 from release 1.2, so ``ID`` reads
 0x4554_5230. Release 1.1 reads 0x4554_5130 (revision 1) and its ``ERROR``
