@@ -164,11 +164,12 @@ AHB-Lite registers
 ------------------
 
 Transfers are 32-bit words. ``hsize`` is not checked, and the low two address
-bits are ignored. Writes to read-only or unmapped addresses are ignored, and
-unmapped addresses read as 0 with an OKAY response. Registers in the fabric
-domain answer with no wait state. Registers in the core domain answer after a
-snapshot handshake, which takes about 8 ``hclk`` cycles of wait states, and
-with a two-cycle ERROR response while the core is in reset.
+bits are ignored. A write to a read-only or unmapped address is ignored and
+ends OKAY with no wait state, also at a core register and while ``STATUS[0]``
+reads 1. Unmapped addresses read as 0 with an OKAY response. Registers in the
+fabric domain answer with no wait state. A read of a core register answers
+after a snapshot handshake, which takes about 8 ``hclk`` cycles of wait
+states, and with a two-cycle ERROR response while the core is in reset.
 
 ========  =================  ====  ======  =========================================
 address   name               type  domain  contents
@@ -264,4 +265,5 @@ cycle after ``hresetn`` rises takes effect, as does an ``ERROR`` clear.
 Each reset must be held low for at least 16 ``core_clk`` cycles and 8 ``hclk``
 cycles. No port accepts a transfer while the logic behind it is in reset:
 ``insert_ready`` and ``release_valid`` are low, and an AHB read of a core
-register or a write to ``ERROR`` ends with ERROR.
+register or a write to ``ERROR`` ends with ERROR. A write to a read-only
+register still ends OKAY with no wait state and changes nothing.
