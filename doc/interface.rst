@@ -98,7 +98,10 @@ Time base
 ---------
 
 ``time_now`` starts at 0 after a core reset and advances by one, modulo 2^20,
-after each ``core_clk`` edge at which ``time_tick`` was high.
+after each ``core_clk`` edge at which ``time_tick`` was high. The first
+``time_tick`` that counts after a core reset is the one sampled at the fifth
+``core_clk`` edge after ``core_rst_n`` rises, the edge at which
+``insert_ready`` rises.
 
 Order where requests meet
 -------------------------
