@@ -170,8 +170,8 @@ reset           minimum time low                    ports while in reset
                 cycles                              ``release_valid`` low from the 4th
                                                     ``core_clk`` edge after the fall
                                                     to the 5th after the rise
-``hresetn``     16 ``core_clk`` and 8 ``hclk``      ``hreadyout`` high
-                cycles
+``hresetn``     16 ``core_clk`` and 8 ``hclk``      ``hreadyout`` high from the 3rd
+                cycles                              ``hclk`` edge after the fall
 ==============  ==================================  ==================================
 
 Both clocks must run while a reset is low, since the minimum counts cycles

@@ -249,11 +249,12 @@ reset                     what it does
                           ``release_valid`` are low from the fourth edge after the
                           fall until the fifth edge after the rise. The water marks
                           are sent again when it ends.
-``hresetn`` alone         ``WATER`` returns to its reset value, a transfer in
-                          progress ends, waiting ``ERROR`` clear bits are
-                          dropped, and the marks are sent to the core when it
-                          ends. The shards keep their entries, and ``ERROR``
-                          keeps every bit that no clear had reached.
+``hresetn`` alone         ``WATER`` returns to its reset value and a transfer in
+                          progress ends. ``hreadyout`` is high from the third
+                          ``hclk`` edge after the fall. Waiting ``ERROR`` clear
+                          bits are dropped, and the marks are sent to the core
+                          when it ends. The shards keep their entries, and
+                          ``ERROR`` keeps every bit that no clear had reached.
 both                      everything above
 ========================  =========================================================
 

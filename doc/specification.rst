@@ -430,7 +430,7 @@ top registers leave reset on the same edge.
 A fabric reset alone returns ``WATER`` to its reset values and ends any
 transfer in progress. When it ends, the marks are sent to the core. The
 shards keep running on their current marks until the new ones arrive.
-``hreadyout`` is high during a fabric reset.
+``hreadyout`` is high from the third ``hclk`` edge after ``hresetn`` falls.
 
 Each reset must be held low for at least 16 ``core_clk`` cycles and 8
 ``hclk`` cycles. That covers the two-stage synchronizers of the reset itself,
