@@ -449,9 +449,11 @@ Two rules keep the handshake sound across the resets:
 - A fabric reset does not clear the held data register, because the core may
   be capturing it. It clears the request and the ``WATER`` register, and the
   next handshake then sends the reset values.
-- While the core sees the fabric in reset, it drops its acknowledge and
-  clears its request synchronizer, and keeps its marks. Otherwise a stale
-  acknowledge can complete a later handshake and the last write is lost.
+- While the core sees the fabric in reset, it drops its acknowledge, takes
+  no request and keeps its marks. Otherwise a stale acknowledge can complete
+  a later handshake and the last write is lost. The request synchronizer has
+  no reset. The fabric reset lowers the request itself, and the
+  synchronizer follows within two ``core_clk`` cycles.
 
 Both resets must last at least three cycles of each clock for these rules to
 hold. The minimum lengths below cover that.
