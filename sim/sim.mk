@@ -111,3 +111,6 @@ assert-sim: eco-sources
 	PYTHONDONTWRITEBYTECODE=1 $(SIM_PYTHON) sim/assert/bench_runs.py --design $(ASSERT_DESIGN) --model $(SIM_SRAM_MODEL) \
 		$(addprefix --bind ,$(ASSERT_BINDS) $(ASSERT_CASE)) --jobs $(ASSERT_JOBS) --timeout $(ASSERT_RUN_TIMEOUT) \
 		--out $(ASSERT_BUILD)
+
+# Throughput at wide spreads, model and RTL
+include sim/throughput/throughput.mk
