@@ -570,3 +570,14 @@ commit is the one whose sources the run read.
      - 8,694 registers proved
      - 5533a04
      - eco.rst
+   * - peak workload at 6,144 and 8,192 ticks, model and RTL harness, seeds 1 to 8
+     - elbaite_tq and shard model
+     - RTL simulation and cycle model, 30,000 and 250,000 cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - steady 902 to 914 (RTL) and 910 to 917 (model) at 6,144 ticks, 771 to 799 and 789 to 800 at 8,192
+     - 5b20fae
+     - throughput.rst

@@ -229,3 +229,114 @@ is one more reason to keep depth 48.
 Without the move of a spill-first's travelling entries (``--fault
 relocation``) the figure is 992.6 to 994.6 at 1,024 ticks but 967.8 to 976.5
 at 4,096 ticks, so the move stays.
+
+Wide spreads
+------------
+
+The figure at 6,144 ticks stood in the documents without its measure, and
+the specification gave about 830 where the others gave 896.7. The 896.7 is
+the model's seed 1 over a 30,000-cycle run, counted after a warm-up of a
+quarter of the run (7,500 cycles), while a shard at that spread still fills
+its slots. These runs measure the model and the RTL at 6,144 and 8,192 ticks
+over seeds 1 to 8, by two measures:
+
+- from reset, the model's default: 30,000 cycles, the first 7,500 left out,
+- steady state: 250,000 cycles, the first 50,000 left out.
+
+The testbench takes no spread as an option, so the harness
+``sim/throughput/throughput_tb.sv`` drives the top in Verilator with the
+peak workload. An insert is offered in every cycle to a random shard, with a
+deadline drawn uniformly from ``time_now`` to ``time_now + spread - 1`` and
+held until it is taken, every port is ready and ``time_tick`` is high. The
+count starts at the first cycle in which ``insert_ready`` is high. The
+harness also checks that every released entry was inserted and is due. The
+RTL is release 1.2's (``rtl/`` with the patches of ``eco/``, at 5b20fae),
+whose shards are those of release 1.1, and no lead at these spreads reaches
+the window clamp. The model and the harness draw their random numbers
+differently, so one seed gives two different workloads.
+
+::
+
+  make throughput-spread THROUGHPUT_JOBS=4
+
+The target builds the harness and runs the 64 runs four at a time, one
+thread each, in 6 min 23 s (1 min 49 s of it the build). The end of its
+output::
+
+  source  spread  measure   lowest  highest     mean   wait  per seed
+  model     6144  reset      892.2    923.4    912.0      -  896.7 923.4 921.1 916.3 903.1 892.2 921.2 921.8
+  model     6144  steady     909.5    916.5    912.8      -  916.5 913.5 912.2 912.5 909.5 913.2 914.3 910.7
+  rtl       6144  steady     901.7    914.0    910.8   1364  912.3 909.7 912.2 914.0 912.1 901.7 911.1 913.0
+  rtl       8192  steady     770.7    798.7    789.4   2117  770.7 782.7 796.2 795.1 794.8 783.5 798.7 793.3
+  throughput: 274 s, 0 failed
+
+Inserts per 1,000 cycles, lowest to highest over the eight seeds, with the
+mean:
+
+==========  ======  ==========================  ==========================
+measure     spread  model                       RTL
+==========  ======  ==========================  ==========================
+from reset  6,144   892.2 to 923.4 (912.0)      891.6 to 923.2 (911.6)
+steady      6,144   909.5 to 916.5 (912.8)      901.7 to 914.0 (910.8)
+from reset  8,192   775.2 to 801.4 (790.2)      732.8 to 797.4 (778.9)
+steady      8,192   789.1 to 799.5 (793.1)      770.7 to 798.7 (789.4)
+==========  ======  ==========================  ==========================
+
+The RTL follows the model within the scatter of the seeds. The from-reset
+measure scatters most, because its window still holds part of the filling,
+and seed 1 of the model lies near the low end at 6,144 ticks. The steady
+rate at 6,144 ticks is about 910 in both. At 8,192 ticks it is about 790,
+below the 801.4 of the model's seed 1. In the RTL's steady run of seed 1
+at 6,144 ticks the rate per 10,000 cycles went 952, 919, 864 and 876, and
+then stayed between 889 and 933 to cycle 250,000, which is why the first
+50,000 cycles are left out. At 8,192 ticks a 500,000-cycle trial of the
+harness at seeds 1 and 2 gave 50,000-cycle blocks from 729 to 805 after the
+first, so the rate there still swings by several percent from block to
+block.
+
+The harness found no release that was not inserted or not due. Entries wait
+long at these spreads. Over the steady runs, the longest wait from a
+deadline to the transfer at the port was 563 to 1,364 ticks at 6,144 and
+1,174 to 2,117 at 8,192, and 59% of seed 1's releases at 6,144 ticks left
+late.
+
+The testbench's own workload (``+test=workload``) was also run for seeds 1
+to 8, from the patched bench built with Verilator at -O0 as the assertion
+runs build it, without the bound assertions. Each passed (``BENCH PASS``).
+Its figures count 16,000 cycles after a warm-up of 6,000, first at a spread
+of 1,024 ticks and then at 4,096, and its longest wait after the deadline
+counts one cycle less for each entry released ahead:
+
+====  ==============  ==============  ==================  ==================
+seed  1,024 ticks     4,096 ticks     wait at 1,024       wait at 4,096
+====  ==============  ==============  ==================  ==================
+1     998             999             41                  102
+2     996             999             43                  94
+3     997             999             49                  105
+4     1,000           999             47                  101
+5     999             999             41                  90
+6     995             1,000           47                  76
+7     997             1,000           49                  86
+8     997             999             44                  90
+====  ==============  ==============  ==================  ==================
+
+The bench's ``full`` test (seed 2) printed, for a refill that starts once
+the last early entry has left the sorter at low mark 1::
+
+  first block entry after the last early entry: 9 9 9 9 cycles (whole), 9 9 9 9 cycles (partial)
+
+The documents now give these figures with their measures:
+
+==================================  ==========================  ==========================================
+document                            before                      after
+==================================  ==========================  ==========================================
+specification, Throughput           about 830 at 6,144          model 910 to 917, RTL 902 to 914, steady
+integration notes, Known limits     model 896.7 and 801.4       RTL and model, steady, both spreads
+README and ``throughput_spread``    model 896.7                 RTL and model, steady, with the measures
+==================================  ==========================  ==========================================
+
+Not measured: the netlists at these spreads, the testbench's own measure at
+6,144 and 8,192 ticks, other spreads, water marks other than the reset
+values, and runs past 250,000 cycles (the time base wraps at 2^20). The
+steady figure at 8,192 ticks rests on 200,000 cycles a seed, over which the
+rate still swings as noted above.
