@@ -85,11 +85,17 @@ Shard ``k`` offers its entries on ``release_valid[k]`` and
   sorter and the port, two in the shard's release register and two in the
   port's skid buffer.
 - A shard releases at most one entry a cycle. An entry that is due leaves
-  within a bounded time while its port is ready: the release of a stored
-  block waits for its refill. A shard with nothing else to do shows the
-  block's first entry 9 cycles after the last entry ahead of it, and under
-  the peak workload the testbench's longest wait after the deadline is 41
-  cycles at a deadline spread of 1,024 ticks and 102 cycles at 4,096.
+  while its port is ready, but its wait has no fixed bound, because it grows
+  with the due entries and stored blocks ahead of it, and the release of a
+  stored block waits for its refill. A shard with nothing else to do shows a
+  block's first entry at most 9 cycles after the last entry ahead of it. It
+  takes 9 when the refill starts only once that entry has left the sorter
+  (low mark 1), and fewer when the refill starts while entries ahead still
+  leave. In the testbench's peak workload with seed 1, the longest wait
+  after the deadline, less one cycle for each entry released ahead, was 41
+  cycles at a deadline spread of 1,024 ticks and 102 cycles at 4,096. These
+  are that one run's figures (run record Insert throughput in the peak
+  workload, section Wide spreads), not a bound.
 
 Each entry taken at the insert port leaves exactly once, unless a core reset
 clears it.
