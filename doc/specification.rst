@@ -775,7 +775,9 @@ hold buffers                     under 8% of tile cell area, both modes
 SLVT                             at most 35% of cells at each level
 insert throughput                at least 990 inserts per 1,000 cycles in the
                                  peak workload, with deadlines over 1,024
-                                 ticks and over 4,096 ticks
+                                 ticks and over 4,096 ticks, counted by the
+                                 testbench over 16,000 cycles after a warm-up
+                                 of 6,000
 ===============================  ===========================================
 
 The static drop is linear in current, so the 1.25 times limits scale to the
@@ -791,7 +793,12 @@ measurement draws the deadlines from ``time_now`` to ``time_now + 4095``. A
 shard then holds about 256 entries in about 27 of its 32 slots, and a refill
 merges about four entries, so that it refills about 35 times in 1,000 cycles
 and each refill closes the shard for only those few cycles. The reference
-model's table in the run records gives the figure against the spread. Past
-about 5,000 ticks the partial blocks fill the slots, whole refills and
-compactions return, and the figure falls (about 830 at 6,144 ticks). That is
-a limit of the 32 slots against partial blocks at ``SORTER_DEPTH`` 48.
+model's table in the run records gives the figure against the spread (seed
+1, 30,000 cycles with the first 7,500 left out). Past about 5,000 ticks the
+partial blocks fill the slots, whole refills and compactions return, and
+the figure falls. Over 200,000 cycles after a warm-up of 50,000, with seeds
+1 to 8, the steady rate at 6,144 ticks is 902 to 914 inserts per 1,000
+cycles on the RTL and 910 to 917 in the model, and at 8,192 ticks 771 to 799
+and 789 to 800 (run record Insert throughput in the peak workload, section
+Wide spreads). That is a limit of the 32 slots against partial blocks at
+``SORTER_DEPTH`` 48.
