@@ -371,11 +371,14 @@ Known limits
   scan pins is judged by sign-off (the tiles' views serve both modes) and
   by the project's flat timing of both netlists.
 - Insert throughput meets 990 per 1,000 cycles in the peak workload at
-  deadline spreads of 1,024 and 4,096 ticks (the bench gives 998 and 999),
-  but not at 6,144 ticks, about 24 stored blocks a shard, where the
-  reference model gives 896.7 and 801.4 at 8,192 ticks: partial blocks
-  then fill the 32 slots. This is a limit of the slot count at a sorter
-  depth of 48.
+  deadline spreads of 1,024 and 4,096 ticks (the bench gives 998 and 999
+  with seed 1, over 16,000 cycles after a warm-up of 6,000). It does not at
+  6,144 ticks, about 24 stored blocks a shard, where partial blocks fill the
+  32 slots. Over 200,000 cycles after a warm-up of 50,000, with seeds 1 to
+  8, the steady rate there is 902 to 914 on the RTL and 910 to 917 in the
+  reference model, and at 8,192 ticks 771 to 799 and 789 to 800 (run record
+  Insert throughput in the peak workload, section Wide spreads). This is a
+  limit of the slot count at a sorter depth of 48.
 - The SRAM has a typical view only. Timing on SRAM paths rests on that view
   with a 10% derate, and SRAM power and every IR figure are estimates.
 - Hold margins at the fast corner are small: +10.1 ps in both modes at
