@@ -29,8 +29,8 @@ and the top built there from its RTL. Each row names its run.
 | core clock, top | the same | setup +14.3 ps (SS, TNS 0), +130.2 ps (TT), +193.3 ps (FF); hold +19.6 ps (SS), +19.9 ps (TT), +10.1 ps (FF); flat: setup +13.6 ps (SS), hold +18.6 ps (SS) and +8.0 ps (FF) | release 1.1 run |
 | shift clock | 10 ns, 200 ps | tile: setup +966.6 ps (SS), hold +18.6 ps (SS) and +7.5 ps (FF); top: setup +309.8 ps (SS), +556.7 ps (TT), +693.2 ps (FF), hold +30.3 ps (SS), +19.9 ps (TT), +10.1 ps (FF) | release 1.1 run |
 | slew | 0.32 ns | tile: 0 pins over, worst 0.274 ns at SS; top: 0 pins over, worst 0.291 ns at SS | release 1.1 run |
-| insert throughput, peak workload | at least 990 per 1,000 cycles, deadlines over 1,024 ticks | 998 (bench, both levels), 994.2 (model, seed 1) | release 1.1 run; runs/throughput.rst |
-| insert throughput, wide spread | at least 990 per 1,000 cycles, deadlines over 4,096 ticks | 999 (bench, both levels), 999.5 (model, seed 1) | release 1.1 run; runs/throughput.rst |
+| insert throughput, peak workload | at least 990 per 1,000 cycles, deadlines over 1,024 ticks | 998 (bench, both levels, seed 1, 16,000 cycles after a 6,000-cycle warm-up), 994.2 (model, seed 1, 22,500 cycles after a 7,500-cycle warm-up) | release 1.1 run; runs/throughput.rst |
+| insert throughput, wide spread | at least 990 per 1,000 cycles, deadlines over 4,096 ticks | 999 (bench, both levels, seed 1, 16,000 cycles after a 6,000-cycle warm-up), 999.5 (model, seed 1, 22,500 cycles after a 7,500-cycle warm-up) | release 1.1 run; runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 for every refill (first entry ahead of a release, five free cells at a partial pick) | `make assert-sim` and the tile's late-event testbench |
 | cells, first estimate | tile 24,000, top's own 15,000 | tile 38,136 and top's own 31,842 at the first synthesis, depth 48 | tile and top synthesis on edb044e |
 | cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 40,562 synthesized with partial refills (38,325 in release 1.0), top's own 32,654 | release 1.1 run |
@@ -107,7 +107,10 @@ one whole `make signoff` from a clean checkout (runs/release.rst):
   runs/handoff.rst, doc/integration.rst).
 - `throughput_spread` in `signoff/pending` names the case that the
   partial refills do not reach: a spread of 6,144 ticks, about 24 stored
-  blocks a shard (model 896.7 inserts per 1,000 cycles).
+  blocks a shard. There the steady rate is 902 to 914 inserts per 1,000
+  cycles on the RTL and 910 to 917 in the model, over 200,000 cycles after
+  a warm-up of 50,000 with seeds 1 to 8 (throughput record, section Wide
+  spreads).
 - The lock check is not applicable in the clean checkout, which has no
   locked files beside it; `signoff lock` in the project's checkout prints
   `LOCK PASS`.
@@ -262,9 +265,12 @@ The open items are listed in `signoff/pending`.
   top takes them from the timer in shift mode, because an AND gate stands in
   front of two of its muxes.
 - With partial refills the bench gives 998 and 999 inserts per 1,000 cycles
-  at spreads of 1,024 and 4,096 ticks, but the model falls to 896.7 at
-  6,144 ticks, where partial blocks fill the 32 slots (`throughput_spread`
-  in `signoff/pending`).
+  at spreads of 1,024 and 4,096 ticks (seed 1, 16,000 cycles after a
+  6,000-cycle warm-up). At 6,144 ticks, where partial blocks fill the 32
+  slots, the steady rate falls to 902 to 914 on the RTL and 910 to 917 in
+  the model, and at 8,192 ticks to 771 to 799 and 789 to 800, over 200,000
+  cycles after a 50,000-cycle warm-up with seeds 1 to 8 (throughput record,
+  section Wide spreads, and `throughput_spread` in `signoff/pending`).
 - The tile's synthesized area moves by up to 5% with small RTL changes (the
   mapping), and the eighth layout ends at 59.6% of the L, 0.4 points inside
   its tolerance (runs/tile_layout.rst).
