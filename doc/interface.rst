@@ -75,8 +75,8 @@ Shard ``k`` offers its entries on ``release_valid[k]`` and
   when its deadline is earlier. An entry leaves before every later entry of
   its shard that was in its sorter or spill store when it left the sorter.
   An insert that still waits in its shard's queue or insert buffer is not
-  yet in the sorter, so an entry with a later deadline can leave ahead of it. That wait is short unless the shard is full or
-  refilling.
+  yet in the sorter, so an entry with a later deadline can leave ahead of
+  it. That wait is short unless the shard is full or refilling.
 - Entries with equal deadlines leave in any order.
 - ``late`` is set when the shard's time base was strictly later than the
   deadline in the cycle in which the entry left the sorter. The shard's time
