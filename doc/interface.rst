@@ -85,21 +85,29 @@ Shard ``k`` offers its entries on ``release_valid[k]`` and
 - Each shard takes its inserts in the order of the insert port. Of two
   entries of one shard, the one taken first at the insert port leaves first
   when its deadline is earlier. An entry leaves before every later entry of
-  its shard that was in the shard when it left. An insert that still waits in
-  its shard's queue is not yet in the shard, so an entry with a later deadline
-  can leave ahead of it. That wait is short unless the shard is full or
-  refilling.
+  its shard that was in its sorter or spill store when it left the sorter.
+  An insert that still waits in its shard's queue or insert buffer is not
+  yet in the sorter, so an entry with a later deadline can leave ahead of
+  it. That wait is short unless the shard is full or refilling.
 - Entries with equal deadlines leave in any order.
 - ``late`` is set when the shard's time base was strictly later than the
-  deadline in the cycle in which the entry left the shard. The shard's time
+  deadline in the cycle in which the entry left the sorter. The shard's time
   base is ``time_now`` two cycles earlier, and the entry appears on the port
-  at least one cycle after it left.
+  at least one cycle after it left. Up to four entries wait between the
+  sorter and the port, two in the shard's release register and two in the
+  port's skid buffer.
 - A shard releases at most one entry a cycle. An entry that is due leaves
-  within a bounded time while its port is ready: the release of a stored
-  block waits for its refill. A shard with nothing else to do shows the
-  block's first entry 9 cycles after the last entry ahead of it, and under
-  the peak workload the testbench's longest wait after the deadline is 41
-  cycles at a deadline spread of 1,024 ticks and 102 cycles at 4,096.
+  while its port is ready, but its wait has no fixed bound, because it grows
+  with the due entries and stored blocks ahead of it, and the release of a
+  stored block waits for its refill. A shard with nothing else to do shows a
+  block's first entry at most 9 cycles after the last entry ahead of it. It
+  takes 9 when the refill starts only once that entry has left the sorter
+  (low mark 1), and fewer when the refill starts while entries ahead still
+  leave. In the testbench's peak workload with seed 1, the longest wait
+  after the deadline, less one cycle for each entry released ahead, was 41
+  cycles at a deadline spread of 1,024 ticks and 102 cycles at 4,096. These
+  are that one run's figures (run record Insert throughput in the peak
+  workload, section Wide spreads), not a bound.
 
 Each entry taken at the insert port leaves exactly once, unless a core reset
 clears it.
@@ -108,7 +116,10 @@ Time base
 ---------
 
 ``time_now`` starts at 0 after a core reset and advances by one, modulo 2^20,
-after each ``core_clk`` edge at which ``time_tick`` was high.
+after each ``core_clk`` edge at which ``time_tick`` was high. The first
+``time_tick`` that counts after a core reset is the one sampled at the fifth
+``core_clk`` edge after ``core_rst_n`` rises, the edge at which
+``insert_ready`` rises.
 
 Order where requests meet
 -------------------------
@@ -127,7 +138,11 @@ insert while a refill pauses the shard              queued in the shard's 8-entr
 spill and refill want the one SRAM port             the spill's two write cycles go first
 insert outside the window                           clamped to the window's edge and counted
 release port stalled past the lateness limit        ``ERROR[k]`` is set and ``LATE_COUNT[k]``
-                                                    increments. Order is no longer guaranteed.
+                                                    increments once the sorter's head or the
+                                                    earliest stored block reaches a lateness of
+                                                    2^18 - 2 ticks by the shard's time base. The
+                                                    entries past the sorter are not watched. Order
+                                                    is no longer guaranteed.
 ERROR clear and the bit's own event in one core     the bit stays set. The event's counter counts as
 cycle                                               usual
 ERROR clear while a clear is in flight              no wait state. Its bits join the next clear, which
@@ -158,8 +173,9 @@ AHB access in the first cycle after a fabric reset  served normally
 ==================================================  ======================================================
 
 A shard holds up to ``SORTER_DEPTH`` + 512 - 16 entries (544) in its sorter
-and spill store, and two more in its insert buffer, so ``OCCUPANCY`` reads at
-most 546 and the shard's queue in the steering then fills. A block that a
+and spill store. ``OCCUPANCY`` also counts the two entries of its insert
+buffer and, behind a stalled port, the two of its release register, so it
+reads at most 548, and the shard's queue in the steering then fills. A block that a
 partial refill has taken entries from keeps its slot with fewer entries, so a
 shard can also fill at fewer entries. Once at most one slot is free, the
 shard refills its blocks of eight entries or fewer whole, one at a time, so
@@ -169,11 +185,12 @@ AHB-Lite registers
 ------------------
 
 Transfers are 32-bit words. ``hsize`` is not checked, and the low two address
-bits are ignored. Writes to read-only or unmapped addresses are ignored, and
-unmapped addresses read as 0 with an OKAY response. Registers in the fabric
-domain answer with no wait state. Registers in the core domain answer after a
-snapshot handshake, which takes about 8 ``hclk`` cycles of wait states, and
-with a two-cycle ERROR response while the core is in reset.
+bits are ignored. A write to a read-only or unmapped address is ignored and
+ends OKAY with no wait state, also at a core register and while ``STATUS[0]``
+reads 1. Unmapped addresses read as 0 with an OKAY response. Registers in the
+fabric domain answer with no wait state. A read of a core register answers
+after a snapshot handshake, which takes about 8 ``hclk`` cycles of wait
+states, and with a two-cycle ERROR response while the core is in reset.
 
 ========  =================  ====  ======  =========================================
 address   name               type  domain  contents
@@ -197,7 +214,9 @@ address   name               type  domain  contents
 The counters are 32 bits, wrap, and clear on a core reset. ``WATER`` resets to high 32 and low 8, and a
 write is clamped to the legal range (low 1 to ``SORTER_DEPTH - 18``, then
 high from low + 16 to ``SORTER_DEPTH - 2``), so a read returns the clamped
-value.
+value. ``STATUS[1]`` reads 1 from the data phase of a ``WATER`` write until
+the core has taken the marks, so a read of ``STATUS`` whose address phase is
+that data phase sees it.
 
 The revision in ``ID[11:8]`` is 2 from release 1.2, so ``ID`` reads
 0x4554_5230. Release 1.1 reads 0x4554_5130 (revision 1) and its ``ERROR``
@@ -248,11 +267,12 @@ reset                     what it does
                           ``release_valid`` are low from the fourth edge after the
                           fall until the fifth edge after the rise. The water marks
                           are sent again when it ends.
-``hresetn`` alone         ``WATER`` returns to its reset value, a transfer in
-                          progress ends, waiting ``ERROR`` clear bits are
-                          dropped, and the marks are sent to the core when it
-                          ends. The shards keep their entries, and ``ERROR``
-                          keeps every bit that no clear had reached.
+``hresetn`` alone         ``WATER`` returns to its reset value and a transfer in
+                          progress ends. ``hreadyout`` is high from the third
+                          ``hclk`` edge after the fall. Waiting ``ERROR`` clear
+                          bits are dropped, and the marks are sent to the core
+                          when it ends. The shards keep their entries, and
+                          ``ERROR`` keeps every bit that no clear had reached.
 both                      everything above
 ========================  =========================================================
 
@@ -267,4 +287,5 @@ cycle after ``hresetn`` rises takes effect, as does an ``ERROR`` clear.
 Each reset must be held low for at least 16 ``core_clk`` cycles and 8 ``hclk``
 cycles. No port accepts a transfer while the logic behind it is in reset:
 ``insert_ready`` and ``release_valid`` are low, and an AHB read of a core
-register or a write to ``ERROR`` ends with ERROR.
+register or a write to ``ERROR`` ends with ERROR. A write to a read-only
+register still ends OKAY with no wait state and changes nothing.

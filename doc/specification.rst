@@ -85,7 +85,8 @@ of its stored blocks, has a lateness of 2^18 - 2 ticks or more by the tile's
 time base, which trails ``time_now`` by two cycles. The event is a one-cycle
 pulse when the condition starts. The condition counts as still present
 while the sorter's head is empty, so the gaps between refilled entries raise
-no new event, and it ends when a head that is not late is seen. A stall
+no new event, and it ends when a head whose lateness is under 2^18 - 2 is
+seen. A stall
 therefore gives one event while the late entries leave back to back, and one
 more each time a late entry becomes the head again after one that is not
 late. When the entries of a late refilled block interleave with later ones
@@ -450,7 +451,7 @@ top registers leave reset on the same edge.
 A fabric reset alone returns ``WATER`` to its reset values and ends any
 transfer in progress. When it ends, the marks are sent to the core. The
 shards keep running on their current marks until the new ones arrive.
-``hreadyout`` is high during a fabric reset.
+``hreadyout`` is high from the third ``hclk`` edge after ``hresetn`` falls.
 
 Each reset must be held low for at least 16 ``core_clk`` cycles and 8
 ``hclk`` cycles. That covers the two-stage synchronizers of the reset itself,
@@ -469,9 +470,11 @@ Two rules keep the handshake sound across the resets:
 - A fabric reset does not clear the held data register, because the core may
   be capturing it. It clears the request and the ``WATER`` register, and the
   next handshake then sends the reset values.
-- While the core sees the fabric in reset, it drops its acknowledge and
-  clears its request synchronizer, and keeps its marks. Otherwise a stale
-  acknowledge can complete a later handshake and the last write is lost.
+- While the core sees the fabric in reset, it drops its acknowledge, takes
+  no request and keeps its marks. Otherwise a stale acknowledge can complete
+  a later handshake and the last write is lost. The request synchronizer has
+  no reset. The fabric reset lowers the request itself, and the
+  synchronizer follows within two ``core_clk`` cycles.
 
 Both resets must last at least three cycles of each clock for these rules to
 hold. The minimum lengths below cover that.
@@ -788,7 +791,9 @@ hold buffers                     under 8% of tile cell area, both modes
 SLVT                             at most 35% of cells at each level
 insert throughput                at least 990 inserts per 1,000 cycles in the
                                  peak workload, with deadlines over 1,024
-                                 ticks and over 4,096 ticks
+                                 ticks and over 4,096 ticks, counted by the
+                                 testbench over 16,000 cycles after a warm-up
+                                 of 6,000
 ===============================  ===========================================
 
 The static drop is linear in current, so the 1.25 times limits scale to the
@@ -804,7 +809,12 @@ measurement draws the deadlines from ``time_now`` to ``time_now + 4095``. A
 shard then holds about 256 entries in about 27 of its 32 slots, and a refill
 merges about four entries, so that it refills about 35 times in 1,000 cycles
 and each refill closes the shard for only those few cycles. The reference
-model's table in the run records gives the figure against the spread. Past
-about 5,000 ticks the partial blocks fill the slots, whole refills and
-compactions return, and the figure falls (about 830 at 6,144 ticks). That is
-a limit of the 32 slots against partial blocks at ``SORTER_DEPTH`` 48.
+model's table in the run records gives the figure against the spread (seed
+1, 30,000 cycles with the first 7,500 left out). Past about 5,000 ticks the
+partial blocks fill the slots, whole refills and compactions return, and
+the figure falls. Over 200,000 cycles after a warm-up of 50,000, with seeds
+1 to 8, the steady rate at 6,144 ticks is 902 to 914 inserts per 1,000
+cycles on the RTL and 910 to 917 in the model, and at 8,192 ticks 771 to 799
+and 789 to 800 (run record Insert throughput in the peak workload, section
+Wide spreads). That is a limit of the 32 slots against partial blocks at
+``SORTER_DEPTH`` 48.
