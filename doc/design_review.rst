@@ -66,8 +66,9 @@ First round
      - The time base runs on while a release port stalls. At 2^19 ticks
        late a waiting head looks early again and a new insert sorts ahead.
      - high
-     - Lead at most 2^18 - 1 (see S4) and lateness at most 2^18. The late
-       condition sets a sticky error bit and a counter.
+     - A lateness limit of 2^18 for a stalled port, with a lead of at most
+       2^17 - 1 at the window check (see S4 and W1). The late condition sets
+       a sticky error bit and a counter.
      - bench run ``test=window`` (stall to and past the lateness limit)
    * - R7
      - A core reset alone cleared a time base that the enqueue pipeline
@@ -158,7 +159,8 @@ Second round
        wrapping compare, so a new insert sorted ahead of a head at the
        lateness limit.
      - high
-     - The lead is at most 2^18 - 1. The reference model orders on
+     - The lead is at most 2^17 - 1 and the lateness at most 2^16 at the
+       check (W1). The reference model orders on
        unwrapped time and checks that every live deadline lies within the
        window. The testbench orders with the wrapping rule, so at the window's
        edge it relies on the model's check.
@@ -214,9 +216,9 @@ with the wrapping compare, the capacity claims, and the refill latency.
      - model throughput table; model order checks
    * - P3
      - Partial refills pin slots. When one insert in 20 leads by nearly
-       2^18 ticks, each block keeps one far entry, a partial refill merges
-       the rest and stops at it, and the slot is not picked again for up to
-       2^18 cycles. After about 31 rounds a shard holds 79 entries and the
+       the largest lead (2^17 ticks), each block keeps one far entry, a
+       partial refill merges the rest and stops at it, and the slot is not
+       picked again for up to 2^17 cycles. After about 31 rounds a shard holds 79 entries and the
        insert stream stalls.
      - high
      - Compaction: with at most one slot free and nothing due, the lowest

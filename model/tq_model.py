@@ -21,6 +21,8 @@ SKID_DEPTH = 2
 SPILL_WAIT_LIMIT = 8
 REFILL_LATENCY = 6
 LATE_LIMIT = QUARTER - 2
+LEAD_WINDOW = 1 << 17
+LATE_WINDOW = 1 << 16
 
 FREE = 0
 STORED = 1
@@ -742,12 +744,11 @@ class Top:
             serial, handle, deadline = insert
             now_next = self.time + (1 if tick else 0)
             offset = (deadline - now_next) & MASK
-            quarter = offset >> (DEADLINE_BITS - 2)
-            if quarter == 1:
-                offset = QUARTER - 1
+            if offset < HALF and offset >= LEAD_WINDOW:
+                offset = LEAD_WINDOW - 1
                 self.window_clamps += 1
-            elif quarter == 2:
-                offset = (-QUARTER) & MASK
+            elif offset >= HALF and offset < (1 << DEADLINE_BITS) - LATE_WINDOW:
+                offset = (-LATE_WINDOW) & MASK
                 self.window_clamps += 1
             signed = offset - (1 << DEADLINE_BITS) if offset & HALF else offset
             absolute = now_next + signed
@@ -831,7 +832,7 @@ def run(depth, high, low, cycles, seed, workload="peak", window=1024, faults=(),
             if workload == "peak":
                 handle = rng.randrange(1 << 15)
                 if far_share and rng.random() < far_share:
-                    deadline = top.time_now() + QUARTER - 1 - rng.randrange(window)
+                    deadline = top.time_now() + LEAD_WINDOW - 1 - rng.randrange(window)
                 else:
                     deadline = top.time_now() + rng.randrange(window)
                 offered = top.make_entry(handle, deadline)

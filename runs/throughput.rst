@@ -170,6 +170,11 @@ Without it the shard fills at 128 entries on average at 1,024 ticks. At
 4,096 ticks with far leads the shard holds about 350 entries, near its
 capacity, which no rule changes.
 
+These far leads were nearly 2^18 ticks. With release 1.2's window they are
+nearly 2^17 ticks; the same four runs of the model at c53abd2 with that
+window gave the same figures, because no far entry falls due within 40,000
+cycles either way.
+
 Finding P2 showed that ``R[high - 16]`` is not always kept by a spill,
 because ``S`` counts travelling entries. The keep line is therefore the first
 resident that the next copy would take, ``R[n - 16]``, which is also the
