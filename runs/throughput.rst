@@ -171,7 +171,7 @@ Without it the shard fills at 128 entries on average at 1,024 ticks. At
 capacity, which no rule changes.
 
 These far leads were nearly 2^18 ticks. With release 1.2's window they are
-nearly 2^17 ticks; the same four runs of the model at c53abd2 with that
+nearly 2^17 ticks; the same four runs of the model at 8f508dd with that
 window gave the same figures, because no far entry falls due within 40,000
 cycles either way.
 
