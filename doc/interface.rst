@@ -70,9 +70,18 @@ deadline at the check                       stored deadline
 ==========================================  ========================================
 
 An insert that waits behind others before it reaches its shard keeps its
-checked deadline. The window leaves room for that wait, so while every
-release port is ready, entries leave in deadline order and no late event is
-raised, however long an insert waits for a full shard.
+checked deadline. The window leaves room for that wait: while every release
+port is ready, each shard orders its entries as the release stream rules
+below give and raises no late event. An insert waits up to 2^17 - 1 ticks
+and a drain time of a few thousand cycles when its own shard, or the shard
+of an insert ahead of it in the steering, is full.
+
+A stalled release port must not let any entry wait 2^18 ticks past its
+deadline. This covers every entry taken at the insert port, for any shard
+and wherever it waits. A stall that fills its shard holds the whole insert
+stream, so it must end within 196,608 ticks (2^18 - 2^16). The late event
+then shows on the shard whose sorter the late entry reaches, which can be
+another shard than the stalled one.
 
 Release streams
 ---------------
@@ -88,7 +97,8 @@ Shard ``k`` offers its entries on ``release_valid[k]`` and
   its shard that was in its sorter or spill store when it left the sorter.
   An insert that still waits in its shard's queue or insert buffer is not
   yet in the sorter, so an entry with a later deadline can leave ahead of
-  it. That wait is short unless the shard is full or refilling.
+  it. That wait is short unless its shard, or the shard of an insert ahead
+  of it in the steering, is full or refilling.
 - Entries with equal deadlines leave in any order.
 - ``late`` is set when the shard's time base was strictly later than the
   deadline in the cycle in which the entry left the sorter. The shard's time
@@ -138,11 +148,12 @@ insert while a refill pauses the shard              queued in the shard's 8-entr
 spill and refill want the one SRAM port             the spill's two write cycles go first
 insert outside the window                           clamped to the window's edge and counted
 release port stalled past the lateness limit        ``ERROR[k]`` is set and ``LATE_COUNT[k]``
-                                                    increments once the sorter's head or the
-                                                    earliest stored block reaches a lateness of
-                                                    2^18 - 2 ticks by the shard's time base. The
-                                                    entries past the sorter are not watched. Order
-                                                    is no longer guaranteed.
+(2^18 ticks)                                        increments once shard k's sorter head or earliest
+                                                    stored block reaches a lateness of 2^18 - 2 ticks
+                                                    by the shard's time base. Shard k can be another
+                                                    shard than the stalled one. The entries past the
+                                                    sorter are not watched. Order is no longer
+                                                    guaranteed.
 ERROR clear and the bit's own event in one core     the bit stays set. The event's counter counts as
 cycle                                               usual
 ERROR clear while a clear is in flight              no wait state. Its bits join the next clear, which

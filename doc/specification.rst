@@ -62,23 +62,36 @@ window leaves room for that wait. Every entry that holds an insert back on
 its way to the sorter was checked before it: the insert ahead of it in the
 steering, the entries ahead of it in its shard's queue and insert buffer,
 and the entries of a full shard. Each of them is due at most 2^17 - 1 ticks
-after the insert's own check. With every release port ready, the insert
-therefore leaves within a drain time ``W`` after that, the time that the
-entries still ahead of it take to leave: at most 548 in the shard, 8 in its
-queue and one in the steering, at most one a cycle, and a refill wait for
-each of at most 32 stored blocks. Two entries that meet in one shard's
-compares then lie at most 2^16 + 2 (2^17 - 1) + ``W`` = 327,678 + ``W``
-ticks apart, which the compare orders while ``W`` is under 196,610 ticks.
-An entry's lateness stays at most 2^16 + 2^17 - 1 + ``W`` = 196,607 + ``W``
-ticks, which is under the late event's 2^18 - 2 while ``W`` is under 65,535
-ticks. ``W`` is a few hundred cycles, far inside
-both bounds, so with its ports ready a shard orders every entry correctly and
-raises no late event.
+after the insert's own check. An entry checked later can still go ahead of
+it in the sorter, but only while that entry's deadline is earlier, which
+stops 2^16 ticks after the insert's deadline. With every release port ready,
+an insert checked at ``t`` with deadline ``d`` therefore leaves by the later
+of ``t + 2^17 - 1`` and ``d + 2^16``, plus a drain time ``W`` in which the
+due entries still ahead of it leave. Its lateness stays at most
+2^16 + 2^17 - 1 + ``W`` = 196,607 + ``W`` ticks, which is under the late
+event's 2^18 - 2 while ``W`` is under 65,535 ticks. The entries that meet
+it in the sorter lie at most 2^17 - 1 ticks ahead of their checks, so two
+entries that meet lie at most 327,678 + ``W`` ticks apart, which the
+compare orders while ``W`` is under 196,610 ticks.
 
-The lateness limit is an integration rule: a release port must not stall so
-long that an entry waits 2^18 ticks past its deadline. Up to that limit a
-late entry and an insert at the largest lead lie at most 2^18 + 2^17 - 1
-ticks apart, which the compare still orders.
+``W`` is the drain of one full shard whose entries are all due: each stored
+entry needs a merge cycle and a release cycle, and each refill waits for its
+pick. In the reference model a full shard of 556 entries with deadlines
+within 64 ticks of each other drains in at most 2,533 cycles after the last
+deadline (``make -C model drain``, run record Deadline window), about a
+twenty-fifth of the smaller bound. With its ports ready a shard therefore
+orders every entry correctly and raises no late event.
+
+The lateness limit is an integration rule for stalled ports. It covers
+every entry taken at the insert port, for any shard and wherever it waits:
+none may wait 2^18 ticks past its deadline. Up to that limit a late entry
+and an insert at the largest lead lie at most 2^18 + 2^17 - 1 ticks apart,
+which the compare still orders. A port that stalls long enough to fill its
+shard holds the whole insert stream, and an insert behind it may already be
+2^16 ticks late at its check, so such a stall must end within
+2^18 - 2^16 ticks (196,608). The late event then shows on the shard whose
+sorter the late entry reaches, which can be another shard than the stalled
+one, and the entries past the sorter are not watched.
 
 A tile raises its late event when its head entry, or the earliest deadline
 of its stored blocks, has a lateness of 2^18 - 2 ticks or more by the tile's

@@ -21,7 +21,7 @@ HANDSHAKE_PASS := real
 PASS_RUNS := $(PIPELINE_PASS:%=shard_pipeline-%) $(HANDSHAKE_PASS:%=water_handshake-%)
 FAULT_RUNS := $(PIPELINE_FAULTS:%=shard_pipeline-%) $(HANDSHAKE_FAULTS:%=water_handshake-%)
 
-.PHONY: model murphi test throughput clean
+.PHONY: model murphi test drain throughput clean
 .SECONDARY:
 .SECONDEXPANSION:
 
@@ -32,6 +32,10 @@ murphi: $(PASS_RUNS:%=$(MURPHI_BUILD)/%.pass) $(FAULT_RUNS:%=$(MURPHI_BUILD)/%.f
 
 test:
 	python3 test_model.py
+
+# Drain time of a full shard, which the deadline window's margin covers
+drain:
+	python3 drain.py
 
 # variant with one fault switched on
 $(MURPHI_BUILD)/%.m: murphi/$$(firstword $$(subst -, ,$$*)).m
