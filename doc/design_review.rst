@@ -363,10 +363,10 @@ in flight, cycle by cycle with both clocks.
        could put several of the slave's new flops into one chain past the
        10% balance.
      - low
-     - 34 new flops. Each goes into a chain of its own phase and clock mux,
-       and a chain may hold at most 320 flops and no more than the shortest
-       chain of both levels over 0.9.
-     - own check ``own-chains`` and the shift simulation on the ECO
+     - 34 new flops. The top's scan insertion stitches them with every
+       other flop, so a chain holds at most 320 flops and no more than the
+       shortest chain of both levels over 0.9.
+     - own check ``own-chains`` and the shift simulation on release 1.2's
        netlist
 
 Checked and found sound: the event's priority over the clear in the same
@@ -378,3 +378,93 @@ clear and a ``WATER`` write back to back in both orders and with either
 handshake in flight, several clears in flight, an all-zero write, a read
 waiting when a core reset starts, the ``ID`` value, and ``STATUS`` answering
 with no wait state.
+
+Fifth round: the deadline window
+--------------------------------
+
+Release 1.2 narrows the insert window so that an entry that waits after its
+check still meets every other entry of its shard within the compare's span.
+The changed section of this specification (Entries and the deadline window)
+and the interface guide's Insert stream, with the RTL of the steering and of
+an entry's path to the sorter, were given with the requirements alone to a
+reviewer who had no part in them. The reviewer worked the window's edges
+across the time base's wrap, every entry that can hold an insert back on its
+way to the sorter, the drain of a full shard with every port ready, a port
+stalled within and past the lateness limit, and the two cases that showed
+the fault (W1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The window took the whole 2^19 - 1 span (lead up to 2^18 - 1,
+       lateness up to 2^18) with one check, and entries age after it. An
+       insert 2^18 late on an idle shard, followed one tick later by one
+       with a lead of 2^18 - 1, lay 2^19 apart, sorted behind it and left
+       786,432 cycles later with its port ready. An insert 2^18 - 100 late
+       that waited in the steering behind a full shard met a later one more
+       than 2^19 apart in the same way.
+     - high
+     - Lead at most 2^17 - 1 and lateness at most 2^16 at the check. Every
+       entry that holds an insert back was checked before it and is due
+       within 2^17 - 1 ticks, so with ports ready two entries that meet lie
+       at most 327,678 ticks plus a drain time apart, and no late event is
+       raised.
+     - bench run ``test=margin`` (both cases and a wait behind a shard full
+       at the largest lead); ``make -C model drain``
+   * - W2
+     - The testbench still modelled the old window, so its window test
+       expected 4 clamps where the steering gave 8 and an entry at the old
+       largest lead stored as given.
+     - high
+     - The testbench's window model and edge cases follow the new window.
+     - bench run ``test=window``
+   * - W3
+     - With one port stalled long enough to fill its shard, an insert for
+       another shard, stored 2^16 late, waited in the steering for the whole
+       stall. It reached its own shard past 2^18 ticks late, raised the
+       late event there although that port was ready, and with a longer
+       stall met a new insert 2^19 apart. The stall rule named only the
+       stalled shard's entries.
+     - medium
+     - The lateness limit covers every entry taken at the insert port,
+       wherever it waits. A stall that fills its shard must end within
+       196,608 ticks, and the late event can show on another shard. Both
+       documents say so.
+     - reference-model case of the review; stated as an integration rule
+   * - W4
+     - The interface guide promised deadline order "however long an insert
+       waits". An insert for a shard that was neither full nor refilling
+       waited 131,045 ticks behind an insert for a full shard, while a later
+       entry of its own shard left.
+     - medium
+     - The promise is the release stream rules' order and no late event,
+       and the guide gives the wait (up to 2^17 - 1 ticks plus the drain)
+       and its cause.
+     - bench run ``test=margin`` (the insert behind a full shard)
+   * - W5
+     - The drain time was given as a few hundred cycles, and the derivation
+       left out later-checked entries that go ahead of an insert. A full
+       shard of entries within 64 ticks drains in 2,533 cycles, and a stream
+       of inserts each 2^16 late held an entry at the largest lead until
+       2^16 ticks past its deadline.
+     - low
+     - The derivation takes the later of the blockers' deadlines and the
+       insert's deadline plus 2^16, and gives the measured drain.
+     - ``make -C model drain``
+
+Checked and found sound: the clamp at every edge of the window (2^17 - 1,
+2^17, 2^19 - 1, 2^19, 2^20 - 2^16 - 1 and 2^20 - 2^16 ticks ahead) at time
+bases of 0, 0x0FFFE, 0x10000, 0xF0000, 0xFFFFF and 0x12345, each insert
+clamped and counted once, no blocker checked after the insert it holds back
+(the queues and the insert buffer are first in first out, and the refill
+and held-entry registers hold only entries of their own shard), a core reset
+clearing the steering, the queues, the tiles and the time base together, and
+both cases of W1 under the new window (the late insert leaves within 8 and
+about 1,000 cycles, ``late`` set, no late event).
