@@ -13,6 +13,14 @@ set_dont_use $dont_use
 
 set block [ord::get_db_block]
 
+# Route globally again with the functional stage's settings. The database
+# keeps only the guides, and OpenROAD 26Q2 estimates parasitics from a
+# global route of the running session alone.
+set_routing_layers -signal $router_layers -clock $clock_layers
+set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M8 1.0
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/reports/8_groute_congestion_reload.rpt
+
 # Time shift mode on the routed estimates
 estimate_parasitics -global_routing
 # The SDC comes after the wire estimate, because its port budgets pick their
