@@ -167,7 +167,9 @@ proc balance_tile_shift {} {
     error "the tiles' shift clocks are still apart after 40 rounds"
 }
 
+global_route -start_incremental
 puts "top: [balance_tile_shift] delay buffers for the tiles' shift clocks on the global routes"
+global_route -end_incremental -congestion_report_file $build/reports/8_groute_congestion_shift_clocks.rpt
 estimate_parasitics -global_routing
 set_propagated_clock [all_clocks]
 
