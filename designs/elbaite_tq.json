@@ -69,7 +69,7 @@
       "+test=review +seed=9",
       "+test=mixed +seed=10",
       "+test=mixed +seed=11 +capture",
-      "+test=late +seed=12"
+      "+test=late,margin +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
