@@ -135,3 +135,77 @@
 +  .core_down  (core_down),
 +  .clear_busy (clear_busy)
 +);
+--- a/sim/assert/tq_sorter_span_assert.sv
++++ b/sim/assert/tq_sorter_span_assert.sv
+@@ -0,0 +1,71 @@
++// Sorter span assertion
++
++module tq_sorter_span_assert
++  import tq_pkg::*;
++#(
++  parameter int DEPTH = SORTER_DEPTH
++) (
++  input logic                          clk,
++  input logic                          rst_n,
++  input logic [DEADLINE_W-1:0]         now,
++  input logic [DEPTH-1:0]              resident_valid,
++  input logic [DEPTH-1:0][ENTRY_W-1:0] resident_entry,
++  input logic [DEPTH-1:0]              travel_valid,
++  input logic [DEPTH-1:0][ENTRY_W-1:0] travel_entry
++);
++
++  localparam int SPAN = 1 << (DEADLINE_W - 1);
++
++  logic armed = 1'b0;
++
++  // Place a deadline on a line through the time base, up to 2^19 ticks either side
++  function automatic int offset(logic [DEADLINE_W-1:0] deadline);
++    logic [DEADLINE_W-1:0] lead;
++    lead = deadline - now;
++    return lead[DEADLINE_W-1] ? int'(lead) - 2 * SPAN : int'(lead);
++  endfunction
++
++  function automatic int apart(logic [ENTRY_W-1:0] a, logic [ENTRY_W-1:0] b);
++    int distance;
++    distance = offset(a[DEADLINE_W-1:0]) - offset(b[DEADLINE_W-1:0]);
++    return (distance < 0) ? -distance : distance;
++  endfunction
++
++  // Arm on the first edge in reset, because the state is random until then
++  always @(posedge clk) begin
++    if (!rst_n)
++      armed <= 1'b1;
++  end
++
++  // The wrapping compare orders two deadlines only while they lie less than 2^19 ticks apart. Check each cell's
++  // pair, and every resident and travelling entry against the head, measured along the time base.
++  always @(posedge clk) begin
++    if (armed && rst_n) begin
++      for (int i = 0; i < DEPTH; i++) begin
++        if (resident_valid[i] && travel_valid[i] && apart(resident_entry[i], travel_entry[i]) >= SPAN)
++          $error("ASSERT FAIL: cell %0d compares deadlines %05h and %05h, %0d ticks apart at time %05h", i,
++                 resident_entry[i][DEADLINE_W-1:0], travel_entry[i][DEADLINE_W-1:0],
++                 apart(resident_entry[i], travel_entry[i]), now);
++        if (resident_valid[0] && resident_valid[i] && apart(resident_entry[i], resident_entry[0]) >= SPAN)
++          $error("ASSERT FAIL: resident %0d at %05h lies %0d ticks from the head at %05h, time %05h", i,
++                 resident_entry[i][DEADLINE_W-1:0], apart(resident_entry[i], resident_entry[0]),
++                 resident_entry[0][DEADLINE_W-1:0], now);
++        if (resident_valid[0] && travel_valid[i] && apart(travel_entry[i], resident_entry[0]) >= SPAN)
++          $error("ASSERT FAIL: entry travelling into cell %0d at %05h lies %0d ticks from the head at %05h, time %05h",
++                 i, travel_entry[i][DEADLINE_W-1:0], apart(travel_entry[i], resident_entry[0]),
++                 resident_entry[0][DEADLINE_W-1:0], now);
++      end
++    end
++  end
++
++endmodule
++
++bind tq_shard tq_sorter_span_assert #(.DEPTH(DEPTH)) u_span_assert (
++  .clk            (clk_phase[0]),
++  .rst_n          (reset_n),
++  .now            (now_q),
++  .resident_valid (u_sorter.resident_valid),
++  .resident_entry (u_sorter.resident_entry),
++  .travel_valid   (u_sorter.travel_valid),
++  .travel_entry   (u_sorter.travel_entry)
++);

@@ -107,6 +107,10 @@ ASSERT_CASE ?=
 ASSERT_CLEAR_BIND ?= $(BUILD)/eco/src/sim/assert/tq_ahb_clear_assert.sv
 ASSERT_BINDS += $(ASSERT_CLEAR_BIND)
 
+# Release 1.2's sorter span assertion, also a patched copy
+ASSERT_SPAN_BIND ?= $(BUILD)/eco/src/sim/assert/tq_sorter_span_assert.sv
+ASSERT_BINDS += $(ASSERT_SPAN_BIND)
+
 assert-sim: eco-sources
 	PYTHONDONTWRITEBYTECODE=1 $(SIM_PYTHON) sim/assert/bench_runs.py --design $(ASSERT_DESIGN) --model $(SIM_SRAM_MODEL) \
 		$(addprefix --bind ,$(ASSERT_BINDS) $(ASSERT_CASE)) --jobs $(ASSERT_JOBS) --timeout $(ASSERT_RUN_TIMEOUT) \
