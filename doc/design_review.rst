@@ -416,8 +416,8 @@ the fault (W1).
        within 2^17 - 1 ticks, so with ports ready two entries that meet lie
        at most 327,678 ticks plus a drain time apart, and no late event is
        raised.
-     - bench run ``test=margin`` (both cases and a wait behind a shard full
-       at the largest lead); ``make -C model drain``
+     - bench run ``test=late,margin`` (both cases and a wait behind a shard
+       full at the largest lead); ``make -C model drain``
    * - W2
      - The testbench still modelled the old window, so its window test
        expected 4 clamps where the steering gave 8 and an entry at the old
@@ -447,7 +447,7 @@ the fault (W1).
      - The promise is the release stream rules' order and no late event,
        and the guide gives the wait (up to 2^17 - 1 ticks plus the drain)
        and its cause.
-     - bench run ``test=margin`` (the insert behind a full shard)
+     - bench run ``test=late,margin`` (the insert behind a full shard)
    * - W5
      - The drain time was given as a few hundred cycles, and the derivation
        left out later-checked entries that go ahead of an insert. A full
