@@ -581,3 +581,36 @@ commit is the one whose sources the run read.
      - steady 902 to 914 (RTL) and 910 to 917 (model) at 6,144 ticks, 771 to 799 and 789 to 800 at 8,192
      - 5b20fae
      - throughput.rst
+   * - drain of a full shard, deadline window, model
+     - shard model
+     - cycle model, 24 runs (4 deadline patterns, 3 seeds, 2 mark settings)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - at most 2,533 cycles after the last deadline
+     - c362fa4
+     - window.rst
+   * - release 1.2 run, tile
+     - tq_shard
+     - sign-off (SIGNOFF PASS), the same figures as release 1.1
+     - +37.3
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 5,692.9 um2, 59.6% of the L
+     - e7e62c7
+     - release12.rst
+   * - release 1.2 run, top
+     - elbaite_tq
+     - sign-off, SIGNOFF OPEN on the two tool rows alone
+     - +15.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 44,351 cells, 6,759 um2
+     - fd80090
+     - release12.rst

@@ -5,19 +5,19 @@ elbaite_tq,bench_window4096_end_ns,49978
 elbaite_tq,bench_window4096_start_ns,32186
 elbaite_tq,bench_window_end_ns,24758
 elbaite_tq,bench_window_start_ns,6966
-elbaite_tq,cell_area_um2,6680.34
+elbaite_tq,cell_area_um2,6759.04
 elbaite_tq,core_area_um2,116085
 elbaite_tq,die_area_um2,116294
-elbaite_tq,excepted_endpoints,378
+elbaite_tq,excepted_endpoints,408
 elbaite_tq,exceptions,18
-elbaite_tq,hold_slack_ns,0.009175
+elbaite_tq,hold_slack_ns,0.010119
 elbaite_tq,max_delays_ns,3.111
 elbaite_tq,period_ns,1.111
-elbaite_tq,power_mw,176.194
-elbaite_tq,setup_slack_ns,0.015457
-elbaite_tq,synth_cells,32654
-elbaite_tq,timed_endpoints,44990
-elbaite_tq,wire_length_um,556833
+elbaite_tq,power_mw,176.363
+elbaite_tq,setup_slack_ns,0.015296
+elbaite_tq,synth_cells,32705
+elbaite_tq,timed_endpoints,45126
+elbaite_tq,wire_length_um,561046
 tq_shard,bench_inserts_per_kcycle,998
 tq_shard,bench_inserts_per_kcycle_spread4096,999
 tq_shard,bench_window4096_end_ns,49978

@@ -8,129 +8,113 @@ shard tile (`tq_shard`), hardened once and placed eight times, and a top level
 (`elbaite_tq`) that holds the SRAMs, the insert steering, the release ports,
 the time base and an AHB-Lite slave on a 500 MHz fabric clock.
 
-![routed top of release 1.1: eight tiles in two rows along the spine, each tile's SRAM in its notch](doc/images/elbaite_tq_routed.png)
+![routed top of release 1.2: eight tiles in two rows along the spine, each tile's SRAM in its notch](doc/images/elbaite_tq_routed.png)
 
 The design is described in [the specification](doc/specification.rst), its
 ports and registers in [the interface guide](doc/interface.rst), and the
 findings of its design review in [the review table](doc/design_review.rst).
-The run records are in [runs/](runs/README.rst); the release run is
-[runs/release.rst](runs/release.rst).
+The run records are in [runs/](runs/README.rst); the release 1.2 run is
+[runs/release12.rst](runs/release12.rst).
 
 ## Targets
 
-Figures come from the release 1.1 run (runs/release.rst): `make signoff`
-in a clean checkout at ea143d3, on 8 threads, with the tile's eighth
-layout (built from the partial-refill RTL at 1258fa2, flow at 97e3103)
-and the top built there from its RTL. Each row names its run.
+Figures come from the release 1.2 run (runs/release12.rst): the tile and
+the top built from their sources on 8 threads at the commits it names, the
+tile's and the top's `signoff` runs, and the own checks and simulations.
+The tile is release 1.1's and gives the same figures as in the release 1.1
+run. Each row names its run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, tile | 1.111 ns at SS, 5% OCV, 35 ps | setup +37.3 ps (SS, TNS 0), +173.4 ps (TT), +230.1 ps (FF); hold +12.4 ps (SS), +11.2 ps (TT), +6.9 ps (FF) | release 1.1 run (tile eighth layout) |
-| core clock, top | the same | setup +14.3 ps (SS, TNS 0), +130.2 ps (TT), +193.3 ps (FF); hold +19.6 ps (SS), +19.9 ps (TT), +10.1 ps (FF); flat: setup +13.6 ps (SS), hold +18.6 ps (SS) and +8.0 ps (FF) | release 1.1 run |
-| shift clock | 10 ns, 200 ps | tile: setup +966.6 ps (SS), hold +18.6 ps (SS) and +7.5 ps (FF); top: setup +309.8 ps (SS), +556.7 ps (TT), +693.2 ps (FF), hold +30.3 ps (SS), +19.9 ps (TT), +10.1 ps (FF) | release 1.1 run |
-| slew | 0.32 ns | tile: 0 pins over, worst 0.274 ns at SS; top: 0 pins over, worst 0.291 ns at SS | release 1.1 run |
-| insert throughput, peak workload | at least 990 per 1,000 cycles, deadlines over 1,024 ticks | 998 (bench, both levels, seed 1, 16,000 cycles after a 6,000-cycle warm-up), 994.2 (model, seed 1, 22,500 cycles after a 7,500-cycle warm-up) | release 1.1 run; runs/throughput.rst |
-| insert throughput, wide spread | at least 990 per 1,000 cycles, deadlines over 4,096 ticks | 999 (bench, both levels, seed 1, 16,000 cycles after a 6,000-cycle warm-up), 999.5 (model, seed 1, 22,500 cycles after a 7,500-cycle warm-up) | release 1.1 run; runs/throughput.rst |
+| core clock, tile | 1.111 ns at SS, 5% OCV, 35 ps | setup +37.3 ps (SS, TNS 0), +173.4 ps (TT), +230.1 ps (FF); hold +12.4 ps (SS), +11.2 ps (TT), +6.9 ps (FF) | release 1.2 run (tile as in release 1.1) |
+| core clock, top | the same | setup +15.3 ps (SS, TNS 0), +134.1 ps (TT), +181.1 ps (FF); hold +19.2 ps (SS), +17.3 ps (TT), +10.1 ps (FF); flat: setup +13.4 ps (SS), hold +18.6 ps (SS) and +8.0 ps (FF); flat shift: setup +323.1 ps (SS), hold +18.6 ps (SS) and +8.3 ps (FF) | release 1.2 run |
+| shift clock | 10 ns, 200 ps | tile: setup +966.6 ps (SS), hold +18.6 ps (SS) and +7.5 ps (FF); top: setup +379.6 ps (SS), +598.7 ps (TT), +722.7 ps (FF), hold +19.2 ps (SS), +17.3 ps (TT), +10.1 ps (FF) | release 1.2 run |
+| slew | 0.32 ns | tile: 0 pins over, worst 0.274 ns at SS; top: 0 pins over, worst 0.299 ns at SS | release 1.2 run |
+| insert throughput, peak workload | at least 990 per 1,000 cycles, deadlines over 1,024 ticks | 998 (bench, both levels, seed 1, 16,000 cycles after a 6,000-cycle warm-up), 994.2 (model, seed 1, 22,500 cycles after a 7,500-cycle warm-up) | release 1.2 run; runs/throughput.rst |
+| insert throughput, wide spread | at least 990 per 1,000 cycles, deadlines over 4,096 ticks | 999 (bench, both levels, seed 1, 16,000 cycles after a 6,000-cycle warm-up), 999.5 (model, seed 1, 22,500 cycles after a 7,500-cycle warm-up) | release 1.2 run; runs/throughput.rst |
 | refill latency | at most 8 cycles | 6 for every refill (first entry ahead of a release, five free cells at a partial pick) | `make assert-sim` and the tile's late-event testbench |
 | cells, first estimate | tile 24,000, top's own 15,000 | tile 38,136 and top's own 31,842 at the first synthesis, depth 48 | tile and top synthesis on edb044e |
-| cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 40,562 synthesized with partial refills (38,325 in release 1.0), top's own 32,654 | release 1.1 run |
-| tile utilization | 58% of the L at the end, within 2 points | 59.6% (5,692.9 um2 of 9,546 um2) | release 1.1 run, own check |
-| SLVT share | at most 35% per level | tile 11.1% (4,583 of 41,373 cells), top 0.2% (95 of 44,241) | release 1.1 run, own check |
-| shift edge share | at most 30% of the flops | tile 24.4 to 26.1%, top 24.6 to 25.4% | release 1.1 run, own check |
-| static IR drop, func | tile 0.4%, top 2.0% | over the workload's measurement window: tile VDD 0.315%, VSS 0.233% at 16.08 mW; top VDD 0.887%, VSS 0.944% at 176.13 mW | release 1.1 run |
-| static IR drop, shift | tile 0.4%, top 2.0% | tile VDD 0.077%, VSS 0.057% at 3.60 mW; top VDD 0.341%, VSS 0.374% at 37.30 mW (own check) | release 1.1 run |
-| hold buffers | under 8% of tile cell area | 1.20% (935 buffers, both modes) | release 1.1 run, own check |
-| chains | at most 320 flops, within 10% | tile 20 chains of 291 to 313 flops; top 28 own chains, longest 314, shortest of all 291 (92.7%) | release 1.1 run, own check |
-| top clock tree | port registers near the mean | port skew at most 31.9 ps in func mode at SS (limit 55.6); clock-pin slew at most 42.8 ps at TT (limit 60) | release 1.1 run |
-| tile clock tree | port registers near the mean | port skew at most 16.7 ps at SS (limit 55.6), clock-pin slew at most 34.0 ps at TT | release 1.1 run |
-| die area | tile at most 12,730 um2, top at most 116,300 um2 | tile 12,727.8 um2 (95.040 x 133.920 um); top 116,294 um2 (386.640 x 300.780 um) | release 1.1 run |
+| cells, corrected plan | tile 38,325, top's own 32,654 at depth 48; ceilings 48,000 and 30,000, a synthesized netlist up to 1.5 times | tile 40,562 synthesized with partial refills (38,325 in release 1.0), top's own 32,705 synthesized in release 1.2 (32,654 in release 1.1) | release 1.1 run |
+| tile utilization | 58% of the L at the end, within 2 points | 59.6% (5,692.9 um2 of 9,546 um2) | release 1.2 run, own check |
+| SLVT share | at most 35% per level | tile 11.1% (4,583 of 41,373 cells), top 0.3% (154 of 44,351) | release 1.2 run, own check |
+| shift edge share | at most 30% of the flops | tile 24.4 to 26.1%, top 24.5 to 25.3% | release 1.2 run, own check |
+| static IR drop, func | tile 0.4%, top 2.0% | over the workload's measurement window: tile VDD 0.315%, VSS 0.233% at 16.08 mW; top VDD 1.150%, VSS 1.084% at 176.36 mW | release 1.2 run |
+| static IR drop, shift | tile 0.4%, top 2.0% | tile VDD 0.077%, VSS 0.057% at 3.60 mW; top VDD 0.379%, VSS 0.386% at 37.32 mW (own check) | release 1.2 run |
+| hold buffers | under 8% of tile cell area | 1.20% (935 buffers, both modes) | release 1.2 run, own check |
+| chains | at most 320 flops, within 10% | tile 20 chains of 291 to 313 flops; top 28 own chains of 304 to 314, shortest of all 291 (92.7%) | release 1.2 run, own check |
+| top clock tree | port registers near the mean | port skew at most 35.6 ps in func mode at SS (limit 55.6); clock-pin slew at most 38.2 ps at TT (limit 60) | release 1.2 run |
+| tile clock tree | port registers near the mean | port skew at most 16.7 ps at SS (limit 55.6), clock-pin slew at most 34.0 ps at TT | release 1.2 run |
+| die area | tile at most 12,730 um2, top at most 116,300 um2 | tile 12,727.8 um2 (95.040 x 133.920 um); top 116,294 um2 (386.640 x 300.780 um) | release 1.2 run |
 
 ## Status
 
-**Release 1.2 (the ERROR clear, an ECO on release 1.1) is in progress and
-not signed off.** What stands on main (runs/eco.rst):
+**Release 1.2 is release 1.1 with two late changes in the top, laid out
+anew and signed off at both levels.** The figures of this README come from
+the release 1.2 run (runs/release12.rst), in which the tile was built at
+e7e62c7 and the top with the flow of fd80090, unless a row names another
+run.
 
-- The change: writing 1 to a bit of `ERROR` clears it, through a handshake
-  of its own from the fabric to the core; `STATUS[2]` shows a clear in
-  flight, and `ID` reads 0x4554_5230 (revision 2). The interface guide and
-  the specification give the rules, and the design review's fourth round
-  (E1 to E9) was worked into them before the RTL patch was written.
-- The patches in `eco/` (RTL, bench, assertions) apply to copies in
-  `build/eco/src`. On the patched design `signoff run
-  signoff/elbaite_tq_eco.toml --only lock,design,bench,coverage,mutants`
-  passes: bench 16 of 16, coverage, mutants 30 of 30 and 20 of 20.
-- The ECO stage (`make eco-gds eco-views`) finds the changed registers
-  against release 1.1's netlist (16 changed, 34 new, 418 gates in their
-  cones), puts 462 cells on free sites of release 1.1's routed top with no
-  placed cell moved and 46 dead gates removed, stitches the 34 new flops
-  into chains 160, 164, 166 and 174 (304 to 320 flops a chain), and
-  repairs the changed paths. Its `[frozen]` check passes on the placed
-  database with the ECO's own targets.
-- On the placed database, whose netlist routing will not change, signoff's
-  `equiv` proves all 8,694 registers, 327 outputs and 4,936 macro inputs
-  against the patched RTL's netlist, and `structure`, `crossings` (11 of
-  11), `gatesim` (24 of 24) and `size` pass; the shift simulation passes
-  through all 188 chains, the four-state reset simulation and the
-  assertion runs (12 of 12) pass.
-- Open: the route of the changed nets has not converged. The release's
-  patch route leaves Corner Spacing markers against the nets that it holds
-  as special wiring, and with 1,382 nets to route the rounds gave 295 and
-  then 153 markers. So no ECO top has been filled, streamed or signed off,
-  and its layout and timing checks, flat timing, own checks, IR and
-  hand-off have not run. `signoff/pending` lists this as `eco_top`.
-- Release 1.1's top was rebuilt from its RTL in a clean checkout with the
-  ECO's commits: its final database has the same SHA-256 as the release
-  run's (73b3d3f0...), so `make` still rebuilds it exactly.
+- The changes stand as patches in `eco/` (eco/README.rst), which
+  `make eco-sources` applies to copies of the locked release 1.1 RTL and
+  testbench in `build/eco/src`. The top flow, the top's sign-off
+  configuration and the top's own simulations read those copies.
+- The ERROR clear: writing 1 to a bit of `ERROR` clears it, through a
+  handshake of its own; `STATUS[2]` shows a clear in flight, and `ID` reads
+  0x4554_5230 (revision 2). Design review, fourth round.
+- The deadline window: the insert steering clamps a lead of 2^17 or more
+  and a lateness of more than 2^16 ticks, so that an insert that waits
+  behind a full shard still meets every entry of its shard within the
+  compare's span (specification, section Entries and the deadline window;
+  design review, fifth round; runs/window.rst). The window of release 1.1
+  (2^18 - 1 and 2^18) let a due entry wait 786,432 cycles with its port
+  ready. The top testbench's margin test and the window test fail on the
+  design without the window patch, and an assertion on every sorter's
+  compares (`make assert-sim`) fires there.
+- The tile is release 1.1's: rebuilt by the same flow from the same RTL, it
+  gives the same figures (SIGNOFF PASS, setup +37.3 ps, 16.08 mW).
+- Verdicts:
 
-**Release 1.1 is commit 3a237c3 on main.** It changes the shard's
-spill and refill rules so that the block takes one insert per cycle at
-deadline spreads of 4,096 ticks as well as 1,024 (specification, sections
-Refill and Capacity and back-pressure; design review, third round;
-runs/throughput.rst), and it was rebuilt and signed off at both levels in
-one whole `make signoff` from a clean checkout (runs/release.rst):
+      SIGNOFF PASS tq_shard: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+      SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros; not applicable: frozen, antenna, rebuilt, faults, record
 
-    SIGNOFF PASS tq_shard: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros; not applicable: lock, frozen, antenna, rebuilt, faults
-    signoff: every level and every own check passed
-
-- Tile: signed off (SIGNOFF PASS) on its eighth layout; its own checks,
-  the shift simulation through its 20 chains, the four-state reset
-  simulation and the shift-mode IR check pass.
-- Top: open only on the two `tool:` rows of `signoff/pending` (placement
-  legality and macro overlap of the L-shaped tile, tried again with
-  signoff 1.6d: still no verdict from check_placement, 59,697 notch
-  instances counted as overlaps); `own-notch-overlap` stands in (0 on the
-  tiles' L bodies). Flat timing of both netlists, the top's own checks, the
-  shift simulation through its 188 chains, the reset simulation and the
-  assertion runs pass.
-- The hand-off was written again from the release run (`make handoff`,
-  runs/handoff.rst, doc/integration.rst).
-- `throughput_spread` in `signoff/pending` names the case that the
-  partial refills do not reach: a spread of 6,144 ticks, about 24 stored
-  blocks a shard. There the steady rate is 902 to 914 inserts per 1,000
-  cycles on the RTL and 910 to 917 in the model, over 200,000 cycles after
-  a warm-up of 50,000 with seeds 1 to 8 (throughput record, section Wide
-  spreads).
-- The lock check is not applicable in the clean checkout, which has no
-  locked files beside it; `signoff lock` in the project's checkout prints
-  `LOCK PASS`.
-- The RTL freeze declared at cdc147e was lifted for the shard's spill and
-  refill logic (review row S1 and `throughput_spread`); the top's RTL is
-  unchanged since release 1.0.
+  The two open checks are the
+  `tool:` rows of `signoff/pending` (placement legality and the macro
+  overlap of the L-shaped tile); `own-notch-overlap` stands in (0 overlaps
+  with a tile's L body).
+- Own checks and simulations pass on release 1.2: flat timing of both
+  netlists, hold buffers, SLVT, chains, shift phases, utilization,
+  channels, notch overlap, shift-mode IR, the shift simulation through 20
+  and 188 chains, the four-state reset simulation at both levels and the
+  assertion runs (12 of 12). They were run target by target beside the
+  top's sign-off, not as one `make signoff` (runs/release12.rst).
+- Open: the hand-off views (`make handoff`) were not written again for
+  release 1.2, so doc/integration.rst and runs/handoff.rst still describe
+  release 1.1's views. `throughput_spread` in `signoff/pending` names the
+  spread that the partial refills do not reach (6,144 ticks: steady rate
+  902 to 914 inserts per 1,000 cycles on the RTL and 910 to 917 in the
+  model, throughput record, section Wide spreads).
+- The error clear was first made as an ECO on release 1.1's routed top.
+  Its route of the changed nets did not converge (runs/eco.rst), and
+  release 1.2 is laid out anew instead. The ECO's scripts and configuration
+  stay in `eco/` outside the build and CI; they run at commit b698099.
+- With the OpenROAD on this machine (26Q2) the top's shift-mode global
+  route stopped with EST-0005, because parasitics are no longer estimated
+  from the guides that a database keeps. The stage now routes globally again
+  at its start and puts its shift-clock buffers in within an incremental
+  route (runs/release12.rst). Release 1.1's scripts, at its commit, stop
+  there with this OpenROAD.
 
 ## Release 1.2
 
-Release 1.2 is not released. Its work is on main from 08fb2cf
-(runs/eco.rst). Release 1.1 is built as before (`git checkout 3a237c3`,
-then `make signoff NUM_CORES=8`); on main, `make signoff-top` still signs
-off release 1.1's top with `signoff/elbaite_tq.toml`, and `make signoff`
-builds the tile, release 1.1's top and the ECO top and signs off the tile
-and the ECO top.
+Release 1.2 is main from fd80090 on; the commits after it change records and
+documents. `make signoff NUM_CORES=8` builds the tile and the top from their sources and signs off both, then runs the
+own checks and simulations; `make handoff` writes the hand-off folder.
 
 ## Release 1.1
 
 Release 1.1 is commit 3a237c3 on main (`git checkout 3a237c3`,
-then `make signoff NUM_CORES=8` and `make handoff`). The release run ran
+then `make signoff NUM_CORES=8` and `make handoff`, with the OpenROAD that
+it was built with; see Status for 26Q2). The release run ran
 at ea143d3; later commits up to 3a237c3 change only records,
 documents and `signoff/pending`'s reasons. Against release 1.0 it
 contains the partial refills and compaction (model, Murphi pipeline model,
@@ -299,11 +283,11 @@ The open items are listed in `signoff/pending`.
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), OpenROAD,
-Yosys with `read_slang`, Verilator, Icarus Verilog, OpenROAD-flow-scripts in
-`$FLOW_HOME` with its ASAP7 platform, Python 3, `patch` for the ECO's
-sources, `z3` for the ECO stage's cone comparison, and `rumur` for
-`make model`.
+The project needs the machine's `signoff` command (its sign-off), OpenROAD
+(26Q2 for release 1.2), Yosys with `read_slang`, Verilator, Icarus Verilog,
+OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Python 3,
+`patch` for the late changes' sources, and `rumur` for `make model`. The
+ECO scripts at commit b698099 also used `z3`.
 
 ## Use
 
@@ -311,10 +295,10 @@ The test command that CI runs:
 
     $ make -j3 ci
 
-It runs `signoff` on the RTL at both levels and on the release 1.2 ECO's
-patched RTL (lock, design, bench, coverage, mutants),
-the tile through global placement with its floorplan check, and `signoff`'s
-early checks at both levels. It took 14 minutes on 15 cores at 80eb912.
+It runs `signoff` on the RTL at both levels, the top's being release 1.2's
+patched copies (lock, design, bench, coverage, mutants), the tile through
+global placement with its floorplan check, and `signoff`'s early checks at
+both levels. It passed at 7a8544a on a clean clone with an empty HOME in 9 minutes, on 15 cores beside other runs.
 
 `make tile-views tile-gds tile-image` takes the tile from its RTL to its GDS,
 its LEF abstract with the L outline, one Liberty view a corner that serves
