@@ -18,12 +18,12 @@ guide comes from the release 1.1 run (``make signoff`` in a clean checkout
 at commit ea143d3, the top built there from its RTL) and from the hand-off
 views that ``make handoff`` built from it.
 
-Release 1.2, an ECO on release 1.1 that lets software clear ``ERROR``, is
-not finished (README, section Status). On main, ``make handoff`` builds the
-views of its top from ``build/elbaite_tq_eco`` into ``build/handoff_eco/``;
-release 1.1's views, which this guide describes, come from ``make handoff
-OWN_TOP_BUILD=build/elbaite_tq`` into ``build/handoff/``. The interface
-guide describes release 1.2 and says where release 1.1 differs.
+Release 1.2 (README, section Status) is laid out anew with the ERROR clear
+and a narrower deadline window, and signed off at both levels, but its
+hand-off views have not been written yet. ``make handoff`` on main builds
+release 1.2's views into ``build/handoff/``; the figures and files that this
+guide gives are release 1.1's, from commit ea143d3. The interface guide
+describes release 1.2 and says where release 1.1 differs.
 
 Hand-off files
 --------------
