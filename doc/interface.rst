@@ -230,8 +230,9 @@ the core has taken the marks, so a read of ``STATUS`` whose address phase is
 that data phase sees it.
 
 The revision in ``ID[11:8]`` is 2 from release 1.2, so ``ID`` reads
-0x4554_5230. Release 1.1 reads 0x4554_5130 (revision 1) and its ``ERROR``
-register is read-only.
+0x4554_5230. Release 1.1 reads 0x4554_5130 (revision 1), its ``ERROR``
+register is read-only, and its window stores leads up to 2^18 - 1 and
+lateness up to 2^18 ticks.
 
 An ``ERROR`` bit is set by its event and stays set until you clear it or the
 core is reset. Bit ``k`` is set when a late condition of shard ``k`` starts,
