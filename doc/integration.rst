@@ -374,11 +374,14 @@ Known limits
   deadline spreads of 1,024 and 4,096 ticks (the bench gives 998 and 999
   with seed 1, over 16,000 cycles after a warm-up of 6,000). It does not at
   6,144 ticks, about 24 stored blocks a shard, where partial blocks fill the
-  32 slots. Over 200,000 cycles after a warm-up of 50,000, with seeds 1 to
-  8, the steady rate there is 902 to 914 on the RTL and 910 to 917 in the
-  reference model, and at 8,192 ticks 771 to 799 and 789 to 800 (run record
-  Insert throughput in the peak workload, section Wide spreads). This is a
-  limit of the slot count at a sorter depth of 48.
+  32 slots. Over 200,000 cycles after a warm-up of 50,000, eight draws of
+  the workload (seeds 1 to 8) gave a steady rate there of 902 to 914 on the
+  RTL and 910 to 917 in the reference model, and at 8,192 ticks 771 to 799
+  and 789 to 800 (run record Insert throughput in the peak workload, section
+  Wide spreads). These ranges are the spread of the draws measured, not a
+  bound: a single draw can fall well below them while one full shard holds
+  the whole insert stream. This is a limit of the slot count at a sorter
+  depth of 48.
 - The SRAM has a typical view only. Timing on SRAM paths rests on that view
   with a 10% derate, and SRAM power and every IR figure are estimates.
 - Hold margins at the fast corner are small: +10.1 ps in both modes at

@@ -825,9 +825,14 @@ and each refill closes the shard for only those few cycles. The reference
 model's table in the run records gives the figure against the spread (seed
 1, 30,000 cycles with the first 7,500 left out). Past about 5,000 ticks the
 partial blocks fill the slots, whole refills and compactions return, and
-the figure falls. Over 200,000 cycles after a warm-up of 50,000, with seeds
-1 to 8, the steady rate at 6,144 ticks is 902 to 914 inserts per 1,000
-cycles on the RTL and 910 to 917 in the model, and at 8,192 ticks 771 to 799
-and 789 to 800 (run record Insert throughput in the peak workload, section
-Wide spreads). That is a limit of the 32 slots against partial blocks at
-``SORTER_DEPTH`` 48.
+the figure falls. Over 200,000 cycles after a warm-up of 50,000, eight
+draws of the workload (seeds 1 to 8) gave a steady rate at 6,144 ticks of
+902 to 914 inserts per 1,000 cycles on the RTL and 910 to 917 in the model,
+and at 8,192 ticks 771 to 799 and 789 to 800 (run record Insert throughput
+in the peak workload, section Wide spreads). These ranges are the spread of
+the draws measured, not a bound, and no lower figure is given for these
+spreads. A single draw can fall well below them: once one shard reaches its
+limit and its queue fills, the insert steering holds the whole insert stream,
+and the rate stays low for as long as that shard stays full (at 8,192 ticks,
+50,000-cycle blocks of two draws over 500,000 cycles ranged from 729 to 805). That is a limit of
+the 32 slots against partial blocks at ``SORTER_DEPTH`` 48.

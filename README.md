@@ -92,7 +92,8 @@ run.
   release 1.1's views. `throughput_spread` in `signoff/pending` names the
   spread that the partial refills do not reach (6,144 ticks: steady rate
   902 to 914 inserts per 1,000 cycles on the RTL and 910 to 917 in the
-  model, throughput record, section Wide spreads).
+  model over eight draws, the spread of those draws and not a bound,
+  throughput record, section Wide spreads).
 - The error clear was first made as an ECO on release 1.1's routed top.
   Its route of the changed nets did not converge (runs/eco.rst), and
   release 1.2 is laid out anew instead. The ECO's scripts and configuration
@@ -254,7 +255,10 @@ The open items are listed in `signoff/pending`.
   slots, the steady rate falls to 902 to 914 on the RTL and 910 to 917 in
   the model, and at 8,192 ticks to 771 to 799 and 789 to 800, over 200,000
   cycles after a 50,000-cycle warm-up with seeds 1 to 8 (throughput record,
-  section Wide spreads, and `throughput_spread` in `signoff/pending`).
+  section Wide spreads, and `throughput_spread` in `signoff/pending`). These
+  ranges are the spread of the eight draws, not a bound: a single draw can
+  fall well below them while one full shard holds the whole insert stream,
+  and no lower figure is given.
 - The tile's synthesized area moves by up to 5% with small RTL changes (the
   mapping), and the eighth layout ends at 59.6% of the L, 0.4 points inside
   its tolerance (runs/tile_layout.rst).
