@@ -834,5 +834,6 @@ the draws measured, not a bound, and no lower figure is given for these
 spreads. A single draw can fall well below them: once one shard reaches its
 limit and its queue fills, the insert steering holds the whole insert stream,
 and the rate stays low for as long as that shard stays full (at 8,192 ticks,
-50,000-cycle blocks of two draws over 500,000 cycles ranged from 729 to 805). That is a limit of
-the 32 slots against partial blocks at ``SORTER_DEPTH`` 48.
+50,000-cycle blocks of two draws over 500,000 cycles ranged from 729 to
+805). That is a limit of the 32 slots against partial blocks at
+``SORTER_DEPTH`` 48.
