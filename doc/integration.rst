@@ -11,19 +11,15 @@ meet its port budgets, shift its scan chains and feed its supply. What the
 ports and registers do is given in the interface guide (Elbaite-TQ interface
 guide), and the design behind them in the specification.
 
-This guide describes release 1.1. Its tile is signed off, and the top's
-sign-off is open only on two checks that the ``signoff`` command can't
-judge on an L-shaped tile (section Known limits). Every figure in this
-guide comes from the release 1.1 run (``make signoff`` in a clean checkout
-at commit ea143d3, the top built there from its RTL) and from the hand-off
-views that ``make handoff`` built from it.
-
-Release 1.2 (README, section Status) is laid out anew with the ERROR clear
-and a narrower deadline window, and signed off at both levels, but its
-hand-off views have not been written yet. ``make handoff`` on main builds
-release 1.2's views into ``build/handoff/``; the figures and files that this
-guide gives are release 1.1's, from commit ea143d3. The interface guide
-describes release 1.2 and says where release 1.1 differs.
+This guide describes release 1.2, which is release 1.1 with the ERROR
+clear and a narrower deadline window in the top (README, section Status).
+Its tile is signed off, and the top's sign-off is open only on two checks
+that the ``signoff`` command can't judge on an L-shaped tile (section Known
+limits). Every figure in this guide comes from the release 1.2 run (the tile
+built at e7e62c7, the top with the flow of fd80090, and the sign-off runs of
+both levels) and from the hand-off views that ``make handoff`` built from it
+at commit 4bee04d. The ports, the pins and the outline are those of release
+1.1. The interface guide says where release 1.1 behaves differently.
 
 Hand-off files
 --------------
@@ -144,12 +140,12 @@ as a sink with this insertion delay, early to late with the 5% derates:
 ==========================  ==============  ==============  ==============
 arrival at the register     slow            typical         fast
 ==========================  ==============  ==============  ==============
-``core_clk``                772.3-889.7 ps  565.6-649.2 ps  448.2-512.1 ps
-``hclk``                    95.4-115.7 ps   71.8-85.8 ps    58.5-69.3 ps
-``scan_clk0``, shift mode   610.6-707.5 ps                  327.2-374.5 ps
-``scan_clk1``, shift mode   685.1-789.8 ps                  386.3-441.3 ps
-``scan_clk2``, shift mode   567.1-657.4 ps                  299.5-344.1 ps
-``scan_clk3``, shift mode   691.8-797.6 ps                  411.9-473.1 ps
+``core_clk``                793.1-912.9 ps  583.7-668.6 ps  464.1-529.9 ps
+``hclk``                    93.7-114.6 ps   69.6-84.0 ps    56.2-67.2 ps
+``scan_clk0``, shift mode   559.6-650.6 ps                  305.3-351.2 ps
+``scan_clk1``, shift mode   687.7-791.5 ps                  398.4-455.8 ps
+``scan_clk2``, shift mode   563.7-649.5 ps                  298.2-342.7 ps
+``scan_clk3``, shift mode   704.8-812.9 ps                  405.9-466.1 ps
 ==========================  ==============  ==============  ==============
 
 These arrivals are measured from the clock pin with no driver in front of
@@ -237,11 +233,11 @@ one in a minimum delay, so one file serves one corner. Use them to time the bloc
 your context, or to check your own paths against the block's budgets.
 
 With no driver in front of the inputs, the view sessions read a worst
-hold of +14.4 ps at slow, +17.1 ps at typical and +10.1 ps at fast in
-functional mode, and +26.4 ps and +10.1 ps in shift mode; sign-off, with
-its ``BUFx4`` drivers, reads +19.6, +19.9 and +10.1 ps functional and
-+30.3, +19.9 and +10.1 ps in shift mode over the whole block, the fast
-corner's worst inside the block, into shard 6's SRAM write data.
+hold of +19.2 ps at slow, +17.3 ps at typical and +10.1 ps at fast in
+functional mode, and +19.2 ps and +10.1 ps in shift mode; sign-off, with
+its ``BUFx4`` drivers, reads +19.2, +17.3 and +10.1 ps in both modes over
+the whole block, the fast corner's worst inside the block, into shard 6's
+SRAM write data.
 Your drivers and wires into the block must give at least the delay that
 the views' hold arcs ask for.
 
@@ -287,7 +283,7 @@ To shift, you hold ``scan_mode`` and ``scan_en`` at 1 and ``core_clk`` and
 each chain's ``scan_in`` and sample its ``scan_out`` 1.25 ns after the rising
 edge of the chain's own phase, so that no port changes near an edge of any
 phase. This is how the shift simulation drives the final netlist, and it
-passed through all 188 chains in the release run. A full load takes 314 edges of
+passed through all 188 chains in the release 1.2 run. A full load takes 314 edges of
 each phase. The block has no constrained capture mode: ``scan_en`` at 0 with
 ``scan_mode`` at 1 is neither timed nor simulated.
 
@@ -306,8 +302,8 @@ as ideal supplies for the top and the M6 pins for the tile.
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
 mode   top total   top's cells  eight SRAMs  one tile    top VDD     top VSS      tile worst
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
-func   176.13 mW   23.49 mW     24.01 mW     16.08 mW    0.887%      0.944%       0.315%
-shift  37.30 mW    5.29 mW      3.24 mW      3.60 mW     0.341%      0.374%       0.077%
+func   176.36 mW   23.72 mW     24.01 mW     16.08 mW    1.150%      1.084%       0.315%
+shift  37.31 mW    5.31 mW      3.24 mW      3.60 mW     0.379%      0.386%       0.077%
 =====  ==========  ===========  ===========  ==========  ==========  ===========  ===========
 
 The drops of the two levels add. The specification allows 3% per rail at
@@ -318,8 +314,8 @@ rail of each level takes this much:
 =====  =======  =======  ===========  ===========
 mode   top      tile     both levels  left of 3%
 =====  =======  =======  ===========  ===========
-func   1.180%   0.394%   1.573%       1.427%
-shift  0.468%   0.096%   0.564%       2.436%
+func   1.437%   0.394%   1.831%       1.169%
+shift  0.483%   0.096%   0.579%       2.421%
 =====  =======  =======  ===========  ===========
 
 The drop of your bumps, package and board is not in these figures. If your
@@ -332,11 +328,13 @@ column is yours.
 .. image:: images/elbaite_tq_ir_shift.png
    :alt: static drop of the top in shift mode, VDD and VSS
 
-The drop is largest along the lower edge of the lower row's notch
-regions, near y = 69 um (VSS worst at (262.4, 69.4) um, and in shift mode
-VDD near (99.2, 70.2) um and VSS near (91.1, 69.4) um), and at one clock
-buffer on the spine's right end, where VDD has its worst functional node,
-(338.1, 166.3) um. Each tile is one sink at the top, so the maps show its
+In functional mode both rails have their worst node at one ``BUFx24``
+repeater in shard 3's notch, at (327.7, 176.6) um, which stands out from the
+rest of the map; elsewhere the drop is largest along the lower edge of the
+lower row's notch regions, near y = 69 um, and along the spine. In shift
+mode the worst nodes lie on that lower edge, VDD at a ``BUFx24`` repeater
+in shard 7's notch at (294.2, 69.1) um and VSS in shard 4's notch at
+(94.6, 68.9) um. Each tile is one sink at the top, so the maps show its
 drop at one node, and its own drop is in the table above.
 
 The activity behind the figures, as transitions per cycle of the fastest
@@ -345,7 +343,7 @@ register clock:
 =====  ==========  =================  ========================  ============
 mode   level       register outputs   registers that toggled    other pins
 =====  ==========  =================  ========================  ============
-func   top         0.022              73.4%                     0.078
+func   top         0.022              73.1%                     0.075
 func   tile        0.083              66.2%                     0.091
 shift  top         0.504              100%                      0.452
 shift  tile        0.502              100%                      0.406
@@ -364,7 +362,7 @@ Known limits
 - The top is not signed off in full. Its sign-off run gave
   ``SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement,
   macros``: both checks take the tile's bounding box, so every notch cell
-  counts as a macro overlap (59,697), and check_placement stops with a
+  counts as a macro overlap (59,741), and check_placement stops with a
   range error on this floorplan's rows. The own check ``own-notch-overlap``
   stands in (0 instances on a tile's L body), and the flow legalizes with
   detailed placement at every stage. Shift-mode timing into the tiles'

@@ -614,3 +614,14 @@ commit is the one whose sources the run read.
      - 44,351 cells, 6,759 um2
      - fd80090
      - release12.rst
+   * - hand-off views of the release 1.2 run (make handoff)
+     - elbaite_tq and tq_shard
+     - hand-off folder, 51 files, 18 read-backs
+     - +15.3
+     - -
+     - +10.1 (FF)
+     - -
+     - -
+     - 1,072.5 MB
+     - 4bee04d
+     - handoff.rst

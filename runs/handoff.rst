@@ -301,3 +301,54 @@ mW; at 1.25 times the workload the block takes 1.573% (functional) and
 
 Not run here: no tool but OpenROAD and OpenSTA read the views; the GDS was
 not streamed again; the LEF was not tried by a router.
+
+Hand-off of the release 1.2 run
+===============================
+
+``make handoff`` was run at 4bee04d in the project's checkout, on the build
+folder of the release 1.2 run (runs/release12.rst: the tile built at
+e7e62c7, the top with the flow of fd80090), with the default source folders
+and 4 threads, 03:53 to 04:08. The checkout was new, so make took the
+tile's timing views as older than their scripts and wrote all five again
+from the same routed tile before the top's views (the two shift-mode views
+came out the same size as before to the byte). The target ended::
+
+    handoff: wrote build/handoff/MANIFEST, 51 files, 1072.5 MB, checkout 4bee04d
+
+The manifest says ``the checkout holds no uncommitted work``. The top's
+database in the hand-off begins ``bec33195``, the GDS ``d3d28236`` and the
+tile's database ``7a09ae10``, the tile database of the release 1.2 run.
+
+Each view session's own slack, with no input driver:
+
+=============  ==========  =========
+view           setup (ps)  hold (ps)
+=============  ==========  =========
+func, SS       +15.3       +19.2
+func, FF       +188.4      +10.1
+func, TT       +145.1      +17.3
+shift, SS      +395.3      +19.2
+shift, FF      +729.3      +10.1
+=============  ==========  =========
+
+The arrivals at the reference registers, which each ports-only SDC
+carries::
+
+    handoff: core_clk reaches its reference register g_shard[3].u_spill_ram.wdata_q[134]$_DFF_P_/CLK at 793.1 to 912.9 ps
+    handoff: hclk reaches its reference register u_ahb.hrdata[20]$_DFFE_PP_/CLK at 93.7 to 114.6 ps
+
+All 18 read-back items passed, and every toggle-rate session annotated
+100.0% of its pins. The IR summary and the two maps are the figures and
+pictures of the integration notes: functional top VDD 1.150% and VSS
+1.084% at 176.36 mW, shift top VDD 0.379% and VSS 0.386% at 37.31 mW; at
+1.25 times the workload the block takes 1.831% (functional) and 0.579%
+(shift) of the 3% budget. The functional worst node of both rails is one
+``BUFx24`` repeater (``wire2422``) in shard 3's notch at (327.7, 176.6) um,
+found by a scratch OpenROAD query of the instances at that point.
+
+The shift-mode total is the own shift IR check's 37.3145 mW (printed there
+as 37.315 mW), which the README gave as 37.32 mW until this run and now
+gives as 37.31 mW.
+
+Not run here: no tool but OpenROAD and OpenSTA read the views; the GDS was
+not streamed again; the LEF was not tried by a router.

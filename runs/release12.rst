@@ -130,12 +130,13 @@ top placed cells       44,241                            44,351
 
 TNS is 0 in every mode and corner. The tile's figures are those of the
 release 1.1 run. The functional IR is higher than release 1.1's at the same
-window and about the same power; its worst node is a buffer of the spine
-(``wire2422`` at x = 327.7 um), 1.150% against the top's 2.0%.
+window and about the same power; its worst node is a ``BUFx24`` repeater in
+shard 3's notch (``wire2422`` at (327.7, 176.6) um), 1.150% against the top's
+2.0%.
 
 Not run
 -------
 
-``make handoff`` was not run, so the hand-off folder and the integration
-notes describe release 1.1's views. ``make signoff`` was not run as one
+``make handoff`` was run afterwards at 4bee04d on this run's build
+(runs/handoff.rst, section Hand-off of the release 1.2 run). ``make signoff`` was not run as one
 command in a clean checkout; its steps were run one by one as listed.

@@ -39,7 +39,7 @@ run. Each row names its run.
 | SLVT share | at most 35% per level | tile 11.1% (4,583 of 41,373 cells), top 0.3% (154 of 44,351) | release 1.2 run, own check |
 | shift edge share | at most 30% of the flops | tile 24.4 to 26.1%, top 24.5 to 25.3% | release 1.2 run, own check |
 | static IR drop, func | tile 0.4%, top 2.0% | over the workload's measurement window: tile VDD 0.315%, VSS 0.233% at 16.08 mW; top VDD 1.150%, VSS 1.084% at 176.36 mW | release 1.2 run |
-| static IR drop, shift | tile 0.4%, top 2.0% | tile VDD 0.077%, VSS 0.057% at 3.60 mW; top VDD 0.379%, VSS 0.386% at 37.32 mW (own check) | release 1.2 run |
+| static IR drop, shift | tile 0.4%, top 2.0% | tile VDD 0.077%, VSS 0.057% at 3.60 mW; top VDD 0.379%, VSS 0.386% at 37.31 mW (own check) | release 1.2 run |
 | hold buffers | under 8% of tile cell area | 1.20% (935 buffers, both modes) | release 1.2 run, own check |
 | chains | at most 320 flops, within 10% | tile 20 chains of 291 to 313 flops; top 28 own chains of 304 to 314, shortest of all 291 (92.7%) | release 1.2 run, own check |
 | top clock tree | port registers near the mean | port skew at most 35.6 ps in func mode at SS (limit 55.6); clock-pin slew at most 38.2 ps at TT (limit 60) | release 1.2 run |
@@ -87,9 +87,11 @@ run.
   and 188 chains, the four-state reset simulation at both levels and the
   assertion runs (12 of 12). They were run target by target beside the
   top's sign-off, not as one `make signoff` (runs/release12.rst).
-- Open: the hand-off views (`make handoff`) were not written again for
-  release 1.2, so doc/integration.rst and runs/handoff.rst still describe
-  release 1.1's views. `throughput_spread` in `signoff/pending` names the
+- The hand-off views of release 1.2 were written by `make handoff` at
+  4bee04d from the release 1.2 run's build: 51 files, 18 of 18 read-backs
+  pass, and doc/integration.rst gives their figures (runs/handoff.rst,
+  section Hand-off of the release 1.2 run).
+- Open: `throughput_spread` in `signoff/pending` names the
   spread that the partial refills do not reach (6,144 ticks: steady rate
   902 to 914 inserts per 1,000 cycles on the RTL and 910 to 917 in the
   model over eight draws, the spread of those draws and not a bound,
