@@ -625,3 +625,14 @@ commit is the one whose sources the run read.
      - 1,072.5 MB
      - 4bee04d
      - handoff.rst
+   * - release 1.2 in a clean checkout (make signoff)
+     - elbaite_tq and tq_shard
+     - whole sign-off of both levels from a clean clone, tile folder copied in, top from RTL: SIGNOFF PASS tq_shard, SIGNOFF OPEN elbaite_tq (tool rows alone); own checks, SHIFT, XCHECK and ASSERT pass; top database the same bytes
+     - +15.3
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 44,351 cells, 6,759 um2
+     - 4bee04d
+     - release12.rst

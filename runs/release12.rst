@@ -138,5 +138,60 @@ Not run
 -------
 
 ``make handoff`` was run afterwards at 4bee04d on this run's build
-(runs/handoff.rst, section Hand-off of the release 1.2 run). ``make signoff`` was not run as one
-command in a clean checkout; its steps were run one by one as listed.
+(runs/handoff.rst, section Hand-off of the release 1.2 run). ``make signoff``
+was not run as one command in this run; its steps were run one by one as
+listed. The next section runs it in a clean checkout.
+
+Release 1.2 in a clean checkout
+===============================
+
+``make signoff NUM_CORES=8`` was run in a clean clone of main at 4bee04d,
+with ``build/`` a link to an empty folder under /var/cache, 04:04 to
+08:36. As in the release 1.1 run, the closure plan splits the whole run at
+the level boundary: the tile's build folder of the release 1.2 run (built
+at e7e62c7) was copied in, and the top was built from its RTL in an empty
+folder.
+
+1. The tile's stages were taken as built (their content stamps matched),
+   and its LEF and five Liberty views were written again from the same
+   routed database. The tile's sign-off gave::
+
+       SIGNOFF PASS tq_shard: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+2. The top was built from the patched RTL copies, 04:36 to 06:39 (2 h 3
+   min: detailed route 05:18 to 06:16, the setup swaps and the hold patch
+   of 75 cells to 06:39). Every stage's database came out byte for byte
+   the same as the release 1.2 run's (compared at the floorplan, scan,
+   pdn, placement, tree, repair, setup ECO, detailed route and final
+   stages): the final database's SHA-256 begins ``bec33195``, as in the
+   hand-off. The merged GDS differs only in the dates of its library and
+   structure headers (14,608,278 records, equal once those dates are left
+   out). The synthesized netlist differs only in its source paths.
+3. The top's sign-off, 06:40 to 07:18, gave::
+
+       SIGNOFF OPEN elbaite_tq (not signed off): 27 passed; open: placement, macros; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   with setup +15.3 ps and hold +10.1 ps, 176.36 mW, 408 excepted
+   endpoints, and the record check passing 21 of 21 items against the
+   figures that the release 1.2 run wrote. The two open checks are the
+   ``tool:`` rows (check_placement's range error, and 59,741 notch
+   instances counted as macro overlaps). The lock check was not applicable,
+   since a clean checkout has no locked files beside it; ``signoff lock``
+   in the project's checkout prints ``LOCK PASS``.
+4. The own checks passed with the release 1.2 run's figures: flat timing
+   functional setup +13.4 ps at SS, hold +18.6 ps at SS and +8.0 ps at FF;
+   shift setup +323.1 ps, hold +18.6 ps and +8.3 ps; shift-mode IR VDD
+   0.379% and VSS 0.386% at the top, 0.077% and 0.057% in the tile; hold
+   buffers, SLVT, chains, shift phases, utilization, channels and notch
+   overlap.
+5. The simulations passed: ``SHIFT PASS`` through 20 and 188 chains,
+   ``XCHECK PASS`` at both levels (10 and 5 control outputs known for 400
+   cycles after the reset) and ``ASSERT PASS: 12 of 12 runs``.
+
+The make run ended::
+
+    signoff: every level and every own check passed
+
+The tool rows were also tried again alone on the release 1.2 run's build
+with this machine's signoff 1.6d (``--only placement,macros``): the same
+range error and the same 59,741 overlaps.

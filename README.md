@@ -85,8 +85,12 @@ run.
   netlists, hold buffers, SLVT, chains, shift phases, utilization,
   channels, notch overlap, shift-mode IR, the shift simulation through 20
   and 188 chains, the four-state reset simulation at both levels and the
-  assertion runs (12 of 12). They were run target by target beside the
-  top's sign-off, not as one `make signoff` (runs/release12.rst).
+  assertion runs (12 of 12). `make signoff NUM_CORES=8` in a clean
+  checkout at 4bee04d, with the tile's build folder copied in and the top
+  built from its RTL, gave the same verdicts and figures, a top database
+  byte for byte the same, and ended `signoff: every level and every own
+  check passed` (runs/release12.rst, section Release 1.2 in a clean
+  checkout).
 - The hand-off views of release 1.2 were written by `make handoff` at
   4bee04d from the release 1.2 run's build: 51 files, 18 of 18 read-backs
   pass, and doc/integration.rst gives their figures (runs/handoff.rst,
